@@ -1,0 +1,541 @@
+argenteuil-fps specification
+============================
+
+argenteuil-fps is the floating-point scheduler of one core. Rename delivers up
+to four micro-ops a cycle. Each op waits in a 256-entry non-ready buffer (NRB)
+until the cycle at which its sources are predicted ready, then moves into a
+small wakeup-select window, from which up to four ops a cycle issue to the FP
+execution cluster and to the load-store unit (LSU). The block sustains four
+dispatches, four promotions and four issues a cycle. It runs at 850 MHz
+(1.176 ns) in ASAP7 and is built flat.
+
+The ports, their timing and the register map are given in the interface
+description (doc/interface.rst). This page gives the function, the pipeline,
+the units and the contract between them, the clocks and resets, and scan.
+
+Terms and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Physical register tag
+     - 7 bits, 128 FP registers
+   * - Age
+     - 9-bit ROB index with its wrap bit, compared modulo 512. Op A is younger
+       than op B when ``(A - B) mod 512`` lies in 1 to 255
+   * - Cycle stamp
+     - 7 bits, absolute, wraps. Every stored stamp has a sticky flag that is
+       set once the stamp has passed, so no comparison is made across the wrap
+   * - ``now``
+     - The 7-bit cycle counter of the core, cleared by core reset, one count a
+       cycle. It is kept in the dispatch unit and fanned out
+   * - Prediction horizon
+     - Every stamp that is written lies 1 to 63 cycles after ``now``. Longer
+       predictions are clamped to ``now + 63``
+   * - ``WINDOW_DEPTH``
+     - 12 to 24 window entries. It sets area only
+
+NRB payload
+-----------
+
+The payload is the 46-bit SRAM word. Rename sends it with a 9-bit age in a
+55-bit ``ren_uop`` lane (age in bits 54 to 46).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45:40
+     - Operation. Bits 5 to 3 give the class: 0 FMA, 1 add and convert,
+       2 divide, 3 store data, 4 FP load. Classes 5 to 7 are handled as add
+       and convert
+   * - 39:38
+     - Format
+   * - 37:35
+     - Rounding mode
+   * - 34:28
+     - Destination tag
+   * - 27:21, 20:14, 13:7
+     - Source tags 0, 1 and 2
+   * - 6:4
+     - Source valid bits 2, 1 and 0 (bit 4 is source 0)
+   * - 3
+     - Destination valid
+   * - 2:0
+     - Latency class
+
+A store-data op carries its data register in source 0 and has no destination.
+A source whose valid bit is clear is ready from the start.
+
+Latencies
+---------
+
+The latency ``L`` of an op is the number of cycles from the cycle in which
+select picks it to the cycle in which its tag arrives on ``wb_`` for its port.
+A consumer that sees the tag in cycle ``c`` can be picked in cycle ``c``, so a
+dependent op can be picked exactly ``L`` cycles after its producer. An op picked
+in cycle ``s`` is in the issue registers during cycle ``s + 2``, so its tag
+returns ``L - 2`` cycles after it is seen on ``iss_``.
+
+``L`` comes from the configuration: for a divide, the divider latency of its
+format, and for every other class except store data and load, the latency
+table entry of its latency class. Valid latencies are 3 to 31. Store data has
+no latency and reserves no writeback slot.
+
+Issue ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Ops
+     - Writeback port
+   * - 0, 1
+     - FMA. The promotion unit gives each FMA port 0 or 1, alternately
+     - ``wb_`` 0, 1
+   * - 2
+     - Add and convert (and classes 5 to 7)
+     - ``wb_`` 2
+   * - 3
+     - Divide on ``iss_`` port 3, store data on ``lsu_std_``
+     - ``wb_`` 3 for divides
+
+Each port picks at most one op a cycle. Port 3 picks either a divide or a store
+data op. The divider is not pipelined: after a divide is picked in cycle ``s``
+with latency ``L``, no divide is picked before cycle ``s + L``. The busy count
+starts with the grant and is released early if that divide is cancelled in I.
+Each writeback port carries at most one tag a cycle, and a result-bus calendar
+per port guarantees it.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - D1
+     - Rename inputs are registered at the north edge when ``ren_valid`` is
+       high and ``ren_stall`` was low in that cycle
+   * - D2
+     - Twelve ready-time table reads. Each source is matched against the
+       destinations of older lanes of its group and of the groups in D3 and D4,
+       whose ready cycles replace the table's. Latency sums along in-group
+       dependency paths are formed
+   * - D3
+     - Predicted issue cycle and destination ready cycle (below)
+   * - D4
+     - Bank choice, slot allocation, SRAM write, NRB entry flops, four
+       ready-time table writes, four scoreboard clears
+   * - P1
+     - Each bank picks one due entry by rotating priority. Up to four banks are
+       granted, and each granted bank's SRAM read address is applied
+   * - P2
+     - SRAM read, bank-to-lane crossbar, scoreboard lookup of the twelve source
+       tags with bypass of this cycle's six wakeup tags
+   * - P3
+     - Window slot taken, compare of the sources with this cycle's six wakeup
+       tags, window write
+   * - S
+     - Wakeup compare with the four ``wb_`` tags, per-port oldest-ready pick
+       qualified by the calendar and the divider, registered one-hot grant
+   * - I
+     - The grant selects the payload into the issue registers, writes the
+       calendar and releases the NRB entry. ``iss_`` and ``lsu_std_`` come
+       straight from the issue registers in the next cycle
+
+Prediction (D2, D3)
+~~~~~~~~~~~~~~~~~~~
+
+The ready cycle of a source is, in order of precedence: the destination ready
+cycle of the youngest older lane of the same group that writes that tag; that
+of the youngest lane of the group in D3 or D4 (D3 younger) that writes it;
+``now`` if the table's sticky flag is set; else the table's stamp. The
+predicted issue cycle of an op is the latest of its valid sources' ready
+cycles, ``now + 5`` (the depth from D3 to select, so that no op is due before
+it can be picked), and for a divide the dispatch unit's divider-free cycle,
+each counted at D3 and clamped to ``now + 63``. Each divide then moves the
+divider-free cycle to its issue cycle plus its latency, in lane order.
+
+The destination ready cycle is the issue cycle plus the op's latency, clamped
+to ``now + 63``. An FP load is not filed. Its destination ready cycle is
+``now + load_hit`` at D3 and is written into the table at D4, so consumers are
+predicted as if the load hits.
+
+The in-group chain is flattened: in D2 each source that matches an older lane
+of its group records that lane and the sum of latencies along the path, so in
+D3 each lane takes the maximum over older lanes of that lane's own base cycle
+plus the path sum. One add and one four-input maximum remain in D3.
+
+NRB and promotion (P1 to P3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``g`` writes bank ``2g`` or ``2g + 1``, the one with more free entries
+(bank ``2g`` on a tie). An NRB entry holds valid, in-flight, stamp, due flag and
+age in flops, and its payload in the SRAM. An entry is due when it is valid,
+not in flight, and its due flag is set or its stamp is at most
+``now + 3`` (the promotion lead). The due flag is set on the first such cycle.
+
+In P1 each bank offers its first due entry from a rotating start. The
+promotion unit grants up to four offering banks, starting from a rotating bank,
+and packs them into lanes 0 to 3 in bank order from that start. A granted
+entry becomes in flight. In P2 the SRAM data of each lane's bank is read, and
+the source tags are looked up in the scoreboard. In P3 lane ``l`` takes the
+``l``-th free window slot. When some valid P3 lane has no slot, P3 holds all its
+lanes, P2 holds its lanes (its banks read the same address again), and P1
+grants nothing. Without contention an op that comes due in cycle ``t`` is
+picked in P1 at ``t``, written into the window at the end of ``t + 2`` and can be
+picked in ``t + 3``.
+
+A window slot is held only from its P3 write to its pick. The payload stays in
+the SRAM and the NRB entry stays allocated until the op leaves I, so a refile
+rewrites only entry flops (new stamp, in flight and due cleared).
+
+Scoreboard
+~~~~~~~~~~
+
+A 128-bit scoreboard holds the true ready state of each register. It is
+separate from the ready-time table, whose flags are set by predicted time only
+and are used for prediction alone. A scoreboard bit is cleared at D4 for each
+destination that is dispatched (loads included), set by each ``wb_`` tag and
+each LSU wakeup, and cleared again by a load cancel for the tag that the
+cancelled wakeup set. When one bit is cleared by D4 and set by a wakeup in the
+same cycle, the clear wins (the register was reallocated).
+
+Window and select (P3, S, I)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each window entry holds valid, its issue port, the three source tags with a
+ready bit each, the issue payload (operation, format, rounding mode,
+destination, sources, age), its latency, its NRB entry (bank and index), its
+load marks and a refile-pending bit. An age matrix gives oldest-first order.
+
+In S an entry requests its port when it is valid, not refile-pending, every
+source is ready (by its ready bit or by a match with a valid ``wb_`` tag in this
+cycle), its writeback slot is free in its port's calendar, counting the op now
+in I, and, for a divide, the divider is free. Each port grants its oldest
+requester. The grant is registered one-hot and clears the entry in the same
+edge. LSU wakeups in cycle ``c`` set ready bits at the end of ``c``, so their
+consumers are picked from ``c + 1``.
+
+In I the registered grant selects the payload into the issue registers, marks
+the calendar slot and releases the NRB entry, unless the op is cancelled or
+flushed in that cycle.
+
+Load speculation and recovery
+-----------------------------
+
+An LSU wakeup on pipe ``p`` in cycle ``c`` is speculative. ``lsu_cancel[p]``, if
+it comes, arrives in exactly cycle ``c + 2`` and cancels that wakeup. Every op
+whose ready state rests on a wakeup of the last two cycles carries a mark for
+it, in P2, P3, the window, S and I. Marks are kept as ``mark1[p]`` (wakeup in
+the previous cycle) and ``mark2[p]`` (wakeup two cycles ago). Each cycle
+``mark2`` takes ``mark1`` and ``mark1`` takes the marks of this cycle's
+wakeups. An op is hit by a cancel when ``mark2[p]`` and ``lsu_cancel[p]`` are
+both set.
+
+In the cancel cycle the unregistered ``lsu_cancel`` acts on every stage:
+
+* P2 and P3: a source made ready by the cancelled wakeup is not ready. The op
+  goes on and waits in the window for the load's next wakeup.
+* Window: a hit entry that is not picked in this cycle becomes
+  refile-pending. A hit entry that is picked is freed as usual, and its grant
+  is registered with a cancel flag, so that it is refiled in I.
+* I: a hit op, or one whose grant carries the cancel flag, does not load the
+  issue registers, marks no calendar slot, releases no divider, and is
+  refiled.
+* Scoreboard: the bit that the wakeup set is cleared. Ready-time table: the
+  missed load's destination is written at ``now + load_miss``.
+
+A refile rewrites the op's NRB entry at stamp ``now + load_miss`` and clears
+in flight and due. The NRB has four refile ports. I-stage refiles take them
+first, then refile-pending window entries in entry order, each freed when it
+is refiled. The ready-time table takes two recovery writes a cycle: the missed
+loads' destinations first, then the destinations of refiled ops at their new
+issue cycle plus latency, in refile port order. A refiled op whose
+destination finds no write port that cycle updates no prediction. This costs
+only prediction accuracy, because readiness comes from the scoreboard.
+
+Window escape. When the window has no free slot and no entry has requested a
+port for four cycles, the youngest entry that is not refile-pending is refiled
+at ``now + load_miss``, so ops promoted on a stale prediction can never block
+their producers. The escape is enabled by the control register.
+
+Flush
+-----
+
+``flush_valid`` and ``flush_age`` are registered at the west edge. In the next
+cycle every op younger than ``flush_age`` is dropped from every stage: D1 to
+D4, the NRB (entry freed), P1 to P3, the window, the grant and I. An op
+moving between two stages in that cycle is dropped too. Rename sends no op
+younger than ``flush_age`` that was created before the flush in or after the
+cycle in which ``flush_valid`` is high. A flush wins over a cancel, a refile, a
+dispatch, a promotion and an issue of the same op in the same cycle.
+
+Units and their interfaces
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Group
+   * - Top: instances and group clocks only
+     - ``fps``
+     -
+   * - Dispatch (D1 to D4, ``now``, stall, divider-free cycle)
+     - ``fps_dispatch``
+     - 0
+   * - Ready-time table
+     - ``fps_ready_table``
+     - 1
+   * - Scoreboard
+     - ``fps_scoreboard``
+     - 1
+   * - NRB bank ``b`` (eight), with its SRAM
+     - ``fps_nrb_bank``
+     - ``b / 2``
+   * - Promotion (P1 grant, P2, P3)
+     - ``fps_promote``
+     - 3
+   * - Window, select and issue registers (P3 write, S, I)
+     - ``fps_window``
+     - 2
+   * - Result-bus calendar, one per writeback port
+     - ``fps_calendar``
+     - 2
+   * - Recovery (wakeup history, cancel, refile ports, escape)
+     - ``fps_recovery``
+     - 3
+   * - Register port (register domain)
+     - ``fps_regport``
+     - 3 in test
+   * - Counters
+     - ``fps_counters``
+     - 3
+   * - Clock and reset control
+     - ``fps_clock_ctrl``
+     - ungated clk
+   * - Wrappers
+     - ``fps_sram_32x46``, ``fps_clock_gate``, ``fps_clock_mux``, ``fps_sync``
+     -
+
+The instance names in ``fps`` are ``u_dispatch``, ``u_ready_table``,
+``u_scoreboard``, ``u_bank0`` to ``u_bank7``, ``u_promote``, ``u_window``,
+``u_calendar0`` to ``u_calendar3``, ``u_recovery``, ``u_regport``,
+``u_counters`` and ``u_clock_ctrl``. Inside them: ``u_bankN.u_sram.u_macro``
+(the SRAM), ``u_clock_ctrl.u_gate0`` to ``u_gate3`` (root gates, each holding
+``u_icg``) and ``u_clock_ctrl.u_reg_clock_mux``.
+
+Every unit has ``clk`` (its group clock) and ``rst`` (active-high synchronous
+reset from the core reset synchronizer), except the register port, which has
+the register-domain clock and reset. All units share ``fps_pkg``. Every
+flush input below is the registered pair ``flush_q`` and ``flush_age_q`` from
+the dispatch unit, valid in the cycle in which it acts. Every cancel input is
+the raw ``lsu_cancel`` port.
+
+Dispatch to NRB bank ``b`` (D4)
+  ``wr_en``, ``wr_idx[4:0]``, ``wr_stamp[6:0]``, ``wr_age[8:0]``,
+  ``wr_payload[45:0]``. Bank to dispatch: ``free_count[5:0]`` and
+  ``free_idx[4:0]`` (lowest free entry), both from the entry flops of the
+  current cycle.
+
+Dispatch to ready-time table (D2, D4)
+  Read: ``rd_tag[11:0][6:0]`` in D2, returning ``rd_stamp`` and ``rd_passed``
+  in the same cycle. Write: ``wr_en[3:0]``, ``wr_tag``, ``wr_stamp`` in D4, with
+  lane 3 winning over lane 0 on the same tag.
+
+Recovery to ready-time table
+  ``rec_wr_en[1:0]``, ``rec_wr_tag``, ``rec_wr_stamp``. A dispatch write to the
+  same tag in the same cycle wins.
+
+Scoreboard ports
+  Clear: ``d4_clr_en[3:0]``, ``d4_clr_tag`` from dispatch. Set: ``wb_valid``,
+  ``wb_tag``, ``lsu_wake_valid``, ``lsu_wake_tag`` from the ports. Cancel clear:
+  ``cancel_clr_en[1:0]``, ``cancel_clr_tag`` from recovery. Read:
+  ``rd_tag[11:0]`` from promotion in P2, returning the registered bits (the
+  promotion unit applies this cycle's bypass and cancel itself).
+
+NRB bank to promotion (P1)
+  ``offer``, ``offer_idx[4:0]``, ``offer_age[8:0]``. Promotion to bank:
+  ``grant`` (the offered entry becomes in flight and its index is the SRAM read
+  address), ``hold`` (P2 holds: read the address of the previous cycle again).
+  Bank to promotion (P2): ``rd_data[45:0]``. ``ren_in`` is high in every cycle
+  in which the bank is granted or held.
+
+Promotion to window (P3)
+  Window to promotion: ``slot_free[3:0]`` and ``slot_idx[3:0]`` (the first
+  four free entries, from the entry flops). Promotion to window, per lane:
+  ``p3_write``, ``p3_slot``, ``p3_port[1:0]``, ``p3_payload`` (46 bits),
+  ``p3_age``, ``p3_nrb_id[7:0]`` (bank in 7:5), ``p3_ready[2:0]``,
+  ``p3_mark1[1:0]``, ``p3_mark2[1:0]`` (already shifted and cancel-applied for
+  the write edge, so they are the entry's marks in the next cycle), and
+  ``p3_lat[4:0]``.
+
+Window to calendars (S, I)
+  Calendar ``p`` to window: ``busy[31:0]``, where bit ``k`` says that the slot
+  ``k`` cycles after this one is taken. Window to calendar (I): ``mark``,
+  ``mark_lat[4:0]`` for an op picked in the previous cycle with latency ``L``,
+  so the slot ``L - 1`` cycles after this one is taken. The window checks an
+  op of latency ``L`` in S against ``busy[L]`` and against the op now in I.
+
+Window to NRB banks (I)
+  ``release_en[3:0]``, ``release_id[3:0][7:0]``, one per issue port.
+
+Recovery ports
+  From window: ``hit`` (per entry, hit by a cancel and not picked),
+  ``pending[WINDOW_DEPTH-1:0]``, ``refile_dest`` and ``refile_lat`` of each
+  entry, ``full``, ``requested`` (some entry requested this cycle), and the I
+  refiles (``irefile_en[3:0]``, id, destination, latency). To window:
+  ``refile_take[WINDOW_DEPTH-1:0]`` (the entries refiled this cycle, freed at
+  the edge) and ``escape_take``. To each NRB bank: ``refile_en[3:0]``,
+  ``refile_idx[3:0][4:0]`` and one ``refile_stamp[6:0]``. Recovery keeps the
+  LSU wakeup tags of the last two cycles (``wake1``, ``wake2`` with valid bits)
+  and gives them to promotion and the scoreboard.
+
+Configuration
+  ``cfg`` (type ``cfg_t`` in ``fps_pkg``) and ``cfg_valid`` from the register
+  port's crossing, in the core domain. ``ren_stall`` stays high until
+  ``cfg_valid``.
+
+Counters
+  One-cycle event inputs: dispatched (count of ops accepted, 0 to 4),
+  promoted (0 to 4), issued per port (port 3 counts divides and store data),
+  cancelled (ops hit, 0 to ``WINDOW_DEPTH + 4``), refiled (0 to 4), flush
+  (events), stall cycle, window-full cycle.
+
+Port protocols
+--------------
+
+Rename. A lane transfers in a cycle in which ``ren_valid[g]`` is high and
+``ren_stall`` is low. Lanes of one cycle form a group, lane 0 oldest, and any
+subset of lanes may be valid. Ages increase with lane order and from group to
+group. ``ren_stall`` is a registered output. Its allowance covers every group
+in D1 to D4 and the group that arrives in the cycle in which it rises, so an
+accepted op never waits: ``ren_stall`` is high in cycle ``t + 1`` when, at cycle
+``t``, some lane pair's free entries (banks ``2g`` and ``2g + 1``) less its ops in
+D1 to D4 are fewer than six. It is also high during core reset and until the
+configuration has arrived.
+
+Issue. ``iss_valid[p]`` and ``iss_uop[48p + 47 : 48p]`` come from the issue
+registers. ``iss_uop`` per port holds operation (47:42), format (41:40),
+rounding mode (39:37), destination (36:30), sources 0, 1 and 2 (29:23, 22:16,
+15:9) and age (8:0). Store data leaves on ``lsu_std_valid``, ``lsu_std_tag``
+(its source 0) and ``lsu_std_age``, never in the same cycle as a divide on
+port 3.
+
+Writeback tags. ``wb_valid[p]`` and ``wb_tag[7p + 6 : 7p]`` announce that the
+register's value can be consumed by ops picked in this cycle. Each port
+carries the tag of the op that port issued, ``L`` cycles after its pick.
+
+LSU. ``lsu_wake_valid[p]`` and ``lsu_wake_tag[7p + 6 : 7p]`` wake a load's
+destination for picks from the next cycle. ``lsu_cancel[p]`` in cycle ``c + 2``
+cancels the wakeup of pipe ``p`` in cycle ``c``. After a cancel the LSU sends the
+wakeup again when the data is ready.
+
+Flush. ``flush_valid`` with ``flush_age`` drops every op younger than
+``flush_age``. The op with age ``flush_age`` itself is kept.
+
+Register port. In the ``reg_clk`` domain, an access transfers in the cycle in
+which ``reg_req`` and ``reg_ack`` are both high. ``reg_write``, ``reg_addr`` and
+``reg_wdata`` are held with ``reg_req`` until then. ``reg_ack`` is high for one
+cycle at a time, and ``reg_rdata`` is valid in that cycle for a read. The
+requester may start the next access in the cycle after the ack.
+
+.. list-table:: Registers (word addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields and reset value
+   * - 0x00
+     - CTRL
+     - read, write
+     - 0: counter enable, 1: window escape enable. Reset 0x3
+   * - 0x01
+     - LOAD_LAT
+     - read, write
+     - 4:0 load-hit latency (reset 4), 13:8 load-miss latency (reset 20)
+   * - 0x02
+     - DIV_LAT
+     - read, write
+     - Divider latency of formats 0 to 3 in bits 4:0, 12:8, 20:16, 28:24.
+       Reset 12, 20, 8, 28
+   * - 0x03
+     - CLASS_LAT0
+     - read, write
+     - Latency of classes 0 to 3, same layout. Reset 4, 4, 5, 6
+   * - 0x04
+     - CLASS_LAT1
+     - read, write
+     - Latency of classes 4 to 7, same layout. Reset 8, 12, 16, 3
+   * - 0x08
+     - SNAPSHOT
+     - write
+     - Any write takes a counter snapshot. Reads return 0
+   * - 0x10 to 0x1A
+     - Counters
+     - read
+     - Snapshot of: dispatched, promoted, issued on ports 0 to 3, cancelled,
+       refiled, flushes, stall cycles, window-full cycles. 32 bits, wrapping
+
+Unlisted bits read as zero. An access to an unlisted address is acknowledged,
+reads zero and writes nothing.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock and ``reg_clk`` the register port's, asynchronous to
+it. Both resets are active low and asynchronous at the port. Each goes through
+a two-stage synchronizer on its own domain's clock and then resets every
+register of that domain synchronously, because the kit's scan flops have no
+asynchronous reset.
+
+Core reset alone. Every core register returns to its reset value. ``ren_stall``
+is high during reset and until the core has received the configuration again
+from the register port. The register port withholds ``reg_ack`` while the core
+is in reset and completes the waiting access after it ends. Register reset
+alone. The register port's registers return to their reset values, ``reg_ack``
+stays low, and the reset values are sent to the core, which applies them at
+the next transfer. Both crossing handshakes are four-phase, so either side
+alone can be reset and the next transfer is clean.
+
+Configuration crossing. The register port copies its configuration into a held
+register, raises a request, and keeps the copy stable until the core's
+acknowledge returns. The core takes the copy when the synchronized request
+rises. The register port repeats this continuously, so the core has new values
+within about six ``reg_clk`` cycles of a write. Latency changes apply to ops
+picked after the core takes them. Software changes latencies only while the
+scheduler is empty, because ops in flight keep the slots that they reserved.
+
+Counter snapshot. A write to the snapshot register raises a four-phase request.
+The core copies every counter into held snapshot registers and acknowledges.
+Counter reads return the held copy. A counter read while a snapshot is in
+progress is acknowledged once it completes.
+
+Scan and the shift stagger
+--------------------------
+
+The flops are split into four groups of 22 to 27% each. Each group's clock
+passes one root clock gate, whose test enable is tied low and whose enable is
+``!scan_en | (phase == g)``. The two-bit phase counter runs on the ungated
+``clk``, has no reset, is cleared while ``scan_en`` is low and counts while it
+is high, so group 0 takes the first shift edge after ``scan_en`` rises. The
+tester must give at least one ``clk`` edge with ``scan_en`` low before the first
+shift, and can follow the phase on ``scan_phase``. With ``clk`` at 1 GHz each
+group shifts at 250 MHz, and the groups' edges are 1 ns apart. In other modes
+the root gates pass every edge. The phase counter is the only unscanned logic.
+In test mode the register domain runs on group 3's clock through the clock
+mux.
+
+Sixteen chains, four in each group, are stitched by placement. Chain ``c``
+belongs to group ``c / 4`` and runs from ``scan_in[c]`` to ``scan_out[c]``, and no
+chain leaves its group.
