@@ -1,0 +1,375 @@
+// Promotion from the NRB banks to the window
+
+module fps_promote
+  import fps_pkg::*;
+#(
+  localparam int SOURCES = 3
+) (
+  input  logic                                       clk,
+  input  logic                                       rst,
+  input  logic [3:0][LAT_W-1:0]                      div_lat,
+  input  logic [7:0][LAT_W-1:0]                      class_lat,
+
+  // Bank offers and grants (P1)
+  input  logic [BANKS-1:0]                           offer,
+  input  logic [BANKS-1:0][BANK_IDX_W-1:0]           offer_idx,
+  input  logic [BANKS-1:0][AGE_W-1:0]                offer_age,
+  output logic [BANKS-1:0]                           grant,
+  output logic [BANKS-1:0]                           hold,
+
+  // Bank read data (P2)
+  input  logic [BANKS-1:0][PAYLOAD_W-1:0]            rd_data,
+
+  // Scoreboard read (P2)
+  output logic [LANES*SOURCES-1:0][TAG_W-1:0]        sb_rd_tag,
+  input  logic [LANES*SOURCES-1:0]                   sb_rd_ready,
+
+  // Wakeups of this cycle
+  input  logic [PORTS-1:0]                           wb_valid,
+  input  logic [PORTS-1:0][TAG_W-1:0]                wb_tag,
+  input  logic [LOAD_PIPES-1:0]                      lsu_wake_valid,
+  input  logic [LOAD_PIPES-1:0][TAG_W-1:0]           lsu_wake_tag,
+  input  logic [LOAD_PIPES-1:0]                      lsu_cancel,
+
+  // Load wakeups of the last two cycles
+  input  logic [LOAD_PIPES-1:0]                      wake1_valid,
+  input  logic [LOAD_PIPES-1:0][TAG_W-1:0]           wake1_tag,
+  input  logic [LOAD_PIPES-1:0]                      wake2_valid,
+  input  logic [LOAD_PIPES-1:0][TAG_W-1:0]           wake2_tag,
+
+  // Window write (P3)
+  input  logic [LANES-1:0]                           slot_free,
+  output logic [LANES-1:0]                           p3_write,
+  output logic [LANES-1:0][1:0]                      p3_port,
+  output logic [LANES-1:0][PAYLOAD_W-1:0]            p3_payload,
+  output logic [LANES-1:0][AGE_W-1:0]                p3_age,
+  output logic [LANES-1:0][NRB_ID_W-1:0]             p3_nrb_id,
+  output logic [LANES-1:0][SOURCES-1:0]              p3_ready,
+  output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark1,
+  output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark2,
+  output logic [LANES-1:0][LAT_W-1:0]                p3_lat,
+
+  // Flush
+  input  logic                                       flush_q,
+  input  logic [AGE_W-1:0]                           flush_age_q,
+
+  // Counter event
+  output logic [2:0]                                 promoted
+);
+
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int RANK_W = $clog2(BANKS) + 1;
+
+  // Ages lie within 255 of each other, so the sign of the distance alone orders them.
+  function automatic logic is_younger(logic [AGE_W-1:0] op_age, logic [AGE_W-1:0] reference);
+    logic [AGE_W-1:0] distance;
+    distance = reference - op_age;
+    return distance[AGE_W-1];
+  endfunction
+
+  function automatic logic [TAG_W-1:0] source_tag(logic [PAYLOAD_W-1:0] payload, int source);
+    return payload[P_SRC0_LSB - source * TAG_W +: TAG_W];
+  endfunction
+
+  // P1 state
+  logic [BANK_W-1:0]                              start;
+  logic [BANKS-1:0]                               rotated_offer;
+  logic [BANKS-1:0][RANK_W-1:0]                   rank;
+  logic [BANKS-1:0]                               rotated_take;
+  logic [BANKS-1:0]                               take;
+  logic [BANKS-1:0][1:0]                          lane_of;
+  logic [LANES-1:0][BANKS-1:0]                    lane_bank;
+  logic [LANES-1:0][BANK_IDX_W-1:0]               lane_idx;
+  logic [LANES-1:0][AGE_W-1:0]                    lane_age;
+
+  // P2 state
+  logic [LANES-1:0]                               p2_valid;
+  logic [LANES-1:0][BANKS-1:0]                    p2_bank;
+  logic [LANES-1:0][BANK_IDX_W-1:0]               p2_idx;
+  logic [LANES-1:0][AGE_W-1:0]                    p2_age;
+  logic                                           p2_fresh;
+  logic                                           flush_last;
+  logic [AGE_W-1:0]                               flush_age_last;
+  logic [LANES-1:0]                               p2_late_flush;
+  logic [LANES-1:0]                               p2_flushed;
+  logic [LANES-1:0][PAYLOAD_W-1:0]                p2_payload;
+  logic [LANES-1:0][BANK_W-1:0]                   p2_bank_number;
+  logic [LANES-1:0][SOURCES-1:0]                  p2_ready;
+  logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p2_mark1;
+  logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p2_mark2;
+
+  // P3 state
+  logic [LANES-1:0]                               p3_valid;
+  logic [LANES-1:0][SOURCES-1:0]                  p3_ready_q;
+  logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_mark1_q;
+  logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_mark2_q;
+  logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_wake;
+  logic [LANES-1:0]                               p3_flushed;
+  logic [LANES-1:0]                               p3_live;
+  logic                                           p3_hold;
+  logic [LANES-1:0]                               fma;
+  logic [LANES-1:0]                               fma_turn;
+  logic                                           fma_after;
+  logic                                           fma_next;
+
+  // P3 hold
+  // A lane that the flush drops still holds the others for that cycle, which keeps the age compare off the hold path.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      p3_flushed[lane] = flush_q & is_younger(p3_age[lane], flush_age_q);
+    end
+    p3_live = p3_valid & ~p3_flushed;
+    p3_hold = |(p3_valid & ~slot_free);
+  end
+
+  // Rotate the offers to the start bank
+  always_comb begin
+    for (int position = 0; position < BANKS; position++) begin
+      rotated_offer[position] = offer[BANK_W'(position) + start];
+    end
+  end
+
+  // Count the offers ahead of each position
+  always_comb begin
+    for (int position = 0; position < BANKS; position++) begin
+      rank[position] = (position == 0) ? '0 : RANK_W'(rotated_offer[position - 1]);
+    end
+    for (int span = 1; span < BANKS; span = span * 2) begin
+      for (int position = BANKS - 1; position >= 0; position--) begin
+        if (position > span) begin
+          rank[position] = rank[position] + rank[position - span];
+        end
+      end
+    end
+    for (int position = 0; position < BANKS; position++) begin
+      rotated_take[position] = rotated_offer[position] & (rank[position] < RANK_W'(LANES));
+    end
+  end
+
+  // Take the first four offers and pack them into lanes
+  always_comb begin
+    lane_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      take[bank] = rotated_take[BANK_W'(bank) - start];
+      lane_of[bank] = rank[BANK_W'(bank) - start][1:0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_bank[lane][bank] = take[bank] & (lane_of[bank] == 2'(lane));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_idx[lane] = '0;
+      lane_age[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_idx[lane] = lane_idx[lane] | ({BANK_IDX_W{lane_bank[lane][bank]}} & offer_idx[bank]);
+        lane_age[lane] = lane_age[lane] | ({AGE_W{lane_bank[lane][bank]}} & offer_age[bank]);
+      end
+    end
+  end
+
+  assign grant = take & {BANKS{~p3_hold}};
+
+  // Hold the banks of the P2 lanes
+  // A lane dropped by the last cycle's flush is not held, because dispatch can write its freed entry in this cycle.
+  always_comb begin
+    hold = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold = hold | ({BANKS{p2_valid[lane] & ~p2_late_flush[lane]}} & p2_bank[lane]);
+    end
+    hold = hold & {BANKS{p3_hold}};
+  end
+
+  // Rotate the start every cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start <= '0;
+    end else begin
+      start <= start + 1'b1;
+    end
+  end
+
+  // Load P2 from the grants
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p2_valid <= '0;
+      p2_bank <= '0;
+      p2_idx <= '0;
+      p2_age <= '0;
+    end else if (p3_hold) begin
+      p2_valid <= p2_valid & ~p2_flushed;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        p2_valid[lane] <= |lane_bank[lane];
+        p2_bank[lane] <= lane_bank[lane];
+      end
+      p2_idx <= lane_idx;
+      p2_age <= lane_age;
+    end
+  end
+
+  // Keep the flush of the last cycle for the ops that it met in P1
+  // A granted op is checked against the flush of its grant cycle here in P2, which keeps the compare off the grant path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p2_fresh <= 1'b0;
+      flush_last <= 1'b0;
+      flush_age_last <= '0;
+    end else begin
+      p2_fresh <= ~p3_hold;
+      flush_last <= flush_q;
+      flush_age_last <= flush_age_q;
+    end
+  end
+
+  // Cross the bank data into the lanes
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      p2_late_flush[lane] = p2_fresh & flush_last & is_younger(p2_age[lane], flush_age_last);
+      p2_flushed[lane] = p2_late_flush[lane] | (flush_q & is_younger(p2_age[lane], flush_age_q));
+      p2_payload[lane] = '0;
+      p2_bank_number[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        p2_payload[lane] = p2_payload[lane] | ({PAYLOAD_W{p2_bank[lane][bank]}} & rd_data[bank]);
+        p2_bank_number[lane] = p2_bank_number[lane] | ({BANK_W{p2_bank[lane][bank]}} & BANK_W'(bank));
+      end
+    end
+  end
+
+  // Look up the sources with this cycle's bypass
+  // A scoreboard bit set by the load wakeup of two cycles ago is ignored in the cycle of its cancel.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        logic [TAG_W-1:0] tag;
+        logic             used;
+        logic             scoreboard;
+        logic             written;
+        logic             cancelled;
+        tag = source_tag(p2_payload[lane], source);
+        used = p2_payload[lane][P_SVALID_LSB + source];
+        sb_rd_tag[lane * SOURCES + source] = tag;
+        scoreboard = sb_rd_ready[lane * SOURCES + source];
+        written = 1'b0;
+        cancelled = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+          written = written | (wb_valid[port] & (wb_tag[port] == tag));
+        end
+        for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
+          p2_mark1[lane][source][pipe] = used & lsu_wake_valid[pipe] & (lsu_wake_tag[pipe] == tag);
+          p2_mark2[lane][source][pipe] = used & scoreboard & wake1_valid[pipe] & (wake1_tag[pipe] == tag);
+          cancelled = cancelled | (lsu_cancel[pipe] & wake2_valid[pipe] & (wake2_tag[pipe] == tag));
+        end
+        p2_ready[lane][source] = ~used | written | (|p2_mark1[lane][source]) | (scoreboard & ~cancelled);
+      end
+    end
+  end
+
+  // Compare the P3 sources with this cycle's wakeups
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      p3_mark1[lane] = '0;
+      p3_mark2[lane] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        logic [TAG_W-1:0] tag;
+        logic             used;
+        logic             written;
+        logic             cancelled;
+        tag = source_tag(p3_payload[lane], source);
+        used = p3_payload[lane][P_SVALID_LSB + source];
+        written = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+          written = written | (wb_valid[port] & (wb_tag[port] == tag));
+        end
+        for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
+          p3_wake[lane][source][pipe] = used & lsu_wake_valid[pipe] & (lsu_wake_tag[pipe] == tag);
+        end
+        cancelled = |(p3_mark2_q[lane][source] & lsu_cancel);
+        p3_ready[lane][source] = (p3_ready_q[lane][source] & ~cancelled) | written | (|p3_wake[lane][source]);
+        p3_mark1[lane] = p3_mark1[lane] | p3_wake[lane][source];
+        p3_mark2[lane] = p3_mark2[lane] | p3_mark1_q[lane][source];
+      end
+    end
+  end
+
+  // Load P3 from P2, or hold it and age its marks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p3_valid <= '0;
+      p3_payload <= '0;
+      p3_age <= '0;
+      p3_nrb_id <= '0;
+      p3_ready_q <= '0;
+      p3_mark1_q <= '0;
+      p3_mark2_q <= '0;
+    end else if (p3_hold) begin
+      p3_valid <= p3_live;
+      p3_ready_q <= p3_ready;
+      p3_mark1_q <= p3_wake;
+      p3_mark2_q <= p3_mark1_q;
+    end else begin
+      p3_valid <= p2_valid & ~p2_flushed;
+      p3_payload <= p2_payload;
+      p3_age <= p2_age;
+      for (int lane = 0; lane < LANES; lane++) begin
+        p3_nrb_id[lane] <= {p2_bank_number[lane], p2_idx[lane]};
+      end
+      p3_ready_q <= p2_ready;
+      p3_mark1_q <= p2_mark1;
+      p3_mark2_q <= p2_mark2;
+    end
+  end
+
+  // Write the window
+  assign p3_write = p3_live & {LANES{~p3_hold}};
+
+  // Alternate the FMA ports across lanes and cycles
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fma[lane] = p3_live[lane] & (p3_payload[lane][P_OP_LSB + 3 +: 3] == CLASS_FMA);
+    end
+    fma_after = fma_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fma_turn[lane] = fma_after;
+      fma_after = fma_after ^ fma[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fma_next <= 1'b0;
+    end else if (!p3_hold) begin
+      fma_next <= fma_after;
+    end
+  end
+
+  // Choose the port and latency
+  // Store data has no latency, so it gets zero.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] op_class;
+      op_class = p3_payload[lane][P_OP_LSB + 3 +: 3];
+      if (op_class == CLASS_FMA) begin
+        p3_port[lane] = {1'b0, fma_turn[lane]};
+      end else if (op_class == CLASS_DIV || op_class == CLASS_STD) begin
+        p3_port[lane] = 2'd3;
+      end else begin
+        p3_port[lane] = 2'd2;
+      end
+      if (op_class == CLASS_DIV) begin
+        p3_lat[lane] = div_lat[p3_payload[lane][P_FMT_LSB +: 2]];
+      end else if (op_class == CLASS_STD) begin
+        p3_lat[lane] = '0;
+      end else begin
+        p3_lat[lane] = class_lat[p3_payload[lane][P_CLASS_LSB +: 3]];
+      end
+    end
+  end
+
+  // Count the promotions
+  always_comb begin
+    promoted = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      promoted = promoted + 3'(p3_write[lane]);
+    end
+  end
+
+endmodule
