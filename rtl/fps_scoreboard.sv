@@ -1,0 +1,80 @@
+// Register scoreboard
+
+module fps_scoreboard
+  import fps_pkg::*;
+#(
+  localparam int READS = 12,
+  localparam int CANCEL_CLEARS = 2
+) (
+  input  logic                                  clk,
+  input  logic                                  rst,
+
+  // Dispatch clears (D4)
+  input  logic [LANES-1:0]                      d4_clr_en,
+  input  logic [LANES-1:0][TAG_W-1:0]           d4_clr_tag,
+
+  // Wakeups
+  input  logic [PORTS-1:0]                      wb_valid,
+  input  logic [PORTS-1:0][TAG_W-1:0]           wb_tag,
+  input  logic [LOAD_PIPES-1:0]                 lsu_wake_valid,
+  input  logic [LOAD_PIPES-1:0][TAG_W-1:0]      lsu_wake_tag,
+
+  // Cancel clears from recovery
+  input  logic [CANCEL_CLEARS-1:0]              cancel_clr_en,
+  input  logic [CANCEL_CLEARS-1:0][TAG_W-1:0]   cancel_clr_tag,
+
+  // Promotion reads (P2)
+  input  logic [READS-1:0][TAG_W-1:0]           rd_tag,
+  output logic [READS-1:0]                      rd_ready
+);
+
+  logic [REGS-1:0] ready;
+  logic [REGS-1:0] set;
+  logic [REGS-1:0] cancel_clear;
+  logic [REGS-1:0] dispatch_clear;
+
+  // Decode the ports
+  always_comb begin
+    set = '0;
+    cancel_clear = '0;
+    dispatch_clear = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (wb_valid[port]) begin
+        set[wb_tag[port]] = 1'b1;
+      end
+    end
+    for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
+      if (lsu_wake_valid[pipe]) begin
+        set[lsu_wake_tag[pipe]] = 1'b1;
+      end
+    end
+    for (int port = 0; port < CANCEL_CLEARS; port++) begin
+      if (cancel_clr_en[port]) begin
+        cancel_clear[cancel_clr_tag[port]] = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (d4_clr_en[lane]) begin
+        dispatch_clear[d4_clr_tag[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // Update the bits
+  // A wakeup in the cancel cycle is a new one and sets the bit. A clear at D4 means the register was reallocated and wins.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= '1;
+    end else begin
+      ready <= ((ready & ~cancel_clear) | set) & ~dispatch_clear;
+    end
+  end
+
+  // Read ports
+  always_comb begin
+    for (int port = 0; port < READS; port++) begin
+      rd_ready[port] = ready[rd_tag[port]];
+    end
+  end
+
+endmodule
