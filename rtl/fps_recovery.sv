@@ -1,0 +1,370 @@
+// Load-miss recovery, refile ports and window escape
+
+module fps_recovery
+  import fps_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 16,
+  localparam int CANCEL_W = $clog2(WINDOW_DEPTH + PORTS + 1)
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // Core state
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [STAMP_W-1:0] now,
+  input  logic flush_q,
+  input  logic [AGE_W-1:0] flush_age_q,
+
+  // Load-store unit
+  input  logic [LOAD_PIPES-1:0] lsu_wake_valid,
+  input  logic [LOAD_PIPES-1:0][TAG_W-1:0] lsu_wake_tag,
+  input  logic [LOAD_PIPES-1:0] lsu_cancel,
+
+  // Wakeup history
+  output logic [LOAD_PIPES-1:0] wake1_valid,
+  output logic [LOAD_PIPES-1:0][TAG_W-1:0] wake1_tag,
+  output logic [LOAD_PIPES-1:0] wake2_valid,
+  output logic [LOAD_PIPES-1:0][TAG_W-1:0] wake2_tag,
+
+  // Scoreboard
+  output logic [LOAD_PIPES-1:0] cancel_clr_en,
+  output logic [LOAD_PIPES-1:0][TAG_W-1:0] cancel_clr_tag,
+
+  // Window entries
+  input  logic [WINDOW_DEPTH-1:0] hit,
+  input  logic [WINDOW_DEPTH-1:0] pending,
+  input  logic [WINDOW_DEPTH-1:0][NRB_ID_W-1:0] refile_id,
+  input  logic [WINDOW_DEPTH-1:0][TAG_W-1:0] refile_dest,
+  input  logic [WINDOW_DEPTH-1:0] refile_dest_valid,
+  input  logic [WINDOW_DEPTH-1:0][LAT_W-1:0] refile_lat,
+  input  logic [WINDOW_DEPTH-1:0] youngest,
+  input  logic full,
+  input  logic requested,
+  output logic [WINDOW_DEPTH-1:0] refile_take,
+  output logic escape_arm,
+  output logic escape_take,
+
+  // Window, I stage
+  input  logic [PORTS-1:0] irefile_en,
+  input  logic [PORTS-1:0][NRB_ID_W-1:0] irefile_id,
+  input  logic [PORTS-1:0][TAG_W-1:0] irefile_dest,
+  input  logic [PORTS-1:0] irefile_dest_valid,
+  input  logic [PORTS-1:0][LAT_W-1:0] irefile_lat,
+  input  logic [PORTS-1:0][AGE_W-1:0] irefile_age,
+
+  // NRB banks
+  output logic [BANKS-1:0][PORTS-1:0] refile_en,
+  output logic [PORTS-1:0][BANK_IDX_W-1:0] refile_idx,
+  output logic [STAMP_W-1:0] refile_stamp,
+
+  // Ready-time table
+  output logic [1:0] rec_wr_en,
+  output logic [1:0][TAG_W-1:0] rec_wr_tag,
+  output logic [1:0][STAMP_W-1:0] rec_wr_stamp,
+
+  // Counters
+  output logic [CANCEL_W-1:0] cancelled,
+  output logic [2:0] refiled
+);
+
+  localparam int BANK_W = NRB_ID_W - BANK_IDX_W;
+
+  // Compare ages modulo 512
+  function automatic logic younger(input logic [AGE_W-1:0] a, input logic [AGE_W-1:0] b);
+    logic [AGE_W-1:0] difference;
+    difference = a - b;
+    return !difference[AGE_W-1] && (difference != '0);
+  endfunction
+
+  // Add two thermometer counts, saturating at four
+  function automatic logic [3:0] count_sum(input logic [3:0] a, input logic [3:0] b);
+    logic [3:0] sum;
+    sum[0] = a[0] | b[0];
+    sum[1] = a[1] | b[1] | (a[0] & b[0]);
+    sum[2] = a[2] | b[2] | (a[0] & b[1]) | (a[1] & b[0]);
+    sum[3] = a[3] | b[3] | (a[0] & b[2]) | (a[1] & b[1]) | (a[2] & b[0]);
+    return sum;
+  endfunction
+
+  // Find the first four set bits by prefix counts
+  function automatic logic [3:0][WINDOW_DEPTH-1:0] first_four(input logic [WINDOW_DEPTH-1:0] bits);
+    logic [WINDOW_DEPTH-1:0] earlier;
+    logic [WINDOW_DEPTH-1:0][3:0] below;
+    logic [WINDOW_DEPTH-1:0][3:0] stage;
+    logic [3:0][WINDOW_DEPTH-1:0] onehot;
+    earlier = bits << 1;
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      below[e] = {3'b000, earlier[e]};
+    end
+    for (int shift = 1; shift < WINDOW_DEPTH; shift = shift * 2) begin
+      stage = below;
+      for (int e = shift; e < WINDOW_DEPTH; e++) begin
+        stage[e] = count_sum(below[e - shift], below[e]);
+      end
+      below = stage;
+    end
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      onehot[0][e] = bits[e] & !below[e][0];
+      onehot[1][e] = bits[e] & below[e][0] & !below[e][1];
+      onehot[2][e] = bits[e] & below[e][1] & !below[e][2];
+      onehot[3][e] = bits[e] & below[e][2] & !below[e][3];
+    end
+    return onehot;
+  endfunction
+
+  // Count ones by a balanced tree
+  function automatic logic [CANCEL_W-1:0] count_ones(input logic [WINDOW_DEPTH+PORTS-1:0] bits);
+    logic [WINDOW_DEPTH+PORTS-1:0][CANCEL_W-1:0] sum;
+    for (int i = 0; i < WINDOW_DEPTH + PORTS; i++) begin
+      sum[i] = CANCEL_W'(bits[i]);
+    end
+    for (int span = 1; span < WINDOW_DEPTH + PORTS; span = span * 2) begin
+      for (int i = 0; i + span < WINDOW_DEPTH + PORTS; i = i + 2 * span) begin
+        sum[i] = sum[i] + sum[i + span];
+      end
+    end
+    return sum[0];
+  endfunction
+
+  // Keep two cycles of LSU wakeups
+  logic [LOAD_PIPES-1:0] wake1_valid_q;
+  logic [LOAD_PIPES-1:0][TAG_W-1:0] wake1_tag_q;
+  logic [LOAD_PIPES-1:0] wake2_valid_q;
+  logic [LOAD_PIPES-1:0][TAG_W-1:0] wake2_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wake1_valid_q <= '0;
+      wake2_valid_q <= '0;
+    end else begin
+      wake1_valid_q <= lsu_wake_valid;
+      wake2_valid_q <= wake1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wake1_tag_q <= lsu_wake_tag;
+    wake2_tag_q <= wake1_tag_q;
+  end
+
+  assign wake1_valid = wake1_valid_q;
+  assign wake1_tag = wake1_tag_q;
+  assign wake2_valid = wake2_valid_q;
+  assign wake2_tag = wake2_tag_q;
+
+  // Clear cancelled wakeups in the scoreboard
+  logic [LOAD_PIPES-1:0] miss;
+
+  assign miss = lsu_cancel & wake2_valid_q;
+  assign cancel_clr_en = miss;
+  assign cancel_clr_tag = wake2_tag_q;
+
+  // Hold I-stage refiles one cycle
+  // The late cancel then reaches only these flops, and every refile port is driven from flops.
+  logic [PORTS-1:0] irefile_q;
+  logic [PORTS-1:0][NRB_ID_W-1:0] irefile_id_q;
+  logic [PORTS-1:0][TAG_W-1:0] irefile_dest_q;
+  logic [PORTS-1:0] irefile_dest_valid_q;
+  logic [PORTS-1:0][LAT_W-1:0] irefile_lat_q;
+  logic [PORTS-1:0][AGE_W-1:0] irefile_age_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irefile_q <= '0;
+    end else begin
+      irefile_q <= irefile_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    irefile_id_q <= irefile_id;
+    irefile_dest_q <= irefile_dest;
+    irefile_dest_valid_q <= irefile_dest_valid;
+    irefile_lat_q <= irefile_lat;
+    irefile_age_q <= irefile_age;
+  end
+
+  // Drop held refiles that a flush reaches
+  logic [PORTS-1:0] irefile_live;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      irefile_live[p] = irefile_q[p] & !(flush_q & younger(irefile_age_q[p], flush_age_q));
+    end
+  end
+
+  // Time the window escape
+  // The escape waits for a cycle without other refiles and then takes port 0, so it is known from flops.
+  logic [2:0] idle_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || escape_take || !full || requested) begin
+      idle_q <= '0;
+    end else if (!idle_q[2]) begin
+      idle_q <= idle_q + 3'd1;
+    end
+  end
+
+  assign escape_arm = cfg.escape_en & idle_q[2];
+  assign escape_take = escape_arm & full & !(|pending) & !(|irefile_q) & !flush_q;
+
+  // Fill the ports left free with pending entries
+  logic [3:0][WINDOW_DEPTH-1:0] pending_rank;
+  logic [PORTS-1:0] port_free;
+  logic [PORTS-1:0][1:0] free_before;
+  logic [PORTS-1:0][WINDOW_DEPTH-1:0] port_entry;
+
+  always_comb begin
+    pending_rank = first_four(pending);
+    port_free = ~irefile_live;
+    for (int q = 0; q < PORTS; q++) begin
+      free_before[q] = 2'd0;
+      for (int j = 0; j < q; j++) begin
+        free_before[q] = free_before[q] + 2'(port_free[j]);
+      end
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      port_entry[q] = pending_rank[free_before[q]] & {WINDOW_DEPTH{port_free[q]}};
+    end
+    port_entry[0] = port_entry[0] | (youngest & {WINDOW_DEPTH{escape_take}});
+    refile_take = '0;
+    for (int q = 0; q < PORTS; q++) begin
+      refile_take = refile_take | port_entry[q];
+    end
+  end
+
+  // Gather refile port contents
+  logic [PORTS-1:0] port_used;
+  logic [PORTS-1:0][NRB_ID_W-1:0] port_id;
+  logic [PORTS-1:0][TAG_W-1:0] port_dest;
+  logic [PORTS-1:0] port_dest_valid;
+  logic [PORTS-1:0][LAT_W-1:0] port_lat;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      port_used[q] = irefile_live[q] | (|port_entry[q]);
+      port_id[q] = {NRB_ID_W{irefile_live[q]}} & irefile_id_q[q];
+      port_dest[q] = {TAG_W{irefile_live[q]}} & irefile_dest_q[q];
+      port_dest_valid[q] = irefile_live[q] & irefile_dest_valid_q[q];
+      port_lat[q] = {LAT_W{irefile_live[q]}} & irefile_lat_q[q];
+      for (int e = 0; e < WINDOW_DEPTH; e++) begin
+        port_id[q] = port_id[q] | ({NRB_ID_W{port_entry[q][e]}} & refile_id[e]);
+        port_dest[q] = port_dest[q] | ({TAG_W{port_entry[q][e]}} & refile_dest[e]);
+        port_dest_valid[q] = port_dest_valid[q] | (port_entry[q][e] & refile_dest_valid[e]);
+        port_lat[q] = port_lat[q] | ({LAT_W{port_entry[q][e]}} & refile_lat[e]);
+      end
+    end
+  end
+
+  // Refile at now + load_miss, never before now + 1
+  logic [MISS_W-1:0] miss_ahead;
+
+  always_comb begin
+    miss_ahead = cfg.load_miss | MISS_W'(cfg.load_miss == '0);
+    refile_stamp = now + STAMP_W'(miss_ahead);
+    for (int q = 0; q < PORTS; q++) begin
+      refile_idx[q] = port_id[q][BANK_IDX_W-1:0];
+      for (int b = 0; b < BANKS; b++) begin
+        refile_en[b][q] = port_used[q] & (port_id[q][NRB_ID_W-1:BANK_IDX_W] == BANK_W'(b));
+      end
+    end
+  end
+
+  // Stamp refiled destinations, clamped to now + 63
+  logic [STAMP_W-1:0] horizon_stamp;
+  logic [PORTS-1:0][STAMP_W-1:0] port_ahead;
+  logic [PORTS-1:0][STAMP_W-1:0] port_stamp;
+
+  always_comb begin
+    horizon_stamp = now + STAMP_W'(MAX_AHEAD);
+    for (int q = 0; q < PORTS; q++) begin
+      port_ahead[q] = STAMP_W'(miss_ahead) + STAMP_W'(port_lat[q]);
+      port_stamp[q] = (port_ahead[q] > STAMP_W'(MAX_AHEAD)) ? horizon_stamp : refile_stamp + STAMP_W'(port_lat[q]);
+    end
+  end
+
+  // Take the first two destinations in port order
+  logic [PORTS-1:0] dest_write;
+  logic [1:0] dest_found;
+  logic [1:0][TAG_W-1:0] dest_tag;
+  logic [1:0][STAMP_W-1:0] dest_stamp;
+
+  always_comb begin
+    dest_write = port_used & port_dest_valid;
+    dest_found = '0;
+    dest_tag = '0;
+    dest_stamp = '0;
+    for (int q = PORTS - 1; q >= 0; q--) begin
+      if (dest_write[q]) begin
+        dest_found[1] = dest_found[0];
+        dest_tag[1] = dest_tag[0];
+        dest_stamp[1] = dest_stamp[0];
+        dest_found[0] = 1'b1;
+        dest_tag[0] = port_dest[q];
+        dest_stamp[0] = port_stamp[q];
+      end
+    end
+  end
+
+  // Order table writes with missed loads first
+  logic [1:0] table_en;
+  logic [1:0][TAG_W-1:0] table_tag;
+  logic [1:0][STAMP_W-1:0] table_stamp;
+
+  always_comb begin
+    table_en[0] = miss[0] | miss[1] | dest_found[0];
+    table_en[1] = (miss[0] & miss[1]) | ((miss[0] | miss[1]) & dest_found[0]) | dest_found[1];
+    if (miss[0]) begin
+      table_tag[0] = wake2_tag_q[0];
+      table_stamp[0] = refile_stamp;
+    end else if (miss[1]) begin
+      table_tag[0] = wake2_tag_q[1];
+      table_stamp[0] = refile_stamp;
+    end else begin
+      table_tag[0] = dest_tag[0];
+      table_stamp[0] = dest_stamp[0];
+    end
+    if (miss[0] & miss[1]) begin
+      table_tag[1] = wake2_tag_q[1];
+      table_stamp[1] = refile_stamp;
+    end else if (miss[0] | miss[1]) begin
+      table_tag[1] = dest_tag[0];
+      table_stamp[1] = dest_stamp[0];
+    end else begin
+      table_tag[1] = dest_tag[1];
+      table_stamp[1] = dest_stamp[1];
+    end
+  end
+
+  // Register the table writes
+  // The table lies across the floorplan, so its recovery writes leave from flops one cycle later.
+  logic [1:0] rec_wr_en_q;
+  logic [1:0][TAG_W-1:0] rec_wr_tag_q;
+  logic [1:0][STAMP_W-1:0] rec_wr_stamp_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_wr_en_q <= '0;
+    end else begin
+      rec_wr_en_q <= table_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec_wr_tag_q <= table_tag;
+    rec_wr_stamp_q <= table_stamp;
+  end
+
+  assign rec_wr_en = rec_wr_en_q;
+  assign rec_wr_tag = rec_wr_tag_q;
+  assign rec_wr_stamp = rec_wr_stamp_q;
+
+  // Count cancelled and refiled ops
+  always_comb begin
+    cancelled = count_ones({hit, irefile_q});
+    refiled = 3'(port_used[0]) + 3'(port_used[1]) + 3'(port_used[2]) + 3'(port_used[3]);
+  end
+
+endmodule
