@@ -146,9 +146,9 @@ Pipeline
      - Wakeup compare with the four ``wb_`` tags, per-port oldest-ready pick
        qualified by the calendar and the divider, registered one-hot grant
    * - I
-     - The grant selects the payload into the issue registers, writes the
-       calendar and releases the NRB entry. ``iss_`` and ``lsu_std_`` come
-       straight from the issue registers in the next cycle
+     - The grant selects the payload into the issue registers and writes the
+       calendar. ``iss_`` and ``lsu_std_`` come straight from the issue
+       registers in the next cycle, in which the NRB entry is released
 
 Prediction (D2, D3)
 ~~~~~~~~~~~~~~~~~~~
@@ -206,7 +206,10 @@ and are used for prediction alone. A scoreboard bit is cleared at D4 for each
 destination that is dispatched (loads included), set by each ``wb_`` tag and
 each LSU wakeup, and cleared again by a load cancel for the tag that the
 cancelled wakeup set. When one bit is cleared by D4 and set by a wakeup in the
-same cycle, the clear wins (the register was reallocated).
+same cycle, the clear wins (the register was reallocated). When a cancel clear
+and a wakeup set meet on one bit, the set wins, because it is the newer
+wakeup. A register has one producer in flight, so its tag is announced either
+on ``wb_`` or by an LSU wakeup, never both. After reset every bit is set.
 
 Window and select (P3, S, I)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,24 +251,32 @@ In the cancel cycle the unregistered ``lsu_cancel`` acts on every stage:
   refile-pending. A hit entry that is picked is freed as usual, and its grant
   is registered with a cancel flag, so that it is refiled in I.
 * I: a hit op, or one whose grant carries the cancel flag, does not load the
-  issue registers, marks no calendar slot, releases no divider, and is
-  refiled.
+  issue registers, marks no calendar slot, frees the divider if it is a
+  divide, and is refiled.
 * Scoreboard: the bit that the wakeup set is cleared. Ready-time table: the
   missed load's destination is written at ``now + load_miss``.
 
-A refile rewrites the op's NRB entry at stamp ``now + load_miss`` and clears
-in flight and due. The NRB has four refile ports. I-stage refiles take them
-first, then refile-pending window entries in entry order, each freed when it
-is refiled. The ready-time table takes two recovery writes a cycle: the missed
-loads' destinations first, then the destinations of refiled ops at their new
-issue cycle plus latency, in refile port order. A refiled op whose
+A refile rewrites the op's NRB entry at stamp ``now + load_miss`` (at least
+``now + 1``) and clears in flight and due. The NRB has four refile ports, and
+their requests are registered, so a bank rewrites the entry one cycle after
+the refile is decided. I-stage refiles are held for one cycle and take the
+ports first, the one of issue port ``p`` on refile port ``p``. Refile-pending
+window entries fill the free ports in entry order, each freed from the window
+when it is taken. A refile that a flush reaches while it is held is dropped,
+and the flush frees the entry. The ready-time table takes two recovery writes a cycle, from registers, one
+cycle after they are decided: the missed loads' destinations first, then the
+destinations of refiled ops at ``now + load_miss + L`` (clamped to
+``now + 63``), in refile port order. On one tag, recovery port 1 wins over
+port 0. A refiled op whose
 destination finds no write port that cycle updates no prediction. This costs
 only prediction accuracy, because readiness comes from the scoreboard.
 
 Window escape. When the window has no free slot and no entry has requested a
-port for four cycles, the youngest entry that is not refile-pending is refiled
-at ``now + load_miss``, so ops promoted on a stale prediction can never block
-their producers. The escape is enabled by the control register.
+port for four cycles, the youngest entry that is not refile-pending stops
+requesting and is refiled at ``now + load_miss`` on refile port 0, once the
+window is still full and no other refile is waiting. Ops promoted on a stale
+prediction can therefore never block their producers. The escape is enabled
+by the control register.
 
 Flush
 -----
@@ -273,9 +284,12 @@ Flush
 ``flush_valid`` and ``flush_age`` are registered at the west edge. In the next
 cycle every op younger than ``flush_age`` is dropped from every stage: D1 to
 D4, the NRB (entry freed), P1 to P3, the window, the grant and I. An op
-moving between two stages in that cycle is dropped too. Rename sends no op
-younger than ``flush_age`` that was created before the flush in or after the
-cycle in which ``flush_valid`` is high. A flush wins over a cancel, a refile, a
+moving between two stages in that cycle is dropped too, and a held P2 lane
+that is dropped is no longer read from its bank. Ops accepted from rename in
+the cycle in which ``flush_valid`` is high are in D1 when the flush acts, so
+they are dropped if they are younger. Rename sends the ops that follow the
+flush from the next cycle on. Ops already on ``iss_`` or ``lsu_std_`` are not
+recalled. A flush wins over a cancel, a refile, a
 dispatch, a promotion and an issue of the same op in the same cycle.
 
 Units and their interfaces
@@ -499,14 +513,24 @@ a two-stage synchronizer on its own domain's clock and then resets every
 register of that domain synchronously, because the kit's scan flops have no
 asynchronous reset.
 
-Core reset alone. Every core register returns to its reset value. ``ren_stall``
+Core reset alone. Every control register of the core returns to its reset
+value. Data registers that are always written before they are read (payloads,
+ages, tags, the age matrix, the issue data) have no reset, so ``iss_uop`` and
+``lsu_std_tag`` are unknown until their first issue, while ``iss_valid`` and
+``lsu_std_valid`` are low. The configuration in the core returns to the reset
+values, the scoreboard to all ready, the ready-time table to all passed, and
+the counters and their snapshot to zero. ``ren_stall``
 is high during reset and until the core has received the configuration again
 from the register port. The register port withholds ``reg_ack`` while the core
 is in reset and completes the waiting access after it ends. Register reset
 alone. The register port's registers return to their reset values, ``reg_ack``
 stays low, and the reset values are sent to the core, which applies them at
 the next transfer. Both crossing handshakes are four-phase, so either side
-alone can be reset and the next transfer is clean.
+alone can be reset and the next transfer is clean. The core reset
+synchronizer runs on group 0's clock, and its output, like the register
+reset synchronizer's, comes straight from a flop. ``test_mode`` changes only
+while ``reg_rst_n`` is low, because the register-domain clock mux is a plain
+AND-OR gate and can glitch.
 
 Configuration crossing. The register port copies its configuration into a held
 register, raises a request, and keeps the copy stable until the core's
@@ -518,8 +542,12 @@ scheduler is empty, because ops in flight keep the slots that they reserved.
 
 Counter snapshot. A write to the snapshot register raises a four-phase request.
 The core copies every counter into held snapshot registers and acknowledges.
-Counter reads return the held copy. A counter read while a snapshot is in
-progress is acknowledged once it completes.
+Counter reads return the held copy. A counter read or a snapshot write while a
+snapshot is in progress is acknowledged once it completes. Other accesses are
+not held back. The register port registers its inputs, so an access is
+acknowledged two ``reg_clk`` cycles after ``reg_req`` rises at the earliest,
+and a write's acknowledge carries ``reg_rdata`` of zero. Counters take their
+events through a register, so a count lags its event by one cycle.
 
 Scan and the shift stagger
 --------------------------

@@ -1,0 +1,303 @@
+argenteuil-fps floorplan and clocking
+=====================================
+
+The block is built flat in ASAP7. Ops flow from north to south. Rename enters
+on the north edge, the NRB with its eight SRAMs fills the middle, and the
+window, select and issue registers sit along the south edge, next to the FP
+execution cluster. The LSU is to the east, and the flush, the register port,
+the clocks, the resets and the scan ports come in from the west.
+
+Outline
+-------
+
+The core is a 3:2 rectangle, wide side north and south, at 48% starting
+utilization. The sizes below are the plan's estimate. The first synthesis
+replaces the cell area, and the outline is frozen from it at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Area
+   * - Scan flops
+     - About 9,000 ``SDFHx1`` at 0.365 um2 (1.35 x 0.27 um)
+     - About 3,300 um2
+   * - Other cells
+     - About 40,000
+     - About 3,300 um2
+   * - SRAMs
+     - Eight ``fakeregfile_32x46`` at 6.08 x 16.8 um
+     - 817 um2
+   * - Total
+     -
+     - About 7,420 um2
+
+At 48% the core needs 7,420 / 0.48 = 15,450 um2. With a 3:2 aspect the width
+is the square root of 1.5 x 15,450, which gives a core of about 152 x 101 um,
+or about 375 rows of 0.27 um.
+
+Bands
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - North
+     - About 25% (25 um)
+     - Rename pins and D1 registers, lane 0 west to lane 3 east, D2 to D4
+       and the ready-time table
+   * - Middle
+     - About 45% (46 um)
+     - Four SRAM pairs, each bank's entry flops and pick logic, and the hold
+       buffers of the SRAM inputs
+   * - South
+     - About 30% (30 um)
+     - Promotion crossbar and scoreboard, window and select toward the east,
+       calendars, issue registers along the south edge, recovery in the
+       south-east and the register port in the south-west
+
+The scoreboard sits in the south band, because its twelve P2 lookups and its
+``wb_`` and LSU sets start there, while the D4 clears from the north are
+registered.
+
+The middle band is split into four columns of 38 um, one for each rename
+lane. Column ``g`` holds SRAM pair ``g`` (banks ``2g`` and ``2g + 1``). A
+column has about 1,530 um2 of rows once its SRAM pair is taken out. The
+pair's entry flops (2 banks x 32 entries x 19 bits, about 1,220 flops) need
+about 440 um2 of that, which leaves room for the pick logic and the hold
+buffers.
+
+SRAMs
+-----
+
+Each pair stands back to back in the middle of its column. Bank ``2g`` is
+placed at R0 with its pins facing west, and bank ``2g + 1`` at MY with its
+pins facing east, so each bank's pin edge faces its entry flops. A pair
+is 12.2 um wide and 16.8 um tall, which leaves channels of about 26 um
+between pairs against the required 14 um. Keep rows free beside each pin
+edge for the hold buffers that the SRAM inputs need at the fast corner
+(about 50 ps, which is about five buffers an input).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``ren_``, lane 0 at the west end to lane 3 at the east end
+     - 225
+   * - South
+     - ``iss_`` and ``wb_``
+     - 228
+   * - East
+     - ``lsu_``
+     - 35
+   * - West
+     - ``flush_``, ``reg_``, ``clk``, ``rst_n``, ``test_mode`` and ``scan_``
+     - 125
+
+Pins are on M5 on the north and south edges and on M4 on the east and west
+edges. Each lane's 56 rename pins lie over its 38 um column. The ``lsu_std_`` issue
+registers sit at the east edge rather than with the other issue registers,
+because their output share is only 35%.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1
+     - Along the rows
+     - Rails
+   * - M5
+     - Vertical
+     - Straps over the core, and over each SRAM to reach its M4 power strips
+   * - M6
+     - Horizontal
+     - Straps
+   * - M7
+     - Vertical
+     - Sparse straps, so that M7 stays free for signals
+   * - M8
+     - Horizontal
+     - Mesh
+   * - M9
+     - Vertical
+     - Mesh under the bumps
+
+Signals route on M1 to M7. The bumps are on a 50 um pitch with VDD and VSS
+alternating in a checkerboard, so the block lies under about six bumps, three
+of each rail. Sign-off takes the bumps as source points on M9.
+
+The limit is 3% static drop per rail at 1.25 times the power of each
+workload. Static drop scales with current, so the limit at the measured power
+is 3% / 1.25 = 2.4%. The block has no grid level between it and the bumps,
+so it takes the whole 2.4%. The two workloads are the bench's sustained
+full-rate run with 1.5 mW per SRAM, and scan shift with half the flops
+toggling and 0.2 mW per SRAM.
+
+Timing budgets
+--------------
+
+The budgets hold at SS, 0.63 V and 100 C. The usable delay of a path is its
+share of the 1,176 ps cycle, less the 35 ps setup uncertainty and the capture
+flop's setup, divided by 1.05 for the late derate, less the skew between
+group clock trees.
+
+* The capture flop's setup is taken as 30 ps. That is the kit's ``SDFHx1``
+  at SS with data and clock slews of up to 40 ps (23 to 30 ps in LVT).
+* The skew allowance between group trees is 20 ps. A port path pays it too,
+  because port budgets count from the mean clock arrival, which a single
+  group's tree can miss by up to that amount.
+* An output path ends at the pin, so it has no setup term inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Share
+     - Less uncertainty and setup
+     - Divided by 1.05
+     - Less skew
+     - Usable
+     - Logic
+   * - ``wb_tag`` in, compare, ready, pick, registered grant
+     - 60%, 706 ps
+     - 641 ps
+     - 610 ps
+     - 20 ps
+     - 590 ps
+     - About 515 ps. Each tag drives ``3 x WINDOW_DEPTH`` comparators
+   * - ``lsu_wake_tag`` in, compare, ready flop
+     - 35%, 412 ps
+     - 347 ps
+     - 330 ps
+     - 20 ps
+     - 310 ps
+     - Fits only with SLVT on this path
+   * - SRAM ``rclk`` to P2 register
+     - 100%, 1,176 ps
+     - 1,111 ps
+     - 1,058 ps
+     - 20 ps
+     - 1,038 ps
+     - 300 ps read, which leaves 738 ps for the crossbar and bypass. Estimate
+   * - D3 flattened chain
+     - 100%, 1,176 ps
+     - 1,111 ps
+     - 1,058 ps
+     - none (one tree)
+     - 1,058 ps
+     - About 450 ps
+   * - ``iss_`` out
+     - 60%, 706 ps
+     - 671 ps
+     - 639 ps
+     - 20 ps
+     - 619 ps
+     - Flop at the pin
+   * - ``lsu_std_`` out
+     - 35%, 412 ps
+     - 377 ps
+     - 359 ps
+     - 20 ps
+     - 339 ps
+     - Flop at the pin
+   * - ``ren_stall`` out
+     - 55%, 647 ps
+     - 612 ps
+     - 583 ps
+     - 20 ps
+     - 563 ps
+     - Flop at the pin
+
+The SRAM read is an estimate. Sign-off derates the kit's typical read of
+218 ps by 10% to 240 ps, but the kit's SS to TT ratios of 1.3 to 1.5 put the
+real read near 300 ps, so the design is held to 300 ps. The ``wb_tag`` path
+is the design's main loop. Its payload mux is in I, so S ends at the
+registered grant.
+
+Hold is met at both corners with 10 ps of hold uncertainty. In ``shift`` no
+chain leaves its group, so no shift path crosses a 1 ns stagger.
+
+Clock trees
+-----------
+
+``clk`` enters on the west edge and goes, without a gate, to
+``u_clock_ctrl``. There the phase counter runs on it, and four root clock
+gates (``u_gate0`` to ``u_gate3``) drive one tree each, one for each stagger
+group.
+
+In ``func`` the four group trees are balanced as one clock. They share one
+insertion target, and any two of them stay within the 20 ps skew allowance
+at both corners. Each SRAM's ``rclk`` and ``wclk`` are leaves of its bank's
+group tree, not of a separate macro tree, so that an SRAM is clocked with the
+flops that feed it and the hold repair at its inputs stays small.
+
+``reg_clk`` enters on the west edge, passes the clock mux
+``u_reg_clock_mux`` and drives a separate tree over the register port in the
+south-west. In test mode the mux selects group 3's clock, so in ``capture``
+the register port is timed with group 3. In ``func`` ``reg_clk`` is
+asynchronous to ``clk``, and each crossing is bounded by a maximum delay of
+one core period with no hold check.
+
+In ``shift`` the group clocks ``shift_clk0`` to ``shift_clk3`` are defined at
+the root gate outputs, with a 4 ns period and rising edges at 0, 1, 2 and
+3 ns of the 1 GHz ``clk``.
+
+``scan_en`` is buffered as a tree from its west pin to the SE pin of each
+scan flop and the test enable of each clock gate below the root gates. In ``capture``
+it is timed as an input against ``clk``.
+
+Stagger groups
+--------------
+
+Each group holds 22 to 27% of the flops, so that no shift edge switches more
+than about a quarter of them. The shares are checked against the flop counts
+of each synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Shift edge
+     - NRB banks
+     - Other units
+   * - 0
+     - 0 ns
+     - 0, 1
+     - Dispatch
+   * - 1
+     - 1 ns
+     - 2, 3
+     - Ready-time table, scoreboard
+   * - 2
+     - 2 ns
+     - 4, 5
+     - Window, select and issue registers, calendars
+   * - 3
+     - 3 ns
+     - 6, 7
+     - Promotion, recovery, counters, and the register port in test mode
+
+Every flop is a scan flop except the two-bit phase counter. The root gates
+have their test enable tied low and pass an edge when
+``!scan_en | (phase == g)``, so in ``shift`` group ``g`` takes every fourth
+edge and in the other modes all groups take each edge. Each lower clock
+gate is an ICG with its test enable on ``scan_en``.
+
+Sixteen chains, four in each group, are stitched by location after the first
+global placement. Chain ``c`` belongs to group ``c / 4``, and the order
+inside a group is free.
