@@ -45,9 +45,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_false_path -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# Build
+# Build and keep the inner stages
 set_thread_count $::env(NUM_THREADS)
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt

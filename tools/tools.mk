@@ -6,6 +6,8 @@ SYNTH = gatesyn tools/synth.tcl
 # Layout, from floorplan to placement
 LAYOUT = laypnr -exit -no_init -threads $(NUM_THREADS)
 
-# Simulation and equivalence
+# Simulation
 SIMULATE = poppy sim
-EQUIVALENCE = eqcheck --config
+
+# Equivalence of the placed netlist with the RTL
+EQUIVALENCE = bash tools/equivalence.sh
