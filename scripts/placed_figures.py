@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Utilization, stagger groups, threshold mix and size of a placed or final layout"""
+
+import argparse
+import json
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+from check_floorplan import LEFS, area, core_box, is_block, is_tap, plain, read_def, read_lef
+from simulation import Report, say
+
+START_UTILIZATION = 0.48
+PLACEMENT_DENSITY = 0.60
+GROUP_SHARE = (0.22, 0.27)
+MAX_SLVT_SHARE = 0.35
+FLOP = re.compile(r"^S?DFF|^SDF")
+PHASE_COUNTER = re.compile(r"^u_clock_ctrl\.scan_phase_q")
+
+
+def is_fill(masters, component):
+    name = component["master"]
+    return "SPACER" in masters[name]["class"] or name.startswith(("FILLER", "DECAP"))
+
+
+def clock_groups(masters, design, roots):
+    """The stagger group of each flop, found by tracing its clock back to a root gate."""
+    pin_nets = {}
+    drivers = {}
+    for net, members in design["nets"].items():
+        for instance, pin in members:
+            pin_nets[(instance, pin)] = net
+            if instance != "PIN" and masters[design["components"][instance]["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append((instance, pin))
+    found = {}
+
+    # Follow buffers, inverters and the clock mux through every input, a lower clock gate only through its clock
+    def trace(net, depth):
+        if net in found:
+            return found[net]
+        found[net] = set()
+        groups = set()
+        for instance, pin in drivers.get(net, []):
+            if (instance, pin) in roots:
+                groups.add(roots[(instance, pin)])
+                continue
+            master = design["components"][instance]["master"]
+            if FLOP.match(master) or is_block(masters, design["components"][instance]) or depth > 64:
+                continue
+            inputs = ["CLK"] if master.startswith("ICG") else [
+                name for name, direction in masters[master]["pins"].items() if direction == "INPUT"]
+            for other in inputs:
+                if (instance, other) in pin_nets:
+                    groups |= trace(pin_nets[(instance, other)], depth + 1)
+        found[net] = groups
+        return groups
+
+    return {name: trace(pin_nets.get((name, "CLK")), 0) for name, item in design["components"].items()
+            if FLOP.match(item["master"])}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--def", dest="layout", required=True, help="placed or final DEF")
+    parser.add_argument("--chains", required=True, help="chain and stagger-group definitions, for the root gates")
+    parser.add_argument("--limits", required=True, help="the locked limits, for the cell ceiling")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        masters = read_lef([Path(arguments.platform) / lef for lef in LEFS])
+        say(f"reading {arguments.layout}")
+        design = read_def(arguments.layout)
+        groups = json.loads(Path(arguments.chains).read_text())["groups"]
+        roots = {tuple(plain(group["clock"]).rsplit("/", 1)): group["group"] for group in groups}
+        ceiling = tomllib.loads(Path(arguments.limits).read_text())["cells"]
+        for name, item in design["components"].items():
+            if item["master"] not in masters:
+                raise KeyError(f"{name} is a {item['master']}, which no LEF defines")
+    except (OSError, ValueError, KeyError, AttributeError, tomllib.TOMLDecodeError) as error:
+        report.item("inputs", [str(error)])
+        return report.close()
+    components = [item for item in design["components"].values() if not is_fill(masters, item)]
+
+    # Utilization of the core by cells, taps and SRAMs
+    left, bottom, right, top = core_box(design)
+    core = (right - left) * (top - bottom)
+    share = sum(area(masters, item) for item in components) / core
+    faults = [] if share <= PLACEMENT_DENSITY else [
+        f"utilization {share:.1%} is above the global placement density of {PLACEMENT_DENSITY:.0%}"]
+    report.item("utilization", faults, f"{share:.1%} of the {core:,.0f} um2 core, "
+                f"{START_UTILIZATION:.0%} at the start, at most {PLACEMENT_DENSITY:.0%}")
+
+    # Stagger groups by the root gate that clocks each flop
+    found = clock_groups(masters, design, roots)
+    faults = [f"{name} is clocked from groups {sorted(groups)}" for name, groups in sorted(found.items())
+              if len(groups) > 1]
+    ungated = sorted(name for name, groups in found.items() if not groups)
+    faults += [f"{name} is on no group clock" for name in ungated if not PHASE_COUNTER.match(name)]
+    missing = [instance for instance, _ in roots if instance not in design["components"]]
+    if len(roots) != 4 or missing:
+        faults.append(f"{len(roots)} root gates in the chain file, {len(missing)} of them missing in the layout")
+    report.item("group clocks", faults, f"{len(found):,} flops, {len(ungated)} on the ungated clock")
+    total = len(found)
+    for group in sorted(roots.values()):
+        count = sum(groups == {group} for groups in found.values())
+        share = count / total if total else 0.0
+        low, high = GROUP_SHARE
+        faults = [] if low <= share <= high else [
+            f"{count:,} flops, {share:.1%} of {total:,}, wanted {low:.0%} to {high:.0%}"]
+        report.item(f"group {group} share", faults, f"{count:,} flops, {share:.1%} of {total:,}")
+
+    # Threshold mix and size, leaving out taps and fill
+    cells = [item for item in components if not is_tap(masters, item) and not is_block(masters, item)]
+    share = sum(item["master"].endswith("_SL") for item in cells) / max(len(cells), 1)
+    faults = [] if share <= MAX_SLVT_SHARE else [f"SLVT is {share:.1%} of cells, at most {MAX_SLVT_SHARE:.0%}"]
+    report.item("SLVT share", faults, f"{share:.1%} of {len(cells):,} cells")
+    macros = sum(is_block(masters, item) for item in components)
+    taps = sum(is_tap(masters, item) for item in components)
+    placed = len(cells) + macros
+    faults = [] if placed <= ceiling else [f"{placed:,} cells, above the ceiling of {ceiling:,}"]
+    report.item("placed cells", faults, f"{placed:,} ({len(cells):,} cells and {macros} SRAMs) besides {taps:,} taps, "
+                f"ceiling {ceiling:,}")
+    return report.close()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,285 @@
+# Reference model tests
+
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from fps_model import Config, Deadlock, Uop, simulate  # noqa: E402
+
+CLASSES = {"fma": 0, "add": 1, "div": 2, "std": 3, "load": 4}
+
+
+class Program:
+    def __init__(self, first_age=0):
+        self.groups = []
+        self.age = first_age
+
+    def group(self, *lanes):
+        words = []
+        for lane in lanes:
+            if lane is None:
+                words.append(None)
+                continue
+            kind, dest, sources, latency_class, fmt = lane
+            source_tags = list(sources) + [0] * (3 - len(sources))
+            uop = Uop(operation=CLASSES[kind] << 3, dest=dest or 0, dest_valid=dest is not None,
+                      sources=tuple(source_tags), source_valid=tuple(index < len(sources) for index in range(3)),
+                      fmt=fmt, latency_class=latency_class, age=self.age)
+            words.append(uop.encode())
+            self.age = (self.age + 1) % 512
+        self.groups.append(words)
+        return self
+
+    def bubbles(self, count):
+        self.groups += [[]] * count
+        return self
+
+
+def op(kind, dest=None, sources=(), latency_class=0, fmt=0):
+    return (kind, dest, sources, latency_class, fmt)
+
+
+def assert_on_prediction(result):
+    late = [(item, item.predicted, item.pick) for item in result.filed() if item.pick != item.predicted]
+    assert not late, f"picked off prediction: {late}"
+
+
+def test_uop_layout():
+    uop = Uop(operation=0b010011, fmt=2, rounding=5, dest=0x55, dest_valid=True, sources=(1, 2, 3),
+              source_valid=(True, False, True), latency_class=6, age=0x1A5)
+    word = uop.encode()
+    assert word >> 46 == 0x1A5
+    assert word >> 40 & 0x3F == 0b010011
+    assert word >> 28 & 0x7F == 0x55
+    assert word >> 21 & 0x7F == 1 and word >> 7 & 0x7F == 3
+    assert word >> 4 & 0x7 == 0b101
+    assert word >> 3 & 1 == 1 and word & 7 == 6
+    assert Uop.decode(word) == uop
+    assert uop.kind == "div"
+
+
+def test_independent_op():
+    # Accepted in 0, D1 in 1, D3 in 3, so predicted and picked in 3 + 5, on iss_ two cycles later
+    result = simulate(Program().group(op("fma", 10)).groups)
+    single = result.op(0, 0)
+    assert (single.accept, single.predicted, single.pick, single.issue) == (0, 8, 8, 10)
+    assert single.port == 0
+
+
+def test_in_group_chain():
+    # Latency 4 along the chain: 8, 12, 16, and lane 3 takes the later of lanes 0 and 2
+    program = Program().group(op("fma", 10), op("add", 11, (10,)), op("fma", 12, (11,)),
+                              op("add", 13, (10, 12)))
+    result = simulate(program.groups)
+    assert [result.op(0, lane).predicted for lane in range(4)] == [8, 12, 16, 20]
+    assert_on_prediction(result)
+
+
+def test_r1_consumers_in_next_groups():
+    # C1 matches P in D3, C2b matches P in D4, C2 and C3 match their producers in D3
+    program = Program()
+    program.group(op("fma", 10))
+    program.group(op("add", 11, (10,)))
+    program.group(op("fma", 12, (11,)), op("fma", 13, (10,)))
+    program.group(op("add", 14, (12,)))
+    result = simulate(program.groups)
+    predicted = [result.op(0, 0).predicted, result.op(1, 0).predicted, result.op(2, 0).predicted,
+                 result.op(2, 1).predicted, result.op(3, 0).predicted]
+    assert predicted == [8, 12, 16, 12, 20]
+    assert_on_prediction(result)
+
+
+def test_r2_writeback_in_p3_cycle():
+    # Y is picked in 8 and its tag returns in 12. C waits for Z (ready in 13), so C is
+    # in P2 in 11 and in P3 in 12, and only the P3 compare sees Y's tag
+    program = Program().group(op("add", 20), op("fma", 21, (), 2), op("fma", 22, (20, 21)))
+    result = simulate(program.groups)
+    consumer = result.op(0, 2)
+    assert consumer.predicted == 13
+    assert consumer.picks == [13]
+
+
+def test_r2_load_wakeup_in_p3_cycle():
+    # The load is predicted ready in 7 and the scripted wakeup comes in 7, while the
+    # consumer is in P3
+    program = Program().group(op("load", 20), op("fma", 21, (20,)))
+    result = simulate(program.groups, lsu={(0, 0): [(4, 0, False)]})
+    assert result.op(0, 1).picks == [8]
+
+
+def test_r4_long_latency_consumer():
+    # Latency class 6 is 16 cycles: P is ready in 24, and a consumer filed in 8 waits for it
+    program = Program().group(op("add", 10, (), 6)).bubbles(4).group(op("fma", 11, (10,)))
+    result = simulate(program.groups)
+    assert result.op(0, 0).predicted == 8
+    assert result.op(5, 0).predicted == 24
+    assert_on_prediction(result)
+
+
+def test_r4_generated_vectors():
+    # The committed vectors must still match the model, and be uncontended
+    lines = [line for line in (ROOT / "tb" / "vectors" / "predict_ops.hex").read_text().splitlines()
+             if not line.startswith("//")]
+    expect = [int(line, 16) for line in (ROOT / "tb" / "vectors" / "predict_expect.hex").read_text().splitlines()
+              if not line.startswith("//")]
+    assert len(lines) % 4 == 0 and len(lines) // 4 < 200
+    groups = []
+    for start in range(0, len(lines), 4):
+        values = [int(line, 16) for line in lines[start:start + 4]]
+        groups.append([value & ((1 << 55) - 1) if value >> 55 else None for value in values])
+    result = simulate(groups)
+    assert [item.issue - item.accept for item in result.filed()] == expect
+    assert_on_prediction(result)
+
+
+def test_r5_divides():
+    # Format 2 divides take 8 cycles, so they go out 8, 16, 24, then 32 and 40 from one group
+    program = Program()
+    program.group(op("div", 10, (), 0, 2), op("fma", 11))
+    program.group(op("div", 12, (), 0, 2), op("fma", 13), op("add", 14))
+    program.group(op("div", 15, (10,), 0, 2), op("fma", 16))
+    program.group(op("fma", 17, (12,)))
+    program.group(op("div", 18, (), 0, 2), op("div", 19, (), 0, 2))
+    result = simulate(program.groups)
+    divides = [result.op(0, 0), result.op(1, 0), result.op(2, 0), result.op(4, 0), result.op(4, 1)]
+    assert [item.predicted for item in divides] == [8, 16, 24, 32, 40]
+    others = [result.op(0, 1), result.op(1, 1), result.op(1, 2), result.op(2, 1), result.op(3, 0)]
+    assert [item.predicted for item in others] == [8, 9, 9, 10, 24]
+    assert_on_prediction(result)
+
+
+def test_calendar_and_issue_stage_slot():
+    # A (6 cycles) returns in 14. B (5 cycles) would return in 14 too when picked in 9,
+    # while A is in I, so B waits to 10. C (3 cycles) loses port 2 to B in 10, and in 11
+    # and 12 its slots (14 and 15) belong to A and B, so it goes in 13
+    program = Program()
+    program.group(op("add", 10, (), 3))
+    program.group(op("add", 11, (), 2))
+    program.group(op("add", 12, (), 7))
+    result = simulate(program.groups)
+    assert [result.op(group, 0).predicted for group in range(3)] == [8, 9, 10]
+    assert [result.op(group, 0).pick for group in range(3)] == [8, 10, 13]
+
+
+def test_oldest_first_across_age_wrap():
+    # Three adds on port 2 with ages 510, 511 and 0 go out in age order
+    program = Program(first_age=510).group(op("add", 10), op("add", 11), op("add", 12))
+    result = simulate(program.groups)
+    assert [result.op(0, lane).pick for lane in range(3)] == [8, 9, 10]
+
+
+def test_load_hit_mark_ages_out():
+    # With a hit latency of 10 the wakeup comes in 12, and the consumer is picked in 13
+    program = Program().group(op("load", 20), op("fma", 21, (20,)))
+    result = simulate(program.groups, Config(load_hit=10))
+    consumer = result.op(0, 1)
+    assert (consumer.predicted, consumer.picks, consumer.refiles) == (13, [13], 0)
+
+
+def test_load_miss_refiles():
+    # Wakeup in 12, cancel in 14. A1 is in I and refiles at 14 + 20. A2 is picked in 14
+    # with the cancel flag and refiles from I in 15. A3 becomes refile-pending in 14
+    # and takes a refile port in 15. The wakeup comes again in 33
+    program = Program().group(op("load", 20), op("add", 21, (20,)), op("add", 22, (20,)),
+                              op("add", 23, (20,)))
+    program.bubbles(12).group(op("fma", 30, (21,)))
+    result = simulate(program.groups, Config(load_hit=10), lsu={(0, 0): "miss"})
+    assert result.op(0, 1).picks == [13, 34]
+    assert result.op(0, 2).picks == [14, 35]
+    assert result.op(0, 3).picks == [36]
+    assert [result.op(0, lane).refiles for lane in (1, 2, 3)] == [1, 1, 1]
+    assert result.counters["cancelled"] == 3
+
+    # A1's destination was written at 34 + 4 by its refile, before this consumer's D2
+    late = result.op(13, 0)
+    assert (late.predicted, late.pick) == (38, 38)
+
+
+def test_cancelled_divide_frees_divider():
+    # D1 is predicted for 8, but its load wakes late, in 12, and is cancelled in 14 while
+    # D1 is in I. D2 was predicted for 16 behind D1 and finds the divider free in 16,
+    # where it would otherwise wait for 13 + 8
+    program = Program().group(op("load", 20), op("div", 21, (20,), 0, 2))
+    program.group(op("div", 22, (), 0, 2))
+    result = simulate(program.groups, lsu={(0, 0): [(9, 0, True), (40, 0, False)]})
+    assert result.op(0, 1).picks[0] == 13
+    assert result.op(0, 1).refiles == 1
+    assert (result.op(1, 0).predicted, result.op(1, 0).picks) == (16, [16])
+
+
+def r6_program(consumers):
+    program = Program().group(op("load", 40), op("fma", 41, (40,)))
+    dest = 50
+    while consumers > 0:
+        lanes = []
+        for lane in range(min(4, consumers)):
+            lanes.append(op("add" if lane % 2 else "fma", dest, (41,)))
+            dest += 1
+        program.group(*lanes)
+        consumers -= len(lanes)
+    return program
+
+
+@pytest.mark.xfail(strict=True, raises=Deadlock,
+                   reason="the escape counts only while the window is full, so after one escape "
+                          "P3 still holds four lanes and the refiled producer never gets a slot")
+def test_r6_missed_load_with_window_full_escape():
+    simulate(r6_program(32).groups, Config(window_depth=12), lsu={(0, 0): "miss"})
+
+
+@pytest.mark.parametrize("depth", [12, 16, 24])
+def test_r6_missed_load_with_hold_escape(depth):
+    result = simulate(r6_program(32).groups, Config(window_depth=depth, escape_on_hold=True),
+                      lsu={(0, 0): "miss"})
+    producer = result.op(0, 1)
+    assert producer.refiles == 1
+    assert all(item.issue is not None for item in result.filed())
+    assert result.counters["escapes"] > 0
+
+
+def test_stall_allowance():
+    # Lane 0 ops wait for a load that wakes in 303. At cycle t the pair holds the t - 5
+    # ops accepted from 1 and four more are in D1 to D4, so 64 - (t - 5) - 4 < 6 first
+    # holds at 60, and ren_stall is high from 61
+    program = Program().group(op("load", 20))
+    for index in range(1, 70):
+        program.group(op("fma", 100 + index % 20, (20,)))
+    result = simulate(program.groups, lsu={(0, 0): [(300, 0, False)]})
+    assert result.op(60, 0).accept == 60
+    assert result.op(61, 0).accept > 300
+    assert result.occupancy["pair"][0] == 60
+    assert all(item.issue is not None for item in result.filed())
+
+
+def test_flush_drops_younger_ops():
+    # flush_valid in 9 with age 1 acts in 10. Age 0 is on iss_ in 10. Age 2 is in I in 10,
+    # age 3 in the window, age 4 in P3, age 5 in P2, age 6 in P1, age 7 in D4, age 8 in D3
+    # and age 9 in D2. Ages 2 and 3 are reused by the ops sent from cycle 10 on
+    program = Program()
+    program.group(op("fma", 10))
+    program.group(op("add", 11, (10,)), op("fma", 12))
+    for index in range(7):
+        program.group(op("fma", 13 + index))
+    program.bubbles(1)
+    program.age = 2
+    program.group(op("fma", 30, (11,)), op("add", 31))
+    result = simulate(program.groups, flushes={9: 1})
+    kept = [result.op(0, 0), result.op(1, 0), result.op(10, 0), result.op(10, 1)]
+    assert all(item.issue is not None and item.flushed is None for item in kept)
+    dropped = [result.op(1, 1)] + [result.op(group, 0) for group in range(2, 9)]
+    assert all(item.flushed == 10 and item.issue is None for item in dropped)
+    assert result.op(1, 1).picks == [9]
+    assert result.counters["flushed"] == 8
+
+
+def test_flush_drops_group_accepted_in_flush_cycle():
+    # The group accepted in the flush cycle is in D1 when the flush acts
+    program = Program().group(op("fma", 10)).bubbles(4).group(op("fma", 11), op("fma", 12))
+    result = simulate(program.groups, flushes={5: 1})
+    assert result.op(5, 0).accept == 5
+    assert result.op(5, 0).issue is not None
+    assert result.op(5, 1).flushed == 6

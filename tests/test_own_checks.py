@@ -1,0 +1,66 @@
+# Own checks on their bad cases
+
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+PLATFORM = os.environ.get("PLATFORM_DIR") or f"{os.environ.get('FLOW_HOME', '/missing')}/platforms/asap7"
+
+
+def run_check(script, *arguments):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=600)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout.splitlines()
+
+
+def verdicts(lines):
+    """Each item's verdict by its name."""
+    return {line[6:].split(":")[0]: line[:4] for line in lines if line.startswith(("PASS  ", "FAIL  "))}
+
+
+def test_scan_shift_finds_swapped_enables_and_flops(tmp_path):
+    case = CASES / "scan_shift_bad"
+    status, lines = run_check("scan_shift.py", "--netlist", case / "fps.v", "--chains", case / "scan_chains.json",
+                              "--platform", PLATFORM, "--work", tmp_path)
+    found = verdicts(lines)
+    assert status == 1
+    for kind in ("zero", "random"):
+        assert found[f"{kind} phase counter"] == "PASS"
+        assert found[f"{kind} chain outputs"] == "PASS"
+        assert found[f"{kind} stagger"] == "FAIL"
+        assert found[f"{kind} chain order"] == "FAIL"
+    assert any("group 2 switched" in line and "phase 01" in line for line in lines)
+    assert any("chain 0 position 1 (chain0_stage2)" in line for line in lines)
+
+
+def test_reset_x_finds_missing_window_reset(tmp_path):
+    status, lines = run_check("reset_x.py", "--rtl", "--replace", CASES / "reset_x_bad" / "fps_window.sv",
+                              "--platform", PLATFORM, "--work", tmp_path)
+    found = verdicts(lines)
+    assert status == 1
+    assert found["rtl iss_valid"] == "FAIL"
+    assert found["rtl lsu_std_valid"] == "FAIL"
+    assert found["rtl ren_stall"] == "PASS"
+    assert found["rtl reg_ack"] == "PASS"
+
+
+def test_placed_figures_finds_crowding_skew_and_slvt():
+    case = CASES / "figures_bad"
+    status, lines = run_check("placed_figures.py", "--platform", PLATFORM, "--def", case / "placed.def",
+                              "--chains", case / "scan_chains.json", "--limits", ROOT / "signoff" / "fps.limits.toml")
+    found = verdicts(lines)
+    assert status == 1
+    assert found == {
+        "utilization": "FAIL",
+        "group clocks": "PASS",
+        "group 0 share": "FAIL",
+        "group 1 share": "FAIL",
+        "group 2 share": "PASS",
+        "group 3 share": "PASS",
+        "SLVT share": "FAIL",
+        "placed cells": "PASS",
+    }
