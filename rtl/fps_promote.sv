@@ -234,6 +234,15 @@ module fps_promote
     end
   end
 
+  // Read the scoreboard
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        sb_rd_tag[lane * SOURCES + source] = source_tag(p2_payload[lane], source);
+      end
+    end
+  end
+
   // Look up the sources with this cycle's bypass
   // A scoreboard bit set by the load wakeup of two cycles ago is ignored in the cycle of its cancel.
   always_comb begin
@@ -246,7 +255,6 @@ module fps_promote
         logic             cancelled;
         tag = source_tag(p2_payload[lane], source);
         used = p2_payload[lane][P_SVALID_LSB + source];
-        sb_rd_tag[lane * SOURCES + source] = tag;
         scoreboard = sb_rd_ready[lane * SOURCES + source];
         written = 1'b0;
         cancelled = 1'b0;
