@@ -333,7 +333,7 @@ Units and their interfaces
      - 3 in test
    * - Counters
      - ``fps_counters``
-     - 3
+     - 1
    * - Clock and reset control
      - ``fps_clock_ctrl``
      - ungated clk

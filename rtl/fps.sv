@@ -3,7 +3,7 @@
 module fps
   import fps_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   // Clock, reset, test
   input  logic         clk,
@@ -653,11 +653,11 @@ module fps
     .refiled            (refiled)
   );
 
-  // Counters, group 3
+  // Counters, group 1
   fps_counters #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_counters (
-    .clk         (group_clk[3]),
+    .clk         (group_clk[1]),
     .rst         (core_rst),
     .count_en    (cfg.count_en),
     .dispatched  (dispatched),

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are setup
+and hold at SS in ``func`` with 5% derate and 35 ps setup uncertainty, in ps.
+Before the clock tree the clocks are ideal and wires are estimated from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `001 <001_first_synthesis.rst>`_
+     - 15a7f65 (window 16)
+     - synthesis
+     - (estimate only)
+     -
+     -
+     -
+     -
+     - 86,955
+     - 12,192
+   * - `002 <002_first_placement.rst>`_
+     - 15a7f65 (window 16)
+     - detailed placement
+     - -106.9
+     - -10,409
+     - +24.1
+     - not run
+     - not run
+     - 101,810
+     - 14,097
