@@ -20,17 +20,21 @@ module fps_counters
 );
 
   localparam int CANCEL_W = $clog2(WINDOW_DEPTH + 5);
+  localparam int LOW_W = 16;
+  localparam int HIGH_W = 32 - LOW_W;
 
-  logic [2:0]                dispatched_q;
-  logic [2:0]                promoted_q;
-  logic [PORTS-1:0]          issued_q;
-  logic [CANCEL_W-1:0]       cancelled_q;
-  logic [2:0]                refiled_q;
-  logic                      flushed_q;
-  logic                      stalled_q;
-  logic                      window_full_q;
-  logic [COUNTERS-1:0][31:0] increment;
-  logic [COUNTERS-1:0][31:0] count_q;
+  logic [2:0]                      dispatched_q;
+  logic [2:0]                      promoted_q;
+  logic [PORTS-1:0]                issued_q;
+  logic [CANCEL_W-1:0]             cancelled_q;
+  logic [2:0]                      refiled_q;
+  logic                            flushed_q;
+  logic                            stalled_q;
+  logic                            window_full_q;
+  logic [COUNTERS-1:0][LOW_W-1:0]  increment;
+  logic [COUNTERS-1:0][LOW_W-1:0]  low_q;
+  logic [COUNTERS-1:0]             carry_q;
+  logic [COUNTERS-1:0][HIGH_W-1:0] high_q;
 
   // Register the events
   // The events are registered on arrival because their sources lie across the core.
@@ -57,29 +61,38 @@ module fps_counters
   end
 
   // Order the increments as in the register map
-  assign increment[0] = 32'(dispatched_q);
-  assign increment[1] = 32'(promoted_q);
-  assign increment[2] = 32'(issued_q[0]);
-  assign increment[3] = 32'(issued_q[1]);
-  assign increment[4] = 32'(issued_q[2]);
-  assign increment[5] = 32'(issued_q[3]);
-  assign increment[6] = 32'(cancelled_q);
-  assign increment[7] = 32'(refiled_q);
-  assign increment[8] = 32'(flushed_q);
-  assign increment[9] = 32'(stalled_q);
-  assign increment[10] = 32'(window_full_q);
+  assign increment[0] = LOW_W'(dispatched_q);
+  assign increment[1] = LOW_W'(promoted_q);
+  assign increment[2] = LOW_W'(issued_q[0]);
+  assign increment[3] = LOW_W'(issued_q[1]);
+  assign increment[4] = LOW_W'(issued_q[2]);
+  assign increment[5] = LOW_W'(issued_q[3]);
+  assign increment[6] = LOW_W'(cancelled_q);
+  assign increment[7] = LOW_W'(refiled_q);
+  assign increment[8] = LOW_W'(flushed_q);
+  assign increment[9] = LOW_W'(stalled_q);
+  assign increment[10] = LOW_W'(window_full_q);
 
   // Count while enabled
+  // The carry out of the low half reaches the high half one cycle later, so no carry crosses all 32 bits in a
+  // cycle. The count that leaves for the snapshot adds the carry still held, so it reads as a plain counter.
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_q <= '0;
+      low_q <= '0;
+      carry_q <= '0;
+      high_q <= '0;
     end else if (count_en) begin
       for (int i = 0; i < COUNTERS; i++) begin
-        count_q[i] <= count_q[i] + increment[i];
+        {carry_q[i], low_q[i]} <= {1'b0, low_q[i]} + {1'b0, increment[i]};
+        high_q[i] <= high_q[i] + HIGH_W'(carry_q[i]);
       end
     end
   end
 
-  assign count = count_q;
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      count[i] = {high_q[i] + HIGH_W'(carry_q[i]), low_q[i]};
+    end
+  end
 
 endmodule

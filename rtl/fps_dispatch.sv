@@ -59,13 +59,15 @@ module fps_dispatch
   localparam int DIVIDER = SOURCES;
   localparam int OFFSET_W = STAMP_W - 1;
   localparam int SUM_W = 7;
-  localparam int STEP_W = 8;
-  localparam int TERM_W = 9;
   localparam int PAIRS = LANES * (LANES - 1) / 2;
+  localparam int NEED_PAIRS = NEEDS * (NEEDS - 1) / 2;
   localparam int MASKS = 1 << (LANES - 1);
   localparam int TERMS = 2 * LANES;
   localparam int PAIR_RESERVE = 6;
   localparam int CLASS_LSB = P_OP_LSB + 3;
+  localparam int LOW_W = 3;
+  localparam int HIGH_W = STAMP_W - LOW_W;
+  localparam int SOON = ISSUE_LEAD + 2;
 
   // Ages lie within 255 of each other, so the sign of the distance orders them.
   function automatic logic is_younger(logic [AGE_W-1:0] op_age, logic [AGE_W-1:0] reference);
@@ -74,10 +76,26 @@ module fps_dispatch
     return (distance != '0) & ~distance[AGE_W-1];
   endfunction
 
-  function automatic logic not_before(logic [STAMP_W-1:0] stamp, logic [STAMP_W-1:0] reference);
-    logic [STAMP_W-1:0] distance;
-    distance = stamp - reference;
-    return ~distance[STAMP_W-1];
+  // Add in two halves, the upper half formed for both carries
+  function automatic logic [STAMP_W-1:0] add_halves(logic [STAMP_W-1:0] first, logic [STAMP_W-1:0] second);
+    logic [LOW_W:0]    low;
+    logic [HIGH_W-1:0] high;
+    logic [HIGH_W-1:0] high_carried;
+    low = {1'b0, first[LOW_W-1:0]} + {1'b0, second[LOW_W-1:0]};
+    high = first[STAMP_W-1:LOW_W] + second[STAMP_W-1:LOW_W];
+    high_carried = first[STAMP_W-1:LOW_W] + second[STAMP_W-1:LOW_W] + 1'b1;
+    return {low[LOW_W] ? high_carried : high, low[LOW_W-1:0]};
+  endfunction
+
+  // Compare in two halves
+  function automatic logic at_least(logic [STAMP_W-1:0] first, logic [STAMP_W-1:0] second);
+    logic high_greater;
+    logic high_equal;
+    logic low_at_least;
+    high_greater = first[STAMP_W-1:LOW_W] > second[STAMP_W-1:LOW_W];
+    high_equal = first[STAMP_W-1:LOW_W] == second[STAMP_W-1:LOW_W];
+    low_at_least = first[LOW_W-1:0] >= second[LOW_W-1:0];
+    return high_greater | (high_equal & low_at_least);
   endfunction
 
   function automatic logic [TAG_W-1:0] source_tag(logic [PAYLOAD_W-1:0] payload, int source);
@@ -127,14 +145,19 @@ module fps_dispatch
     return winner;
   endfunction
 
-  function automatic logic [OFFSET_W-1:0] clamp(logic [TERM_W-1:0] term);
-    if (term[TERM_W-1]) begin
-      return '0;
+  function automatic logic [OFFSET_W-1:0] saturate(logic [SUM_W-1:0] sum);
+    return sum[SUM_W-1] ? OFFSET_W'(MAX_AHEAD) : sum[OFFSET_W-1:0];
+  endfunction
+
+  // Clamp a count to 1 to 63 cycles after now in D3
+  function automatic logic [OFFSET_W-1:0] clamp(logic [STAMP_W-1:0] count);
+    if (count[STAMP_W-1]) begin
+      return OFFSET_W'(MAX_AHEAD);
     end
-    if (term[TERM_W-2:0] > (TERM_W - 1)'(MAX_AHEAD - 1)) begin
-      return OFFSET_W'(MAX_AHEAD - 1);
+    if (count[OFFSET_W-1:0] == '0) begin
+      return OFFSET_W'(1);
     end
-    return term[OFFSET_W-1:0];
+    return count[OFFSET_W-1:0];
   endfunction
 
   // Pipeline registers
@@ -143,23 +166,30 @@ module fps_dispatch
   logic [LANES-1:0]                          d2_valid;
   logic [LANES-1:0][UOP_W-1:0]               d2_uop;
   logic [LANES-1:0][LAT_W-1:0]               d2_latency;
+  logic [MASKS-1:1][SUM_W-1:0]               d2_path_sum;
   logic [LANES-1:0][LANES-1:0]               d2_feeds;
   logic [LANES-1:0][LANES-1:0]               d2_link;
   logic [LANES-1:0][NEEDS-1:0]               d2_settled;
   logic [LANES-1:0][NEEDS-1:0][LANES-1:0]    d2_far_pick;
   logic [LANES-1:0]                          d3_valid;
   logic [LANES-1:0][UOP_W-1:0]               d3_uop;
-  logic [LANES-1:0][NEEDS-1:0]               d3_latest;
-  logic [LANES-1:0][NEEDS-1:0][OFFSET_W-1:0] d3_offset;
+  logic [LANES-1:0][LAT_W-1:0]               d3_latency;
+  logic [LANES-1:0][NEEDS-1:0][STAMP_W-1:0]  d3_stamp;
+  logic [LANES-1:0][NEEDS-1:0]               d3_open;
+  logic [LANES-1:0][NEEDS-1:0]               d3_soon_now;
+  logic [LANES-1:0][NEEDS-1:0]               d3_soon_next;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          d3_order_top;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          d3_order_greater;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          d3_order_equal;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          d3_order_low;
   logic [PAIRS-1:0]                          d3_chain_valid;
-  logic [PAIRS-1:0][STEP_W-1:0]              d3_chain_issue_step;
-  logic [PAIRS-1:0][STEP_W-1:0]              d3_chain_ready_step;
-  logic [LANES-1:0][STEP_W-1:0]              d3_own_ready_step;
+  logic [PAIRS-1:0][STAMP_W-1:0]             d3_chain_shift;
+  logic [PAIRS-1:0][STAMP_W-1:0]             d3_chain_floor;
   logic [LANES-1:0][LANES-1:0]               d3_link_valid;
-  logic [LANES-1:0][LANES-1:0][STEP_W-1:0]   d3_link_issue_step;
-  logic [LANES-1:0][LANES-1:0][STEP_W-1:0]   d3_link_ready_step;
+  logic [LANES-1:0][LANES-1:0][STAMP_W-1:0]  d3_link_step;
   logic [LANES-1:0]                          d4_valid;
   logic [LANES-1:0][UOP_W-1:0]               d4_uop;
+  logic [STAMP_W-1:0]                        d4_origin;
   logic [LANES-1:0][OFFSET_W-1:0]            d4_issue;
   logic [LANES-1:0][OFFSET_W-1:0]            d4_ready;
 
@@ -172,6 +202,7 @@ module fps_dispatch
   logic [LANES-1:0]                          d1_divide;
   logic [LANES-1:0]                          d1_producer;
   logic [LANES-1:0][LAT_W-1:0]               latency;
+  logic [MASKS-1:1][SUM_W-1:0]               path_sum;
   logic [LANES-1:0][NEEDS-1:0]               need_active;
   logic [LANES-1:0][NEEDS-1:0][LANES-1:0]    own_hit;
   logic [LANES-1:0][NEEDS-1:0][LANES-1:0]    near_hit;
@@ -185,22 +216,26 @@ module fps_dispatch
   logic [LANES-1:0][PAYLOAD_W-1:0]           d2_payload;
   logic [LANES-1:0][NEEDS-1:0][STAMP_W-1:0]  need_stamp;
   logic [LANES-1:0][NEEDS-1:0]               need_passed;
-  logic [LANES-1:0][NEEDS-1:0]               latest;
-  logic [LANES-1:0][NEEDS-1:0][OFFSET_W-1:0] offset;
-  logic [MASKS-1:0][SUM_W-1:0]               path_sum;
+  logic [LANES-1:0][NEEDS-1:0]               open;
+  logic [LANES-1:0][NEEDS-1:0]               soon_now;
+  logic [LANES-1:0][NEEDS-1:0]               soon_next;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          order_top;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          order_greater;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          order_equal;
+  logic [LANES-1:0][NEED_PAIRS-1:0]          order_low;
+  logic [MASKS-1:0][SUM_W-1:0]               path_total;
   logic [MASKS-1:0][MASKS-1:0]               path_beats;
   logic [LANES-1:0][MASKS-1:0]               path_ok;
-  logic [MASKS-1:0][STEP_W-1:0]              issue_step;
-  logic [LANES-1:0][MASKS-1:0][STEP_W-1:0]   ready_step;
   logic [PAIRS-1:0]                          chain_valid;
-  logic [PAIRS-1:0][STEP_W-1:0]              chain_issue_step;
-  logic [PAIRS-1:0][STEP_W-1:0]              chain_ready_step;
+  logic [PAIRS-1:0][STAMP_W-1:0]             chain_shift;
+  logic [PAIRS-1:0][STAMP_W-1:0]             chain_floor;
   logic [LANES-1:0][LANES-1:0]               link_valid;
-  logic [LANES-1:0][LANES-1:0][STEP_W-1:0]   link_issue_step;
-  logic [LANES-1:0][LANES-1:0][STEP_W-1:0]   link_ready_step;
+  logic [LANES-1:0][LANES-1:0][STAMP_W-1:0]  link_step;
 
   // D3 signals
-  logic [LANES-1:0][OFFSET_W-1:0]            base;
+  logic [LANES-1:0][NEEDS-1:0]               latest;
+  logic [LANES-1:0]                          late_any;
+  logic [LANES-1:0][STAMP_W-1:0]             base;
   logic [LANES-1:0][OFFSET_W-1:0]            issue;
   logic [LANES-1:0][OFFSET_W-1:0]            ready;
 
@@ -327,12 +362,26 @@ module fps_dispatch
     end
   end
 
+  // Sum the latencies along every in-group path
+  // A path is a set of lanes below the consumer, named by its mask.
+  always_comb begin
+    for (int mask = 1; mask < MASKS; mask++) begin
+      path_sum[mask] = '0;
+      for (int lane = 0; lane < LANES - 1; lane++) begin
+        if (mask[lane]) begin
+          path_sum[mask] = path_sum[mask] + SUM_W'(latency[lane]);
+        end
+      end
+    end
+  end
+
   // D1 to D2
   always_ff @(posedge clk) begin
     if (rst) begin
       d2_valid <= '0;
       d2_uop <= '0;
       d2_latency <= '0;
+      d2_path_sum <= '0;
       d2_feeds <= '0;
       d2_link <= '0;
       d2_settled <= '0;
@@ -343,6 +392,7 @@ module fps_dispatch
       end
       d2_uop <= d1_uop;
       d2_latency <= latency;
+      d2_path_sum <= path_sum;
       d2_feeds <= feeds;
       d2_link <= link;
       d2_settled <= settled;
@@ -364,78 +414,70 @@ module fps_dispatch
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int need = 0; need < NEEDS; need++) begin
-        logic from_far;
+        logic                from_far;
+        logic [STAMP_W-1:0]  stored_stamp;
+        logic                stored_passed;
         from_far = |d2_far_pick[lane][need];
-        need_stamp[lane][need] = '0;
-        for (int older = 0; older < LANES; older++) begin
-          need_stamp[lane][need] = need_stamp[lane][need] | ({STAMP_W{d2_far_pick[lane][need][older]}} & ready_stamp[older]);
-        end
         if (need == DIVIDER) begin
-          if (!from_far) begin
-            need_stamp[lane][need] = divider_stamp;
-          end
-          need_passed[lane][need] = ~from_far & divider_passed;
+          stored_stamp = divider_stamp;
+          stored_passed = divider_passed;
         end else begin
-          if (!from_far) begin
-            need_stamp[lane][need] = table_rd_stamp[lane * SOURCES + need];
+          stored_stamp = table_rd_stamp[lane * SOURCES + need];
+          stored_passed = table_rd_passed[lane * SOURCES + need];
+        end
+        need_stamp[lane][need] = stored_stamp;
+        need_passed[lane][need] = stored_passed;
+        if (from_far) begin
+          need_stamp[lane][need] = '0;
+          for (int older = 0; older < LANES; older++) begin
+            need_stamp[lane][need] = need_stamp[lane][need] | ({STAMP_W{d2_far_pick[lane][need][older]}} & ready_stamp[older]);
           end
-          need_passed[lane][need] = ~from_far & table_rd_passed[lane * SOURCES + need];
+          need_passed[lane][need] = 1'b0;
         end
       end
     end
   end
 
-  // Find the latest settled need of each lane
-  // Stamps within 63 cycles of now are ordered on their own difference, so the compare runs beside the conversion.
-  // The pick is applied in D3, which keeps the table read and the compare alone in D2.
+  // Split the compares of each need with now and with the other needs
+  // An unpassed stamp lies 0 to 63 cycles after now, so a need is late unless it falls in the first SOON of
+  // those cycles. Both compares take the stamps apart at bit LOW_W and D3 joins the halves, which leaves the
+  // table read and a few gates in D2.
   always_comb begin
+    logic [HIGH_W-1:0]           now_high;
+    logic [HIGH_W-1:0]           next_high;
+    logic [(1 << LOW_W)-1:0]     same_low;
+    logic [(1 << LOW_W)-1:0]     next_low;
+    now_high = now[STAMP_W-1:LOW_W];
+    next_high = now_high + 1'b1;
+    for (int low = 0; low < (1 << LOW_W); low++) begin
+      same_low[low] = (low >= int'(now[LOW_W-1:0])) && (low - int'(now[LOW_W-1:0]) < SOON);
+      next_low[low] = low + (1 << LOW_W) - int'(now[LOW_W-1:0]) < SOON;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [NEEDS-1:0][STAMP_W-1:0] distance;
-      logic [NEEDS-1:0]              late;
-      logic [NEEDS-1:0][NEEDS-1:0]   beats;
-      logic [NEEDS-1:0]              winner;
       for (int need = 0; need < NEEDS; need++) begin
-        distance[need] = need_stamp[lane][need] + ~now;
-        late[need] = d2_settled[lane][need] & ~need_passed[lane][need] & ~distance[need][STAMP_W-1]
-                     & (distance[need][OFFSET_W-1:0] > OFFSET_W'(ISSUE_LEAD));
-      end
-      for (int need = 0; need < NEEDS; need++) begin
-        for (int other = 0; other < NEEDS; other++) begin
-          beats[need][other] = (other <= need) | not_before(need_stamp[lane][need], need_stamp[lane][other]);
+        logic [STAMP_W-1:0] stamp;
+        stamp = need_stamp[lane][need];
+        open[lane][need] = d2_settled[lane][need] & ~need_passed[lane][need];
+        soon_now[lane][need] = (stamp[STAMP_W-1:LOW_W] == now_high) & same_low[stamp[LOW_W-1:0]];
+        soon_next[lane][need] = (stamp[STAMP_W-1:LOW_W] == next_high) & next_low[stamp[LOW_W-1:0]];
+        for (int other = need + 1; other < NEEDS; other++) begin
+          logic [STAMP_W-1:0] other_stamp;
+          other_stamp = need_stamp[lane][other];
+          order_top[lane][pair_index(need, other)] = stamp[STAMP_W-1] ^ other_stamp[STAMP_W-1];
+          order_greater[lane][pair_index(need, other)] = stamp[OFFSET_W-1:LOW_W] > other_stamp[OFFSET_W-1:LOW_W];
+          order_equal[lane][pair_index(need, other)] = stamp[OFFSET_W-1:LOW_W] == other_stamp[OFFSET_W-1:LOW_W];
+          order_low[lane][pair_index(need, other)] = stamp[LOW_W-1:0] >= other_stamp[LOW_W-1:0];
         end
-      end
-      for (int need = 0; need < NEEDS; need++) begin
-        winner[need] = late[need];
-        for (int other = 0; other < NEEDS; other++) begin
-          if (other > need) begin
-            winner[need] = winner[need] & (~late[other] | beats[need][other]);
-          end else if (other < need) begin
-            winner[need] = winner[need] & (~late[other] | ~beats[other][need]);
-          end
-        end
-      end
-      for (int need = 0; need < NEEDS; need++) begin
-        latest[lane][need] = winner[need];
-        offset[lane][need] = distance[need][OFFSET_W-1:0];
       end
     end
   end
 
-  // Sum the latencies along every in-group path
-  // A path is a set of lanes below the consumer. A superset never has a smaller sum, so only unrelated sets are compared.
-  // The steps count from now in D4, one cycle after the base, so each carries a minus one.
+  // Compare the path sums
+  // A superset never has a smaller sum, so only unrelated sets are compared.
   always_comb begin
-    for (int mask = 0; mask < MASKS; mask++) begin
-      path_sum[mask] = '0;
-      for (int lane = 0; lane < LANES - 1; lane++) begin
-        if (mask[lane]) begin
-          path_sum[mask] = path_sum[mask] + SUM_W'(d2_latency[lane]);
-        end
-      end
-      issue_step[mask] = STEP_W'(path_sum[mask]) - 1'b1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        ready_step[lane][mask] = STEP_W'(path_sum[mask]) + STEP_W'(d2_latency[lane]) - 1'b1;
-      end
+    path_total[0] = '0;
+    for (int mask = 1; mask < MASKS; mask++) begin
+      path_total[mask] = d2_path_sum[mask];
     end
     for (int mask = 0; mask < MASKS; mask++) begin
       for (int other = 0; other < MASKS; other++) begin
@@ -444,7 +486,7 @@ module fps_dispatch
         end else if ((mask & other) == mask) begin
           path_beats[mask][other] = 1'b0;
         end else begin
-          path_beats[mask][other] = {path_sum[mask & ~other], (LANES - 1)'(mask)} > {path_sum[other & ~mask], (LANES - 1)'(other)};
+          path_beats[mask][other] = {path_total[mask & ~other], (LANES - 1)'(mask)} > {path_total[other & ~mask], (LANES - 1)'(other)};
         end
       end
     end
@@ -469,42 +511,55 @@ module fps_dispatch
   end
 
   // Find the longest path from each older lane and from each lane of the group ahead
+  // Sums past the horizon are cut to 63, which clamps the same way. The shift takes an older lane's stamp
+  // straight to a count after now in D3, and the floor stands in when that lane has no late need. The group
+  // ahead counts from the cycle before, so its steps carry a minus one.
   always_comb begin
     chain_valid = '0;
-    chain_issue_step = '0;
-    chain_ready_step = '0;
+    chain_shift = '0;
+    chain_floor = '0;
     link_valid = '0;
-    link_issue_step = '0;
-    link_ready_step = '0;
+    link_step = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int older = 0; older < lane; older++) begin
-        logic [MASKS-1:0] candidate;
-        logic [MASKS-1:0] winner;
+        logic [MASKS-1:0]   candidate;
+        logic [MASKS-1:0]   winner;
+        logic [SUM_W-1:0]   sum;
+        logic [STAMP_W-1:0] step;
         candidate = '0;
         for (int mask = 1; mask < (1 << lane); mask++) begin
           candidate[mask] = path_ok[lane][mask] & (lowest_lane(mask) == older);
         end
         winner = best_path(candidate, path_beats);
-        chain_valid[pair_index(older, lane)] = |candidate;
+        sum = '0;
         for (int mask = 0; mask < MASKS; mask++) begin
-          chain_issue_step[pair_index(older, lane)] = chain_issue_step[pair_index(older, lane)] | ({STEP_W{winner[mask]}} & issue_step[mask]);
-          chain_ready_step[pair_index(older, lane)] = chain_ready_step[pair_index(older, lane)] | ({STEP_W{winner[mask]}} & ready_step[lane][mask]);
+          sum = sum | ({SUM_W{winner[mask]}} & path_total[mask]);
+        end
+        step = STAMP_W'(saturate(sum));
+        chain_valid[pair_index(older, lane)] = |candidate;
+        chain_shift[pair_index(older, lane)] = step + ~now;
+        if (d2_uop[older][CLASS_LSB +: 3] == CLASS_LOAD) begin
+          chain_floor[pair_index(older, lane)] = step;
+        end else begin
+          chain_floor[pair_index(older, lane)] = step + STAMP_W'(ISSUE_LEAD);
         end
       end
       for (int ahead = 0; ahead < LANES; ahead++) begin
         logic [MASKS-1:0] candidate;
         logic [MASKS-1:0] winner;
+        logic [SUM_W-1:0] sum;
         candidate = '0;
         candidate[0] = d2_link[lane][ahead];
         for (int mask = 1; mask < (1 << lane); mask++) begin
           candidate[mask] = path_ok[lane][mask] & d2_link[lowest_lane(mask)][ahead];
         end
         winner = best_path(candidate, path_beats);
-        link_valid[lane][ahead] = |candidate;
+        sum = '0;
         for (int mask = 0; mask < MASKS; mask++) begin
-          link_issue_step[lane][ahead] = link_issue_step[lane][ahead] | ({STEP_W{winner[mask]}} & issue_step[mask]);
-          link_ready_step[lane][ahead] = link_ready_step[lane][ahead] | ({STEP_W{winner[mask]}} & ready_step[lane][mask]);
+          sum = sum | ({SUM_W{winner[mask]}} & path_total[mask]);
         end
+        link_valid[lane][ahead] = |candidate;
+        link_step[lane][ahead] = STAMP_W'(saturate(sum)) - 1'b1;
       end
     end
   end
@@ -514,77 +569,117 @@ module fps_dispatch
     if (rst) begin
       d3_valid <= '0;
       d3_uop <= '0;
-      d3_latest <= '0;
-      d3_offset <= '0;
+      d3_latency <= '0;
+      d3_stamp <= '0;
+      d3_open <= '0;
+      d3_soon_now <= '0;
+      d3_soon_next <= '0;
+      d3_order_top <= '0;
+      d3_order_greater <= '0;
+      d3_order_equal <= '0;
+      d3_order_low <= '0;
       d3_chain_valid <= '0;
-      d3_chain_issue_step <= '0;
-      d3_chain_ready_step <= '0;
-      d3_own_ready_step <= '0;
+      d3_chain_shift <= '0;
+      d3_chain_floor <= '0;
       d3_link_valid <= '0;
-      d3_link_issue_step <= '0;
-      d3_link_ready_step <= '0;
+      d3_link_step <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         d3_valid[lane] <= d2_valid[lane] & ~(flush_q & is_younger(d2_uop[lane][UOP_W-1:PAYLOAD_W], flush_age_q));
-        d3_own_ready_step[lane] <= ready_step[lane][0];
       end
       d3_uop <= d2_uop;
-      d3_latest <= latest;
-      d3_offset <= offset;
+      d3_latency <= d2_latency;
+      d3_stamp <= need_stamp;
+      d3_open <= open;
+      d3_soon_now <= soon_now;
+      d3_soon_next <= soon_next;
+      d3_order_top <= order_top;
+      d3_order_greater <= order_greater;
+      d3_order_equal <= order_equal;
+      d3_order_low <= order_low;
       d3_chain_valid <= chain_valid;
-      d3_chain_issue_step <= chain_issue_step;
-      d3_chain_ready_step <= chain_ready_step;
+      d3_chain_shift <= chain_shift;
+      d3_chain_floor <= chain_floor;
       d3_link_valid <= link_valid;
-      d3_link_issue_step <= link_issue_step;
-      d3_link_ready_step <= link_ready_step;
+      d3_link_step <= link_step;
     end
   end
 
-  // D3: base cycle of each lane
+  // D3: latest late need of each lane
+  // Late stamps lie 7 to 63 cycles ahead, so the sign of their difference orders them. The now of D2 is the
+  // origin that D4 will use.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic load;
-      load = d3_uop[lane][CLASS_LSB +: 3] == CLASS_LOAD;
-      base[lane] = (load | (|d3_latest[lane])) ? '0 : OFFSET_W'(ISSUE_LEAD);
+      logic [NEEDS-1:0]      late;
+      logic [NEED_PAIRS-1:0] later;
       for (int need = 0; need < NEEDS; need++) begin
-        base[lane] = base[lane] | ({OFFSET_W{d3_latest[lane][need]}} & d3_offset[lane][need]);
+        late[need] = d3_open[lane][need] & ~d3_soon_now[lane][need] & ~d3_soon_next[lane][need];
+      end
+      for (int pair = 0; pair < NEED_PAIRS; pair++) begin
+        later[pair] = d3_order_top[lane][pair]
+                      ^ (d3_order_greater[lane][pair] | (d3_order_equal[lane][pair] & d3_order_low[lane][pair]));
+      end
+      for (int need = 0; need < NEEDS; need++) begin
+        latest[lane][need] = late[need];
+        for (int other = 0; other < NEEDS; other++) begin
+          if (other > need) begin
+            latest[lane][need] = latest[lane][need] & (~late[other] | later[pair_index(need, other)]);
+          end else if (other < need) begin
+            latest[lane][need] = latest[lane][need] & (~late[other] | ~later[pair_index(other, need)]);
+          end
+        end
+      end
+      late_any[lane] = |late;
+      if (d3_uop[lane][CLASS_LSB +: 3] == CLASS_LOAD) begin
+        base[lane] = '0;
+      end else begin
+        base[lane] = {STAMP_W{~late_any[lane]}} & STAMP_W'(ISSUE_LEAD);
+      end
+      for (int need = 0; need < NEEDS; need++) begin
+        base[lane] = base[lane] | ({STAMP_W{latest[lane][need]}} & add_halves(d3_stamp[lane][need], ~d4_origin));
       end
     end
   end
 
   // Latest term of each lane
-  // Terms count cycles after now in D4. The group ahead has moved to D4, so its ready cycles count from the same point.
-  // Each term is clamped before the compare. A term at the horizon has its ready cycle there too, so the pick stays exact.
+  // Terms count cycles after now in D3, one more than the cycles after now in D4, so the base of a lane is its
+  // own issue term. Each older lane's term is formed for every need beside the pick of its latest need, and
+  // the ready terms come from the issue terms beside the compare.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [TERMS-1:0]                 term_valid;
-      logic [TERMS-1:0][OFFSET_W-1:0]   issue_term;
-      logic [TERMS-1:0][OFFSET_W-1:0]   ready_term;
+      logic [TERMS-1:0][STAMP_W-1:0]    issue_term;
+      logic [TERMS-1:0][STAMP_W-1:0]    ready_term;
       logic [TERMS-1:0][TERMS-1:0]      term_beats;
       logic [TERMS-1:0]                 winner;
       for (int older = 0; older < LANES; older++) begin
         if (older < lane) begin
           term_valid[older] = d3_chain_valid[pair_index(older, lane)];
-          issue_term[older] = clamp(TERM_W'(base[older]) + {d3_chain_issue_step[pair_index(older, lane)][STEP_W-1], d3_chain_issue_step[pair_index(older, lane)]});
-          ready_term[older] = clamp(TERM_W'(base[older]) + {d3_chain_ready_step[pair_index(older, lane)][STEP_W-1], d3_chain_ready_step[pair_index(older, lane)]});
+          issue_term[older] = {STAMP_W{~late_any[older]}} & d3_chain_floor[pair_index(older, lane)];
+          for (int need = 0; need < NEEDS; need++) begin
+            issue_term[older] = issue_term[older]
+                                | ({STAMP_W{latest[older][need]}} & add_halves(d3_stamp[older][need], d3_chain_shift[pair_index(older, lane)]));
+          end
         end else if (older == lane) begin
           term_valid[older] = 1'b1;
-          issue_term[older] = clamp(TERM_W'(base[older]) - 1'b1);
-          ready_term[older] = clamp(TERM_W'(base[older]) + {d3_own_ready_step[lane][STEP_W-1], d3_own_ready_step[lane]});
+          issue_term[older] = base[lane];
         end else begin
           term_valid[older] = 1'b0;
           issue_term[older] = '0;
-          ready_term[older] = '0;
         end
       end
       for (int ahead = 0; ahead < LANES; ahead++) begin
         term_valid[LANES + ahead] = d3_link_valid[lane][ahead];
-        issue_term[LANES + ahead] = clamp(TERM_W'(d4_ready[ahead]) + {d3_link_issue_step[lane][ahead][STEP_W-1], d3_link_issue_step[lane][ahead]});
-        ready_term[LANES + ahead] = clamp(TERM_W'(d4_ready[ahead]) + {d3_link_ready_step[lane][ahead][STEP_W-1], d3_link_ready_step[lane][ahead]});
+        issue_term[LANES + ahead] = add_halves(STAMP_W'(d4_ready[ahead]), d3_link_step[lane][ahead]);
+      end
+      for (int term = 0; term < TERMS; term++) begin
+        logic [STAMP_W-1:0] sum;
+        sum = add_halves(issue_term[term], STAMP_W'(d3_latency[lane]));
+        ready_term[term] = {issue_term[term][STAMP_W-1] | sum[STAMP_W-1], sum[OFFSET_W-1:0]};
       end
       for (int term = 0; term < TERMS; term++) begin
         for (int other = 0; other < TERMS; other++) begin
-          term_beats[term][other] = (other <= term) | (issue_term[term] >= issue_term[other]);
+          term_beats[term][other] = (other <= term) | at_least(issue_term[term], issue_term[other]);
         end
       end
       for (int term = 0; term < TERMS; term++) begin
@@ -600,24 +695,27 @@ module fps_dispatch
       issue[lane] = '0;
       ready[lane] = '0;
       for (int term = 0; term < TERMS; term++) begin
-        issue[lane] = issue[lane] | ({OFFSET_W{winner[term]}} & issue_term[term]);
-        ready[lane] = ready[lane] | ({OFFSET_W{winner[term]}} & ready_term[term]);
+        issue[lane] = issue[lane] | ({OFFSET_W{winner[term]}} & clamp(issue_term[term]));
+        ready[lane] = ready[lane] | ({OFFSET_W{winner[term]}} & clamp(ready_term[term]));
       end
     end
   end
 
   // D3 to D4
+  // The counts reset to one, the first cycle after now in D3, so that the stamps out of reset are now.
   always_ff @(posedge clk) begin
     if (rst) begin
       d4_valid <= '0;
       d4_uop <= '0;
-      d4_issue <= '0;
-      d4_ready <= '0;
+      d4_origin <= '1;
+      d4_issue <= {LANES{OFFSET_W'(1)}};
+      d4_ready <= {LANES{OFFSET_W'(1)}};
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         d4_valid[lane] <= d3_valid[lane] & ~(flush_q & is_younger(d3_uop[lane][UOP_W-1:PAYLOAD_W], flush_age_q));
       end
       d4_uop <= d3_uop;
+      d4_origin <= now;
       d4_issue <= issue;
       d4_ready <= ready;
     end
@@ -628,8 +726,8 @@ module fps_dispatch
     for (int lane = 0; lane < LANES; lane++) begin
       d4_payload[lane] = d4_uop[lane][PAYLOAD_W-1:0];
       d4_live[lane] = d4_valid[lane] & ~(flush_q & is_younger(d4_uop[lane][UOP_W-1:PAYLOAD_W], flush_age_q));
-      issue_stamp[lane] = now + STAMP_W'(d4_issue[lane]);
-      ready_stamp[lane] = now + STAMP_W'(d4_ready[lane]);
+      issue_stamp[lane] = add_halves(d4_origin, STAMP_W'(d4_issue[lane]));
+      ready_stamp[lane] = add_halves(d4_origin, STAMP_W'(d4_ready[lane]));
     end
   end
 

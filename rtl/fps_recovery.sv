@@ -196,14 +196,23 @@ module fps_recovery
   end
 
   // Time the window escape
-  // The escape waits for a cycle without other refiles and then takes port 0, so it is known from flops.
+  // The escape waits for a cycle without other refiles and then takes port 0, so it is known from flops. The
+  // window's request comes last in the cycle, so it clears the count at the final gate.
   logic [2:0] idle_q;
+  logic [2:0] idle_next;
+
+  always_comb begin
+    idle_next = idle_q[2] ? idle_q : idle_q + 3'd1;
+    if (escape_take || !full) begin
+      idle_next = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || escape_take || !full || requested) begin
+    if (rst) begin
       idle_q <= '0;
-    end else if (!idle_q[2]) begin
-      idle_q <= idle_q + 3'd1;
+    end else begin
+      idle_q <= idle_next & {3{~requested}};
     end
   end
 
@@ -259,51 +268,105 @@ module fps_recovery
   end
 
   // Refile at now + load_miss, never before now + 1
-  logic [MISS_W-1:0] miss_ahead;
+  // The room is the latency that still fits before now + 63.
+  logic [MISS_W-1:0]  miss_ahead;
+  logic [STAMP_W-1:0] miss_stamp;
+  logic [MISS_W-1:0]  room;
 
   always_comb begin
     miss_ahead = cfg.load_miss | MISS_W'(cfg.load_miss == '0);
-    refile_stamp = now + STAMP_W'(miss_ahead);
+    miss_stamp = now + STAMP_W'(miss_ahead);
+    room = MISS_W'(MAX_AHEAD) - miss_ahead;
+  end
+
+  // Register the refile ports
+  // A refile reaches its bank in the cycle after it is chosen, so the window's pick ends at these flops. The
+  // entry stays in flight and out of every window slot meanwhile, so nothing else touches it, and a flush in
+  // the cycle the refile is sent frees the entry in its bank all the same.
+  logic [PORTS-1:0]                 port_used_q;
+  logic [PORTS-1:0][NRB_ID_W-1:0]   port_id_q;
+  logic [STAMP_W-1:0]               refile_stamp_q;
+  logic [MISS_W-1:0]                room_q;
+  logic [PORTS-1:0]                 dest_write_q;
+  logic [PORTS-1:0][TAG_W-1:0]      dest_tag_q;
+  logic [PORTS-1:0][LAT_W-1:0]      dest_lat_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_used_q <= '0;
+      dest_write_q <= '0;
+    end else begin
+      port_used_q <= port_used;
+      dest_write_q <= port_used & port_dest_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_id_q <= port_id;
+    refile_stamp_q <= miss_stamp;
+    room_q <= room;
+    dest_tag_q <= port_dest;
+    dest_lat_q <= port_lat;
+  end
+
+  always_comb begin
+    refile_stamp = refile_stamp_q;
     for (int q = 0; q < PORTS; q++) begin
-      refile_idx[q] = port_id[q][BANK_IDX_W-1:0];
+      refile_idx[q] = port_id_q[q][BANK_IDX_W-1:0];
       for (int b = 0; b < BANKS; b++) begin
-        refile_en[b][q] = port_used[q] & (port_id[q][NRB_ID_W-1:BANK_IDX_W] == BANK_W'(b));
+        refile_en[b][q] = port_used_q[q] & (port_id_q[q][NRB_ID_W-1:BANK_IDX_W] == BANK_W'(b));
       end
     end
   end
 
-  // Stamp refiled destinations, clamped to now + 63
-  logic [STAMP_W-1:0] horizon_stamp;
-  logic [PORTS-1:0][STAMP_W-1:0] port_ahead;
-  logic [PORTS-1:0][STAMP_W-1:0] port_stamp;
+  // Register the missed loads
+  // The late cancel meets only a gate in front of these flops. Their table writes are ordered in the next
+  // cycle with the refiles chosen in the cancel cycle, at the stamp of that cycle.
+  logic [LOAD_PIPES-1:0]            missed_q;
+  logic [LOAD_PIPES-1:0][TAG_W-1:0] missed_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      missed_q <= '0;
+    end else begin
+      missed_q <= miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    missed_tag_q <= wake2_tag_q;
+  end
+
+  // Stamp the refiled destinations, clamped to now + 63 of the cycle they were chosen
+  logic [PORTS-1:0][STAMP_W-1:0] sent_stamp;
 
   always_comb begin
-    horizon_stamp = now + STAMP_W'(MAX_AHEAD);
     for (int q = 0; q < PORTS; q++) begin
-      port_ahead[q] = STAMP_W'(miss_ahead) + STAMP_W'(port_lat[q]);
-      port_stamp[q] = (port_ahead[q] > STAMP_W'(MAX_AHEAD)) ? horizon_stamp : refile_stamp + STAMP_W'(port_lat[q]);
+      if (MISS_W'(dest_lat_q[q]) > room_q) begin
+        sent_stamp[q] = refile_stamp_q + STAMP_W'(room_q);
+      end else begin
+        sent_stamp[q] = refile_stamp_q + STAMP_W'(dest_lat_q[q]);
+      end
     end
   end
 
   // Take the first two destinations in port order
-  logic [PORTS-1:0] dest_write;
   logic [1:0] dest_found;
   logic [1:0][TAG_W-1:0] dest_tag;
   logic [1:0][STAMP_W-1:0] dest_stamp;
 
   always_comb begin
-    dest_write = port_used & port_dest_valid;
     dest_found = '0;
     dest_tag = '0;
     dest_stamp = '0;
     for (int q = PORTS - 1; q >= 0; q--) begin
-      if (dest_write[q]) begin
+      if (dest_write_q[q]) begin
         dest_found[1] = dest_found[0];
         dest_tag[1] = dest_tag[0];
         dest_stamp[1] = dest_stamp[0];
         dest_found[0] = 1'b1;
-        dest_tag[0] = port_dest[q];
-        dest_stamp[0] = port_stamp[q];
+        dest_tag[0] = dest_tag_q[q];
+        dest_stamp[0] = sent_stamp[q];
       end
     end
   end
@@ -314,22 +377,22 @@ module fps_recovery
   logic [1:0][STAMP_W-1:0] table_stamp;
 
   always_comb begin
-    table_en[0] = miss[0] | miss[1] | dest_found[0];
-    table_en[1] = (miss[0] & miss[1]) | ((miss[0] | miss[1]) & dest_found[0]) | dest_found[1];
-    if (miss[0]) begin
-      table_tag[0] = wake2_tag_q[0];
-      table_stamp[0] = refile_stamp;
-    end else if (miss[1]) begin
-      table_tag[0] = wake2_tag_q[1];
-      table_stamp[0] = refile_stamp;
+    table_en[0] = missed_q[0] | missed_q[1] | dest_found[0];
+    table_en[1] = (missed_q[0] & missed_q[1]) | ((missed_q[0] | missed_q[1]) & dest_found[0]) | dest_found[1];
+    if (missed_q[0]) begin
+      table_tag[0] = missed_tag_q[0];
+      table_stamp[0] = refile_stamp_q;
+    end else if (missed_q[1]) begin
+      table_tag[0] = missed_tag_q[1];
+      table_stamp[0] = refile_stamp_q;
     end else begin
       table_tag[0] = dest_tag[0];
       table_stamp[0] = dest_stamp[0];
     end
-    if (miss[0] & miss[1]) begin
-      table_tag[1] = wake2_tag_q[1];
-      table_stamp[1] = refile_stamp;
-    end else if (miss[0] | miss[1]) begin
+    if (missed_q[0] & missed_q[1]) begin
+      table_tag[1] = missed_tag_q[1];
+      table_stamp[1] = refile_stamp_q;
+    end else if (missed_q[0] | missed_q[1]) begin
       table_tag[1] = dest_tag[0];
       table_stamp[1] = dest_stamp[0];
     end else begin
@@ -364,7 +427,7 @@ module fps_recovery
   // Count cancelled and refiled ops
   always_comb begin
     cancelled = count_ones({hit, irefile_q});
-    refiled = 3'(port_used[0]) + 3'(port_used[1]) + 3'(port_used[2]) + 3'(port_used[3]);
+    refiled = 3'(port_used_q[0]) + 3'(port_used_q[1]) + 3'(port_used_q[2]) + 3'(port_used_q[3]);
   end
 
 endmodule
