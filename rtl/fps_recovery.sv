@@ -220,6 +220,8 @@ module fps_recovery
   assign escape_take = escape_arm & full & !(|pending) & !(|irefile_q) & !flush_q;
 
   // Fill the ports left free with pending entries
+  // No pending entry is taken while a flush acts, since the flush may free its NRB entry in this cycle and
+  // dispatch may fill that entry before the registered refile lands. Older entries go in the next cycle.
   logic [3:0][WINDOW_DEPTH-1:0] pending_rank;
   logic [PORTS-1:0] port_free;
   logic [PORTS-1:0][1:0] free_before;
@@ -235,7 +237,7 @@ module fps_recovery
       end
     end
     for (int q = 0; q < PORTS; q++) begin
-      port_entry[q] = pending_rank[free_before[q]] & {WINDOW_DEPTH{port_free[q]}};
+      port_entry[q] = pending_rank[free_before[q]] & {WINDOW_DEPTH{port_free[q] & !flush_q}};
     end
     port_entry[0] = port_entry[0] | (youngest & {WINDOW_DEPTH{escape_take}});
     refile_take = '0;
