@@ -30,7 +30,7 @@
     "top": "fps_tb",
     "files": ["tb/models/fakeregfile_32x46.sv", "tb/fps_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases/predict"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

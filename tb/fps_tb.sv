@@ -1797,7 +1797,7 @@ module fps_tb;
     string ops_file;
     string expect_file;
     int fd;
-    if (!$value$plusargs("vectors=%s", dir)) dir = "tb/vectors";
+    if (!$value$plusargs("vectors=%s", dir)) dir = "tests/cases/predict";
     ops_file = {dir, "/predict_ops.hex"};
     expect_file = {dir, "/predict_expect.hex"};
     fd = $fopen(ops_file, "r");

@@ -120,8 +120,17 @@ def test_r4_long_latency_consumer():
     assert_on_prediction(result)
 
 
-def test_r4_generated_vectors():
-    # The committed vectors must still match the model, and be uncontended
+VARIANTS = [Config(promote_rotation=rotation, promote_start=start, release_delay=delay)
+            for rotation, start in [("grant", 0)] + [("cycle", start) for start in range(8)]
+            for delay in (0, 1)]
+
+
+@pytest.mark.parametrize("config", VARIANTS,
+                         ids=[f"{config.promote_rotation}{config.promote_start}-release{config.release_delay}"
+                              for config in VARIANTS])
+def test_r4_generated_vectors(config):
+    # The committed vectors must still match the model, and be uncontended under
+    # either rotation of the promotion start bank and either release cycle
     lines = [line for line in (ROOT / "tb" / "vectors" / "predict_ops.hex").read_text().splitlines()
              if not line.startswith("//")]
     expect = [int(line, 16) for line in (ROOT / "tb" / "vectors" / "predict_expect.hex").read_text().splitlines()
@@ -131,7 +140,7 @@ def test_r4_generated_vectors():
     for start in range(0, len(lines), 4):
         values = [int(line, 16) for line in lines[start:start + 4]]
         groups.append([value & ((1 << 55) - 1) if value >> 55 else None for value in values])
-    result = simulate(groups)
+    result = simulate(groups, config)
     assert [item.issue - item.accept for item in result.filed()] == expect
     assert_on_prediction(result)
 
