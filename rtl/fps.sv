@@ -155,6 +155,7 @@ module fps
   logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark1;
   logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark2;
   logic [LANES-1:0][LAT_W-1:0] p3_lat;
+  logic p3_hold;
 
   // Calendars
   logic [PORTS-1:0][31:0] busy;
@@ -514,6 +515,7 @@ module fps
     .p3_mark1       (p3_mark1),
     .p3_mark2       (p3_mark2),
     .p3_lat         (p3_lat),
+    .p3_hold        (p3_hold),
     .flush_q        (flush_q),
     .flush_age_q    (flush_age_q),
     .promoted       (promoted)
@@ -632,7 +634,7 @@ module fps
     .refile_dest_valid  (refile_dest_valid),
     .refile_lat         (refile_lat),
     .youngest           (youngest),
-    .full               (window_full),
+    .full               (p3_hold),
     .requested          (requested),
     .refile_take        (refile_take),
     .escape_arm         (escape_arm),

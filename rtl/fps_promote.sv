@@ -48,6 +48,7 @@ module fps_promote
   output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark1,
   output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark2,
   output logic [LANES-1:0][LAT_W-1:0]                p3_lat,
+  output logic                                       p3_hold,
 
   // Flush
   input  logic                                       flush_q,
@@ -76,6 +77,7 @@ module fps_promote
   logic [BANKS-1:0]                               rotated_offer;
   logic [BANKS-1:0][RANK_W-1:0]                   rank;
   logic [BANKS-1:0]                               rotated_take;
+  logic [BANK_W-1:0]                              last_taken;
   logic [BANKS-1:0]                               take;
   logic [BANKS-1:0][1:0]                          lane_of;
   logic [LANES-1:0][BANKS-1:0]                    lane_bank;
@@ -106,7 +108,6 @@ module fps_promote
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_wake;
   logic [LANES-1:0]                               p3_flushed;
   logic [LANES-1:0]                               p3_live;
-  logic                                           p3_hold;
   logic [LANES-1:0]                               fma;
   logic [LANES-1:0]                               fma_turn;
   logic                                           fma_after;
@@ -178,12 +179,22 @@ module fps_promote
     hold = hold & {BANKS{p3_hold}};
   end
 
-  // Rotate the start every cycle
+  // Find the last bank taken
+  always_comb begin
+    last_taken = '0;
+    for (int position = 0; position < BANKS; position++) begin
+      if (rotated_take[position]) begin
+        last_taken = BANK_W'(position);
+      end
+    end
+  end
+
+  // Move the start past the last granted bank
   always_ff @(posedge clk) begin
     if (rst) begin
       start <= '0;
-    end else begin
-      start <= start + 1'b1;
+    end else if (|grant) begin
+      start <= start + last_taken + 1'b1;
     end
   end
 

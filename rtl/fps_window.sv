@@ -227,11 +227,12 @@ module fps_window
     end
   end
 
-  // Find the youngest entry of a full window
+  // Find the youngest valid entry
+  // The order bits of a free slot are stale, so only valid entries take part.
   always_comb begin
     full = &valid_q;
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      youngest[e] = !(|older[e]);
+      youngest[e] = valid_q[e] & !(|(older[e] & valid_q));
     end
   end
 
@@ -304,9 +305,17 @@ module fps_window
       base[e] = valid_q[e] & !pending_q[e] & !flush_kill[e];
       base[e] = base[e] & (store[e] | !busy_ahead[port_q[e]][lat_q[e]]);
       base[e] = base[e] & (!divide[e] | divide_free);
-      base[e] = base[e] & !(escape_arm & full & youngest[e]);
+      base[e] = base[e] & !(escape_arm & youngest[e]);
+    end
+  end
+
+  // Order the requests of each port, oldest first
+  // On port 3 a divide goes ahead of store data. Dispatch chains each divide's predicted pick from the one
+  // before, so a divide that loses a cycle to a store delays every later divide, and a late store delays nothing.
+  always_comb begin
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
       for (int j = 0; j < WINDOW_DEPTH; j++) begin
-        ahead[e][j] = older[j][e] & (port_q[j] == port_q[e]);
+        ahead[e][j] = (port_q[j] == port_q[e]) & ((divide[j] != divide[e]) ? divide[j] : older[j][e]);
       end
     end
   end
