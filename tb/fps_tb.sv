@@ -344,6 +344,7 @@ module fps_tb;
   int knob_dst_hi = 127;
   int knob_flush = 0;
   int knob_div_ahead = 24;
+  int knob_lanes = 4'hf;
 
   // Flushes waiting to act
   int flush_at [4];
@@ -720,7 +721,7 @@ module fps_tb;
     if (chance(knob_bubble)) return;
     for (int l = 0; l < 4; l++) begin
       int cls;
-      if (!chance(knob_rate)) continue;
+      if (!knob_lanes[l] || !chance(knob_rate)) continue;
       cls = random_class();
       if (build_lane(l, cls, (cls == 2) ? random_div_fmt() : urand(4), random_lclass(),
                      sources_of(cls), knob_dep, 1'b0, -1)) begin
@@ -2052,6 +2053,8 @@ module fps_tb;
     knob_late = 50;
     knob_late_max = 120;
     knob_gap_max = 30;
+    // Send every op down lane 0, so that one bank pair fills while the ROB span allows it
+    knob_lanes = 4'b0001;
     gen_mode = GEN_RANDOM;
     for (int k = 0; k < 5; k++) begin
       idle(500);
