@@ -122,14 +122,15 @@ Pipeline
      - Work
    * - D1
      - Rename inputs are registered at the north edge when ``ren_valid`` is
-       high and ``ren_stall`` was low in that cycle
+       high and ``ren_stall`` was low in that cycle. Latency lookup, matches of
+       each source against older lanes and against the two groups ahead, and
+       the latency sums along in-group dependency paths
    * - D2
-     - Twelve ready-time table reads. Each source is matched against the
-       destinations of older lanes of its group and of the groups in D3 and D4,
-       whose ready cycles replace the table's. Latency sums along in-group
-       dependency paths are formed
+     - Twelve ready-time table reads, the bypass of the group now in D4, and
+       the first half of each compare against ``now`` and between needs
    * - D3
-     - Predicted issue cycle and destination ready cycle (below)
+     - Predicted issue cycle and destination ready cycle (below), with the
+       ready cycles of the group now in D4 that this group depends on
    * - D4
      - Bank choice, slot allocation, SRAM write, NRB entry flops, four
        ready-time table writes, four scoreboard clears
@@ -168,10 +169,15 @@ to ``now + 63``. An FP load is not filed. Its destination ready cycle is
 ``now + load_hit`` at D3 and is written into the table at D4, so consumers are
 predicted as if the load hits.
 
-The in-group chain is flattened: in D2 each source that matches an older lane
+The in-group chain is flattened: in D1 each source that matches an older lane
 of its group records that lane and the sum of latencies along the path, so in
-D3 each lane takes the maximum over older lanes of that lane's own base cycle
-plus the path sum. One add and one four-input maximum remain in D3.
+D3 each lane takes the latest of its own need, the older lanes' needs plus
+their path sums, and the links to the group ahead, by one compare of up to
+eight terms and a one-hot select, with the adds done in parallel ahead of it.
+The comparisons rely on every unpassed stamp in the table and the
+divider-free cycle lying 0 to 63 cycles after ``now``, which every writer
+keeps. ``ren_stall`` counts loads in D1 to D4 as well, although they are not
+filed.
 
 NRB and promotion (P1 to P3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,7 +190,10 @@ not in flight, and its due flag is set or its stamp is at most
 
 In P1 each bank offers its first due entry from a rotating start. The
 promotion unit grants up to four offering banks, starting from a rotating bank,
-and packs them into lanes 0 to 3 in bank order from that start. A granted
+and packs them into lanes 0 to 3 in bank order from that start. The start bank
+moves past the last granted bank, and stays when nothing is granted, so every
+bank pair is served evenly. FMA ops take ports 0 and 1 alternately, in lane
+order, carried from cycle to cycle. A granted
 entry becomes in flight. In P2 the SRAM data of each lane's bank is read, and
 the source tags are looked up in the scoreboard. In P3 lane ``l`` takes the
 ``l``-th free window slot. When some valid P3 lane has no slot, P3 holds all its
@@ -223,7 +232,11 @@ In S an entry requests its port when it is valid, not refile-pending, every
 source is ready (by its ready bit or by a match with a valid ``wb_`` tag in this
 cycle), its writeback slot is free in its port's calendar, counting the op now
 in I, and, for a divide, the divider is free. Each port grants its oldest
-requester. The grant is registered one-hot and clears the entry in the same
+requester, except that on port 3 a requesting divide goes ahead of store
+data. Dispatch spaces divides by its divider-free cycle, and a store that
+reads one quotient is often predicted for the cycle of the next divide, so
+oldest-first on port 3 would make every divide late and let the lateness
+build up. The grant is registered one-hot and clears the entry in the same
 edge. LSU wakeups in cycle ``c`` set ready bits at the end of ``c``, so their
 consumers are picked from ``c + 1``.
 
@@ -271,10 +284,13 @@ port 0. A refiled op whose
 destination finds no write port that cycle updates no prediction. This costs
 only prediction accuracy, because readiness comes from the scoreboard.
 
-Window escape. When the window has no free slot and no entry has requested a
-port for four cycles, the youngest entry that is not refile-pending stops
+Window escape. When the window has no free slot or P3 holds, and no entry
+has requested a port for four cycles, the youngest entry that is not refile-pending stops
 requesting and is refiled at ``now + load_miss`` on refile port 0, once the
-window is still full and no other refile is waiting. Ops promoted on a stale
+window is still full or P3 still holds, and no other refile is waiting.
+The youngest entry is chosen among valid entries only. Counting P3's hold is
+needed because P3 holds all four lanes when fewer slots are free than it has
+lanes, and the window then never becomes full. Ops promoted on a stale
 prediction can therefore never block their producers. The escape is enabled
 by the control register.
 
@@ -289,7 +305,10 @@ that is dropped is no longer read from its bank. Ops accepted from rename in
 the cycle in which ``flush_valid`` is high are in D1 when the flush acts, so
 they are dropped if they are younger. Rename sends the ops that follow the
 flush from the next cycle on. Ops already on ``iss_`` or ``lsu_std_`` are not
-recalled. A flush wins over a cancel, a refile, a
+recalled. The neighbours keep two rules so that a flushed op's destination can
+be given to a new op at once: the LSU sends no wakeup, first or repeated, for
+a flushed load, and the execution cluster drops the writeback tag of every
+flushed op that had already issued. A flush wins over a cancel, a refile, a
 dispatch, a promotion and an issue of the same op in the same cycle.
 
 Units and their interfaces
