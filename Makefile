@@ -14,10 +14,12 @@ export SDC = constraints/func.sdc
 
 RTL_SOURCES ?= rtl/fps_pkg.sv $(filter-out rtl/fps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = constraints/func.sdc constraints/ports.sdc
+MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/ports.sdc
+PYTHON_EXE ?= python3
 SIGNOFF_CONFIG ?= signoff/fps.toml
 STAMPS = $(BUILD_DIR)/stamps
 
-.PHONY: synth floorplan place early check-place FORCE
+.PHONY: synth floorplan place early check-place equivalence FORCE
 
 # Stage inputs, by content
 synth_inputs = $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl
@@ -26,7 +28,14 @@ scan_swap_inputs = $(BUILD_DIR)/floorplan/fps.odb flow/scan_swap.tcl flow/librar
 pdn_inputs = $(BUILD_DIR)/scan_swap/fps.odb flow/pdn.tcl flow/libraries.tcl
 place_inputs = $(BUILD_DIR)/pdn/fps.odb flow/place.tcl flow/constraints.tcl flow/libraries.tcl $(SDC_FILES)
 scan_stitch_inputs = $(BUILD_DIR)/place/fps.odb flow/scan_stitch.tcl flow/libraries.tcl
-detail_place_inputs = $(BUILD_DIR)/scan_stitch/fps.odb flow/detail_place.tcl flow/constraints.tcl flow/libraries.tcl $(SDC_FILES)
+detail_place_inputs = $(BUILD_DIR)/scan_stitch/fps.odb flow/detail_place.tcl flow/constraints.tcl flow/libraries.tcl \
+  flow/threshold_mix.tcl $(SDC_FILES)
+cts_inputs = $(BUILD_DIR)/detail_place/fps.def flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/threshold_mix.tcl \
+  $(MODE_SDC_FILES)
+route_inputs = $(BUILD_DIR)/cts/fps.odb flow/route.tcl flow/corners.tcl $(MODE_SDC_FILES)
+final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/corners.tcl flow/clock_report.tcl flow/threshold_mix.tcl \
+  $(MODE_SDC_FILES)
+handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(MODE_SDC_FILES)
 
 # Renew a stage's stamp only when the content of its inputs changed
 $(STAMPS)/%.sha: $$($$*_inputs) FORCE
@@ -53,11 +62,108 @@ $(BUILD_DIR)/detail_place/fps.def: $(STAMPS)/detail_place.sha
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(@D)/detail_place.log
 
+# Clock trees, then routing, each with its timing repair
+cts: $(BUILD_DIR)/cts/fps.odb
+route: $(BUILD_DIR)/route/fps.odb
+$(BUILD_DIR)/cts/fps.odb $(BUILD_DIR)/route/fps.odb: $(BUILD_DIR)/%/fps.odb: $(STAMPS)/%.sha
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/$*.tcl 2>&1 | tee $(@D)/$*.log
+
+# Final DEF, netlist and constraints, the merged GDS and a picture
+PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+final: $(BUILD_DIR)/final/fps.gds $(BUILD_DIR)/final/layout.png
+$(BUILD_DIR)/final/fps.def: $(STAMPS)/final.sha
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+$(BUILD_DIR)/final/fps.gds: $(BUILD_DIR)/final/fps.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEF) \
+	  --gds $(PLATFORM_GDS) --allow-empty 'fakeregfile_.*' --top fps --out $@ 2>&1 | tee $(@D)/merge_gds.log
+$(BUILD_DIR)/final/layout.png: $(BUILD_DIR)/final/fps.def scripts/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) scripts/picture.tcl 2>&1 | tee $(@D)/picture.log
+	test -s $@
+
+# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode and the scan chains
+handoff: $(BUILD_DIR)/handoff/fps_fast.lib
+$(BUILD_DIR)/handoff/fps_slow.lib: $(STAMPS)/handoff.sha $(BUILD_DIR)/final/fps.gds
+	@mkdir -p $(@D)
+	CORNERS=slow $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_slow.log
+$(BUILD_DIR)/handoff/fps_fast.lib: $(BUILD_DIR)/handoff/fps_slow.lib
+	CORNERS=fast $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_fast.log
+	cp $(BUILD_DIR)/final/fps.gds $(BUILD_DIR)/final/fps.v $(BUILD_DIR)/final/fps_*.sdc $(@D)/
+	cp $(BUILD_DIR)/scan_stitch/scan_chains.json $(@D)/fps_scan_chains.json
+
+# Bump feed points for the IR-drop check
+power-sources: $(BUILD_DIR)/final/fps.def
+	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(BUILD_DIR)/detail_place/fps.def
+	SOURCES="$(RTL_SOURCES)" $(EQUIVALENCE) $(EQUIVALENCE_OPTIONS)
+
 # Constraints and taps of the placed design
 early: $(BUILD_DIR)/detail_place/fps.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff-early -j $(NUM_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $< --out $(BUILD_DIR)/signoff-early -j $(NUM_THREADS)
 
 # Floorplan and scan targets of the placed design
 check-place: $(BUILD_DIR)/detail_place/fps.def
 	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(BUILD_DIR)/scan_swap/fps.def \
 	  --placed $< --chains $(BUILD_DIR)/scan_stitch/scan_chains.json --flow flow
+
+# Function checks of the sign-off command: lock, design description, bench and mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only $(SIGNOFF_FUNCTION) --out $(BUILD_DIR)/signoff-function
+
+# Tests of the reference model and the project's scripts
+pytest:
+	python3 -m pytest -q tests
+
+# Continuous integration, in order of cost
+ci: pytest function place check-place equivalence early
+
+.PHONY: function pytest ci cts route final handoff power-sources
+
+# Own checks: scan shift, reset from unknown state and placed figures
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/fps.def) $(BUILD_DIR)/detail_place/fps.def)
+SCAN_CHAINS = $(BUILD_DIR)/scan_stitch/scan_chains.json
+SIMULATE_HOOK = bash $(CURDIR)/tools/simulate.sh
+
+# Netlist of the layout that the DEF was written from
+$(CHECKS_DIR)/fps.v: $(CHECK_DEF) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(<:.def=.odb) CHECK_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(@D)/write_netlist.log
+
+scan-shift: $(CHECKS_DIR)/fps.v
+	python3 scripts/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) \
+	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_HOOK)"
+
+reset-x: $(CHECKS_DIR)/fps.v
+	python3 scripts/reset_x.py --rtl --netlist $< --platform $(PLATFORM_DIR) --work $(CHECKS_DIR)/reset_x \
+	  --simulate "$(SIMULATE_HOOK)"
+
+figures: $(CHECK_DEF)
+	python3 scripts/placed_figures.py --platform $(PLATFORM_DIR) --def $< --chains $(SCAN_CHAINS) \
+	  --limits signoff/fps.limits.toml
+
+# Run all three, so that one failure does not hide another
+own-checks:
+	$(MAKE) -k scan-shift reset-x figures
+
+.PHONY: scan-shift reset-x figures own-checks
+
+# Whole sign-off: every stage to GDS, the command on both power workloads, and the project's own checks
+# The command's verdict is OPEN while misses stand in signoff/pending, so both runs go on to the own checks.
+SIGNOFF_JOBS ?= 4
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fps-func
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/fps-shift
+	$(MAKE) own-checks
+
+.PHONY: signoff
+
+include model/model.mk

@@ -22,6 +22,21 @@ buffer_ports
 repair_design
 set_case_analysis 0 $test_ports
 
+# Keep each port buffer alone on its port's net
+# Later setup repair would otherwise hang logic on a port net to skip the buffer, which leaves the port
+# without a buffer of its own.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Repair setup at the slow corner, with threshold swaps
+# The margin is kept for the clock tree's skew and for the routed wires, which read slower than the estimate.
+repair_timing -setup -setup_margin 20
+
 # Legalize
 detailed_placement
 optimize_mirroring
@@ -48,6 +63,9 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 5 > $reports/hold_paths.rpt
 report_design_area
 report_cell_usage > $reports/cell_usage.rpt
+
+# Hold SLVT to 35% of cells
+source flow/threshold_mix.tcl
 
 # Save
 write_db $reports/fps.odb

@@ -39,15 +39,14 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
-# Size a 3:2 core at the starting utilization
-set utilization 0.48
-set aspect 1.5
+# Size the 3:2 core, frozen at RTL freeze
+# The outline is fixed at 494 rows of 3,705 sites, which is 48.0% of the core for the 11,984 um2 of cells and
+# 817 um2 of SRAM that synthesis gave at RTL freeze. The figure printed below shows how later netlists sit in it.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
+set rows 494
+set sites 3705
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($aspect * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%d rows, %d sites), utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $rows $sites \

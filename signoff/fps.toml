@@ -1,11 +1,16 @@
-include = "signoff/fps.limits.toml"
+include = ["signoff/fps.limits.toml", "signoff/power_sources.toml", "signoff/power_$workload.toml"]
+name = "fps-$workload"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+workload = "func"
+
 [files]
-synth = "build/synth/fps.v"
-def = "build/final/fps.def"
-gds = "build/final/fps.gds"
+synth = "$build/synth/fps.v"
+def = "$build/final/fps.def"
+gds = "$build/final/fps.gds"
 
 # Modes
 
@@ -35,9 +40,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the first global placement"
 
-# Power
+# Crossings
 
-[power]
-mode = "func"
-workload = "test=workload"
-macro_mw.fakeregfile_32x46 = 1.5
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "both resets are asynchronous at the port and enter only through their two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.cfg_req_q*", "u_regport.cfg_ack_q*", "u_regport.snapshot_req_q*", "u_regport.snapshot_ack_q*", "u_clock_ctrl.u_core_reset_sync.sync_stage2_q*"]
+reason = "four-phase request and acknowledge of the configuration and snapshot handshakes, and the core reset state seen by the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.cfg_hold_q*", "u_regport.snapshot_q*"]
+reason = "held configuration copy and counter snapshot, stable from before the request rises until the acknowledge returns"

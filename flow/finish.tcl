@@ -1,0 +1,74 @@
+# Final layout, netlist and constraints
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set final $build/final
+file mkdir $final
+source flow/corners.tcl
+read_db $build/route/fps.odb
+
+# Check that every port meets only buffers and inverters
+set bare_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $bare_ports] > 0} {
+  error "finish: [llength $bare_ports] ports meet logic without a buffer between: [lrange $bare_ports 0 9]"
+}
+
+# Write the layout for sign-off and the GDS merge
+write_def $final/fps.def
+write_db $final/fps.odb
+
+# Write the netlist without taps and fill
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $final/fps.v
+
+# Write each mode's constraints as timed on the tree
+# The port budgets then carry the reference pin that stands for the mean clock arrival.
+set ::clock_tree_built 1
+foreach mode {func shift capture} {
+  add_mode $mode
+}
+set_propagated_clock [all_clocks]
+foreach mode {func shift capture} {
+  write_sdc -mode $mode $final/fps_$mode.sdc
+}
+
+# Give the power layers a resistance for the grid report
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Report the routed design on extracted wires at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/fps.spef
+read_spef $final/fps.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach scene [get_scenes] {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \
+    > $final/setup_[get_name $scene].rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack > $final/hold_[get_name $scene].rpt
+}
+set reports $final
+source flow/clock_report.tcl
+report_design_area
+report_cell_usage > $final/cell_usage.rpt
+source flow/threshold_mix.tcl

@@ -1,0 +1,5 @@
+# Scan shift power workload: random chain data, half of the flops toggle on each shift
+[power]
+mode = "shift"
+workload = "test=shift_power"
+macro_mw.fakeregfile_32x46 = 0.2
