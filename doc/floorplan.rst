@@ -11,31 +11,35 @@ Outline
 -------
 
 The core is a 3:2 rectangle, wide side north and south, at 48% starting
-utilization. The sizes below are the plan's estimate. The first synthesis
-replaces the cell area, and the outline is frozen from it at RTL freeze.
+utilization, frozen at RTL freeze from the synthesis of that RTL (run 003).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - At RTL freeze
      - Area
-   * - Scan flops
-     - About 9,000 ``SDFHx1`` at 0.365 um2 (1.35 x 0.27 um)
-     - About 3,300 um2
-   * - Other cells
-     - About 40,000
-     - About 3,300 um2
+   * - Flops, at their scan twin's size
+     - 11,072
+     - part of the cell area
+   * - Cells in all
+     - 85,130 from synthesis
+     - 11,984 um2
    * - SRAMs
      - Eight ``fakeregfile_32x46`` at 6.08 x 16.8 um
      - 817 um2
    * - Total
      -
-     - About 7,420 um2
+     - 12,801 um2
 
-At 48% the core needs 7,420 / 0.48 = 15,450 um2. With a 3:2 aspect the width
-is the square root of 1.5 x 15,450, which gives a core of about 152 x 101 um,
-or about 375 rows of 0.27 um.
+At 48% the core needs 12,801 / 0.48 = 26,670 um2. With a 3:2 aspect this is
+494 rows of 0.27 um and 3,705 sites of 0.054 um, a core of
+200.07 x 133.38 um, inset by 2.16 um in a die of 204.39 x 137.70 um. The
+plan's estimate had been about 152 x 101 um for about 49,000 cells. The
+design came out at about 85,000 cells from synthesis and 97,000 placed,
+mostly in the eight NRB banks (about 3,700 cells each), the twelve-read
+ready-time table (about 20,000) and the window, whose depth is set to its
+least value of 12 for that reason.
 
 Bands
 -----
@@ -47,15 +51,15 @@ Bands
      - Height
      - Contents
    * - North
-     - About 25% (25 um)
+     - About 25% (33 um)
      - Rename pins and D1 registers, lane 0 west to lane 3 east, D2 to D4
        and the ready-time table
    * - Middle
-     - About 45% (46 um)
+     - About 45% (60 um)
      - Four SRAM pairs, each bank's entry flops and pick logic, and the hold
        buffers of the SRAM inputs
    * - South
-     - About 30% (30 um)
+     - About 30% (40 um)
      - Promotion crossbar and scoreboard, window and select toward the east,
        calendars, issue registers along the south edge, recovery in the
        south-east and the register port in the south-west

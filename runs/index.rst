@@ -39,3 +39,13 @@ placement.
      - not run
      - 101,810
      - 14,097
+   * - `003 <003_first_full_pass.rst>`_
+     - 5b1ca8a (window 12)
+     - GDS
+     - +25.2
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 96,829
+     - 14,009

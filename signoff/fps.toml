@@ -56,3 +56,16 @@ reason = "four-phase request and acknowledge of the configuration and snapshot h
 scheme = "qualified"
 from = ["u_regport.cfg_hold_q*", "u_regport.snapshot_q*"]
 reason = "held configuration copy and counter snapshot, stable from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_ctrl.u_reg_reset_sync.sync_stage2_q"]
+to = ["scan_out*"]
+reason = "chain 12 ends on this register-domain flop; scan_out carries nothing with scan_en low and is read only in shift, where the register domain runs on group 3's clock"
+
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has a field in these bits, so writes drop them"
