@@ -51,10 +51,6 @@ foreach mode {func shift capture} {
   write_sdc -mode $mode $final/fps_$mode.sdc
 }
 
-# Give the power layers a resistance for the grid report
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # Report the routed design on extracted wires at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/fps.spef
@@ -72,3 +68,50 @@ source flow/clock_report.tcl
 report_design_area
 report_cell_usage > $final/cell_usage.rpt
 source flow/threshold_mix.tcl
+
+# Write the bump sites of each supply
+# Bumps stand on a 50 um pitch with the die's centre between four of them, VDD and VSS in a checkerboard,
+# each pad of 16 um wholly over the die, as scripts/power_sources.py gives them to sign-off.
+set pitch 50.0
+set pad 16.0
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set sites {}
+foreach length [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] {
+  set first [expr {$length / 2 - $pitch / 2}]
+  while {$first - $pitch >= $pad / 2} {
+    set first [expr {$first - $pitch}]
+  }
+  set axis {}
+  for {set position $first} {$position + $pad / 2 <= $length} {set position [expr {$position + $pitch}]} {
+    lappend axis $position
+  }
+  lappend sites $axis
+}
+set supply [dict create VDD 0.63 VSS 0.0]
+foreach net {VDD VSS} {
+  set file [open $final/bumps_$net.csv w]
+  set column 0
+  foreach x [lindex $sites 0] {
+    set row 0
+    foreach y [lindex $sites 1] {
+      if {(($column + $row) % 2 == 0) == ($net eq "VDD")} {
+        puts $file [format "%.3f, %.3f, %.1f, %.2f" $x $y $pad [dict get $supply $net]]
+      }
+      incr row
+    }
+    incr column
+  }
+  close $file
+}
+
+# Estimate the static drop on each supply, fed at the bumps
+# The platform gives M8 and M9 no resistance, which stops the analysis, so they take the extraction rules' values.
+# Cell power comes from default activity, so the figure shows the grid's trend only.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner func_slow -vsrc $final/bumps_$net.csv
+}
