@@ -243,6 +243,7 @@ module fps_tb;
   int          op_expect [512];
   int          op_gen [512][3];
   int          op_dst_gen [512];
+  int          op_due_by [512];
   int          live_ops = 0;
 
   // Loads until their last wakeup is confirmed
@@ -345,6 +346,8 @@ module fps_tb;
   int knob_flush = 0;
   int knob_div_ahead = 24;
   int knob_lanes = 4'hf;
+  int knob_junk = 0;
+  int knob_dst_set = 0;
 
   // Flushes waiting to act
   int flush_at [4];
@@ -407,6 +410,7 @@ module fps_tb;
   int scr_gap [SCRIPT_SIZE];
   bit scr_exact [SCRIPT_SIZE];
   int scr_dst [SCRIPT_SIZE];
+  int scr_slack [SCRIPT_SIZE];
 
   // Clear every table
   function automatic void clear_tracking();
@@ -421,6 +425,7 @@ module fps_tb;
       load_seq[i] = -1;
       for (int j = 0; j < 3; j++) op_gen[i][j] = 0;
       op_dst_gen[i] = 0;
+      op_due_by[i] = NEVER;
     end
     for (int t = 0; t < 128; t++) begin
       tag_state[t] = TAG_UNWRITTEN;
@@ -519,14 +524,24 @@ module fps_tb;
     int start;
     for (int k = 0; k < 8; k++) begin
       int t = knob_dst_lo + urand(span);
-      if (dest_free(t)) return t;
+      if (dest_free(t) && (t & knob_dst_set) == knob_dst_set) return t;
     end
     start = urand(span);
     for (int k = 0; k < span; k++) begin
       int t = knob_dst_lo + (start + k) % span;
-      if (dest_free(t)) return t;
+      if (dest_free(t) && (t & knob_dst_set) == knob_dst_set) return t;
     end
     return -1;
+  endfunction
+
+  // Pick a tag that a live producer writes
+  function automatic int junk_tag(int lane);
+    int pick = urand(3);
+    if (pick == 0 && lane > 0 && grp_valid[lane - 1] && writes_dest(grp_uop[lane - 1]))
+      return uop_dst(grp_uop[lane - 1]);
+    if (pick == 1 && prev_group_dst[urand(4)] >= 0) return prev_group_dst[urand(4)];
+    if (recent_dst[urand(32)] >= 0) return recent_dst[urand(32)];
+    return urand(128);
   endfunction
 
   function automatic int pick_pool_source();
@@ -609,10 +624,20 @@ module fps_tb;
     end
     if (cls == int'(CLASS_STD) && !sv[0]) return 1'b0;
 
+    // Fill ignored source fields with live tags
+    if (knob_junk > 0) begin
+      for (int j = 0; j < 3; j++)
+        if (!sv[j] && chance(knob_junk)) src[j] = junk_tag(lane);
+      if (cls == int'(CLASS_LOAD) && chance(knob_junk)) begin
+        sv = 3'(1 + urand(7));
+        for (int j = 0; j < 3; j++) if (sv[j]) src[j] = junk_tag(lane);
+      end
+    end
+
     // Take the sources first, so the destination is never one of them
     for (int j = 0; j < 3; j++) begin
       grp_gen[lane][j] = 0;
-      if (sv[j]) begin
+      if (sv[j] && cls != int'(CLASS_LOAD)) begin
         take_source(src[j]);
         grp_gen[lane][j] = tag_gen[src[j]];
       end
@@ -648,8 +673,9 @@ module fps_tb;
     if (!grp_held) return;
     for (int l = 0; l < 4; l++) begin
       if (!grp_valid[l]) continue;
-      for (int j = 0; j < 3; j++)
-        if (uop_src_valid(grp_uop[l], j)) drop_source(uop_src(grp_uop[l], j));
+      if (uop_class(grp_uop[l]) != int'(CLASS_LOAD))
+        for (int j = 0; j < 3; j++)
+          if (uop_src_valid(grp_uop[l], j)) drop_source(uop_src(grp_uop[l], j));
       if (writes_dest(grp_uop[l]) || uop_class(grp_uop[l]) == int'(CLASS_LOAD))
         tag_state[uop_dst(grp_uop[l])] = TAG_UNWRITTEN;
     end
@@ -880,7 +906,8 @@ module fps_tb;
       end
       if (!ok) begin
         // Undo the lane: it would contend, so it is not offered
-        for (int j = 0; j < 3; j++) if (uop_src_valid(u, j)) drop_source(uop_src(u, j));
+        if (cls != int'(CLASS_LOAD))
+          for (int j = 0; j < 3; j++) if (uop_src_valid(u, j)) drop_source(uop_src(u, j));
         if (uop_class(u) != int'(CLASS_STD)) tag_state[uop_dst(u)] = TAG_UNWRITTEN;
         next_age = uop_age_of(u);
         grp_valid[l] = 1'b0;
@@ -912,7 +939,7 @@ module fps_tb;
       grp_gap[l] = 0;
       for (int j = 0; j < 3; j++) begin
         grp_gen[l][j] = tag_gen[uop_src(u, j)];
-        if (uop_src_valid(u, j)) take_source(uop_src(u, j));
+        if (uop_src_valid(u, j) && uop_class(u) != int'(CLASS_LOAD)) take_source(uop_src(u, j));
       end
       if (writes_dest(u) || uop_class(u) == int'(CLASS_LOAD)) take_dest(uop_dst(u), 0);
       if (uop_class(u) != int'(CLASS_LOAD)) begin
@@ -1003,6 +1030,7 @@ module fps_tb;
     scr_gap[k] = 0;
     scr_exact[k] = exact;
     scr_dst[k] = -1;
+    scr_slack[k] = -1;
     scr_count++;
     return k;
   endfunction
@@ -1064,7 +1092,9 @@ module fps_tb;
         op_dst_gen[age] = tag_gen[uop_dst(u)];
         live_ops++;
         filed_total++;
+        op_due_by[age] = NEVER;
         if (grp_script[l] >= 0 && grp_exact[l]) script_plan(l, age, stamp);
+        if (grp_script[l] >= 0 && scr_slack[grp_script[l]] >= 0) script_deadline(age, scr_slack[grp_script[l]]);
       end
     end
     grp_held = 1'b0;
@@ -1087,6 +1117,20 @@ module fps_tb;
     end
     op_plan[age] = plan;
     if (writes_dest(u)) tag_plan[uop_dst(u)] = plan + latency_of(u);
+  endfunction
+
+  // Set the latest issue cycle of a scripted op
+  function automatic void script_deadline(int age, int slack);
+    logic [54:0] u = op_uop[age];
+    int ready = op_accept[age] + 8;
+    for (int j = 0; j < 3; j++)
+      if (uop_src_valid(u, j)) begin
+        int t = uop_src(u, j);
+        int known = (tag_state[t] == TAG_READY) ? tag_ready[t][tag_gen[t] % 4] : tag_plan[t];
+        if (known >= NEVER) return;
+        ready = max2(ready, known);
+      end
+    op_due_by[age] = ready + slack + 2;
   endfunction
 
   // Wakeups of a load: the missed ones are cancelled two cycles later
@@ -1147,7 +1191,10 @@ module fps_tb;
       default: if (store || port != 2) fail($sformatf("add class %0d age %0d issued on %s", cls, age, where));
     endcase
 
-    // Pipeline depth and source readiness
+    // Pipeline depth, deadline and source readiness
+    if (cyc > op_due_by[age])
+      fail($sformatf("%s age %0d issued in cycle %0d, later than cycle %0d that its ready sources allow", where,
+                     age, cyc, op_due_by[age]));
     if (pick < op_accept[age] + 8)
       fail($sformatf("%s age %0d picked in cycle %0d, only %0d cycles after it transferred", where, age,
                      pick, pick - op_accept[age]));
@@ -1404,6 +1451,16 @@ module fps_tb;
     if (knob_flush == 0 || !chance(cancel_next_cycle() ? 5 * knob_flush : knob_flush)) return;
     span = age_span();
     if (span == 0) return;
+    // Flush at the exact age of a due op
+    if (chance(60)) begin
+      for (int k = 0; k < 16; k++) begin
+        int age = (oldest_age + urand(span)) & 511;
+        if (op_live[age] && (k >= 8 || op_stamp[age] <= cyc)) begin
+          do_flush(age);
+          return;
+        end
+      end
+    end
     do_flush((oldest_age + urand(span + 2) - 2) & 511);
   endfunction
 
@@ -1791,6 +1848,21 @@ module fps_tb;
       fail("the block does not sustain four dispatches, promotions and issues a cycle");
     if (counted_issues < (cycles * 4) - 8 || counted_issues > (cycles * 4) + 8)
       fail($sformatf("issue counters moved by %0d in %0d cycles at full rate", counted_issues, cycles));
+
+    // Run until the counters carry into their upper halves
+    cycle_limit = 100000;
+    gen_mode = GEN_WORKLOAD;
+    while (issued_port[3] < 66000) begin
+      idle(1000);
+      if (cyc % 10000 < 1000) note($sformatf("%0d issued on port 3", issued_port[3]));
+    end
+    drain(400);
+    begin
+      logic [31:0] counts [11];
+      read_counters(counts);
+      check_counters(counts, "after 66000 issues on port 3");
+      note($sformatf("counters: %0d accepted, %0d promoted, %0d issued on port 3", counts[0], counts[1], counts[5]));
+    end
   endtask
 
   task automatic load_vectors();
@@ -1859,6 +1931,13 @@ module fps_tb;
     if (lat_ops < 300) fail("too few contention-free ops to measure the promotion latency");
     $display("FIGURE promote_latency_max %0d", lat_max);
     if (lat_max > 4) fail($sformatf("promotion took %0d cycles from due to select", lat_max));
+
+    // Repeat with live tags in ignored source fields
+    knob_junk = 40;
+    gen_mode = GEN_EXACT;
+    idle(1200);
+    drain(600);
+    note($sformatf("%0d ops picked in their predicted cycle in all", exact_ops));
   endtask
 
   // Random traffic, latencies, loads and stalls
@@ -1929,6 +2008,86 @@ module fps_tb;
       note("missed load with a tree of 28 consumers done");
     end
 
+    // Program a miss latency of 0
+    reg_image[1] = {18'b0, 6'd0, 3'b0, 5'(cfg_load_hit)};
+    program_image();
+    scr_count = 0;
+    scr_next = 0;
+
+    // Fill the window with consumers of two late loads
+    for (int v = 0; v < 6; v++) begin
+      int base = cyc + 4;
+      int count = 9 + v % 4;
+      int first = script_load(base, 0, 16 + cfg_load_hit + v, 1, 6);
+      int second = script_load(base, 1, 24 + cfg_load_hit + v, 0, 0);
+      for (int i = 0; i < count; i++) begin
+        int k = script_add(base + 1 + i / 4, i % 4, (i % 3 == 2) ? 0 : 1, 0, 1, first, second, SRC_NONE, 1'b0);
+        scr_slack[k] = 40;
+      end
+      run_script();
+      idle(70);
+    end
+    drain(1500);
+    note("many refile-pending entries from one cancel done");
+
+    // Cancel a long divide in I
+    for (int v = 0; v < 4; v++) begin
+      int base = cyc + 4;
+      int load = script_load(base, 0, 10 + cfg_load_hit, 1, 1 + v);
+      int k = script_add(base + 1, 0, 2, 3, 0, load, SRC_POOL, SRC_NONE, 1'b0);
+      scr_slack[k] = 14;
+      run_script();
+      idle(60);
+    end
+    drain(1500);
+    note("divides cancelled in I done");
+
+    // Cancel four consumers promoted together
+    knob_dst_set = 2;
+    for (int w = 5; w <= 11; w++) begin
+      int base = cyc + 4;
+      int load = script_load(base, 0, w, 1, 8);
+      void'(script_add(base + 1, 0, 0, 0, 0, load, SRC_NONE, SRC_NONE, 1'b0));
+      void'(script_add(base + 1, 1, 0, 0, 0, load, SRC_NONE, SRC_NONE, 1'b0));
+      void'(script_add(base + 1, 2, 1, 0, 1, load, SRC_NONE, SRC_NONE, 1'b0));
+      void'(script_add(base + 1, 3, 3, 0, 0, load, SRC_NONE, SRC_NONE, 1'b0));
+      run_script();
+      idle(40);
+    end
+    knob_dst_set = 0;
+    drain(1500);
+    note("cancels at each P2 lane done");
+
+    // Miss one load repeatedly under a full window
+    begin
+      int episodes = 0;
+      int previous = 0;
+      counts[7] = 0;
+      while (counts[7] < 17000) begin
+        for (int n = 0; n < 8; n++) begin
+          int base = cyc + 4;
+          int load;
+          scr_count = 0;
+          scr_next = 0;
+          load = script_load(base, 0, 8 + cfg_load_hit, 32, 4);
+          for (int i = 0; i < 12; i++)
+            void'(script_add(base + 1 + i / 4, i % 4, (i % 3 == 2) ? 0 : 1, 0, 1, load, SRC_NONE, SRC_NONE, 1'b0));
+          run_script();
+          idle(240);
+          episodes++;
+        end
+        read_counters(counts);
+        note($sformatf("%0d storm episodes, %0d refiled", episodes, counts[7]));
+        if (int'(counts[7]) < previous) fail($sformatf("refile counter went back from %0d to %0d", previous, counts[7]));
+        if (episodes > 400) fail("the refile counter stayed below 17000");
+        previous = int'(counts[7]);
+      end
+      drain(2000);
+      read_counters(counts);
+      if (int'(counts[1]) != filed_total + int'(counts[7]))
+        fail($sformatf("promotion counter %0d, %0d ops filed and %0d refiled", counts[1], filed_total, counts[7]));
+    end
+
     // Random traffic heavy in loads and misses
     knob_rate = 75;
     knob_load = 35;
@@ -1963,6 +2122,27 @@ module fps_tb;
     end
     knob_flush = 0;
     drain(2000);
+
+    // Flush at the exact age of a waiting consumer
+    // The consumer waits behind 0 to 11 others, so it takes each window entry in turn.
+    gen_mode = GEN_SCRIPT;
+    for (int v = 0; v < 14; v++) begin
+      int base = cyc + 4;
+      int ahead = v % 12;
+      int load;
+      scr_count = 0;
+      scr_next = 0;
+      load = script_load(base, 0, 24 + cfg_load_hit, 0, 0);
+      for (int i = 0; i < ahead; i++)
+        void'(script_add(base + 1 + i / 4, i % 4, (i % 3 == 0) ? 0 : 1, 0, 1, load, SRC_NONE, SRC_NONE, 1'b0));
+      void'(script_add(base + 2 + ahead / 4, v % 4, (v % 3 == 0) ? 0 : 1, 0, 1, load, SRC_POOL, SRC_NONE, 1'b0));
+      run_script();
+      idle((v < 12) ? 9 : 2 + v);
+      force_flush = (next_age + 511) & 511;
+      idle(50);
+    end
+    drain(1000);
+    note("flushes at the age of a waiting op done");
     read_counters(counts);
     if (int'(counts[8]) != flush_total)
       fail($sformatf("flush counter reads %0d after %0d flushes", counts[8], flush_total));
@@ -2067,6 +2247,18 @@ module fps_tb;
     if (stall_cycles < 200) fail("the banks never filled");
     if (counts[10] == 0) fail("the window never filled");
     if (counts[7] == 0) fail("no op was refiled");
+
+    // Fill the other bank pairs
+    for (int lane = 1; lane < 4; lane++) begin
+      stall_cycles = 0;
+      knob_lanes = 1 << lane;
+      gen_mode = GEN_RANDOM;
+      idle(1500);
+      drain(4000);
+      note($sformatf("lane %0d: %0d accepted, %0d issued, %0d stall cycles", lane, accepted_total, issued_total,
+                     stall_cycles));
+      if (stall_cycles < 100) fail($sformatf("the banks of lane %0d never filled", lane));
+    end
   endtask
 
   // Register map, snapshots and configuration through the register port
@@ -2161,6 +2353,13 @@ module fps_tb;
                          issued_port[p]));
     end
     reg_expect(REG_CLASS_LAT1, reg_image[4], "write during a snapshot");
+
+    // Read the held copy after more traffic
+    read_counters(counts);
+    gen_mode = GEN_RANDOM;
+    idle(300);
+    drain(1500);
+    for (int i = 0; i < 11; i++) reg_expect(REG_COUNT_BASE + i, counts[i], "held snapshot");
     note("counters checked");
   endtask
 
@@ -2384,6 +2583,60 @@ module fps_tb;
         run_script();
         idle(20);
       end
+    end
+    drain(600);
+
+    // Follow each short divide with one of latency 16
+    // Its result then returns exactly 16 cycles after the slot of the divide before it.
+    for (int first = 3; first < 16; first += 3) begin
+      reg_image[2] = {3'b0, 5'(first + 2), 3'b0, 5'd16, 3'b0, 5'(first + 1), 3'b0, 5'(first)};
+      program_image();
+      scr_count = 0;
+      scr_next = 0;
+      for (int fmt = 0; fmt < 4; fmt++) begin
+        int base = cyc + 4;
+        if (fmt == 2) continue;
+        void'(script_add(base, 0, 2, fmt, 0, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1));
+        void'(script_add(base + 1, 0, 2, 2, 0, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1));
+        run_script();
+        idle(50);
+      end
+      drain(600);
+    end
+
+    // Run exact traffic with latencies up to 31
+    reg_image[2] = {3'b0, 5'd31, 3'b0, 5'd16, 3'b0, 5'd8, 3'b0, 5'd12};
+    reg_image[3] = {3'b0, 5'd27, 3'b0, 5'd16, 3'b0, 5'd19, 3'b0, 5'd3};
+    reg_image[4] = {3'b0, 5'd24, 3'b0, 5'd31, 3'b0, 5'd17, 3'b0, 5'd15};
+    program_image();
+    knob_div = 8;
+    knob_prev_dep = 40;
+    knob_junk = 40;
+    gen_mode = GEN_EXACT;
+    idle(800);
+    drain(600);
+
+    // Serve a bank's due entries from past its last grant
+    // Lane 0 alternates between banks 0 and 1, so bank 1 holds P, Q and R in entries 0 to 2. Q comes due
+    // one cycle before P and R, and R must then go ahead of P.
+    reg_image[3] = {3'b0, 5'd5, 3'b0, 5'd4, 3'b0, 5'd3, 3'b0, 5'd6};
+    program_image();
+    for (int n = 0; n < 4; n++) begin
+      int base = cyc + 4;
+      int first;
+      int second;
+      int last;
+      scr_count = 0;
+      scr_next = 0;
+      first = script_add(base, 0, 0, 0, 0, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1);
+      void'(script_add(base + 1, 0, 0, 0, 2, first, SRC_NONE, SRC_NONE, 1'b0));
+      second = script_add(base + 2, 0, 0, 0, 1, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1);
+      void'(script_add(base + 3, 0, 1, 0, 2, second, SRC_NONE, SRC_NONE, 1'b0));
+      void'(script_add(base + 4, 0, 1, 0, 2, SRC_POOL, SRC_NONE, SRC_NONE, 1'b0));
+      last = script_add(base + 5, 0, 1, 0, 2, first, SRC_NONE, SRC_NONE, 1'b0);
+      scr_slack[last] = 0;
+      run_script();
+      idle(40);
     end
     drain(600);
     note($sformatf("%0d ops picked in their predicted cycle in all", exact_ops));
