@@ -15,6 +15,12 @@ source $platform/setRC.tcl
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set_thread_count $::env(NUM_THREADS)
 
+# Give the power layers a resistance
+# The platform leaves M8 and M9 at zero, which stops the grid analysis. The values are those of the
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # Route globally on M2 to M7, clocks from M4
 # M1 carries only the rails and the cells' own pins. M8 and M9 hold the power mesh alone. The router stops
 # with an error if any overflow is left.
