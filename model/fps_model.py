@@ -48,7 +48,7 @@ class Config:
     escape_enable: bool = True
 
     # Count idle cycles while P3 holds rather than while the window is full
-    escape_on_hold: bool = False
+    escape_on_hold: bool = True
     window_depth: int = 16
 
     # Move the promotion start bank past the last granted bank ("grant"), or by one

@@ -131,9 +131,9 @@ VARIANTS = [Config(promote_rotation=rotation, promote_start=start, release_delay
 def test_r4_generated_vectors(config):
     # The committed vectors must still match the model, and be uncontended under
     # either rotation of the promotion start bank and either release cycle
-    lines = [line for line in (ROOT / "tb" / "vectors" / "predict_ops.hex").read_text().splitlines()
+    lines = [line for line in (ROOT / "tests" / "cases" / "predict" / "predict_ops.hex").read_text().splitlines()
              if not line.startswith("//")]
-    expect = [int(line, 16) for line in (ROOT / "tb" / "vectors" / "predict_expect.hex").read_text().splitlines()
+    expect = [int(line, 16) for line in (ROOT / "tests" / "cases" / "predict" / "predict_expect.hex").read_text().splitlines()
               if not line.startswith("//")]
     assert len(lines) % 4 == 0 and len(lines) // 4 < 200
     groups = []
@@ -234,10 +234,10 @@ def r6_program(consumers):
 
 
 @pytest.mark.xfail(strict=True, raises=Deadlock,
-                   reason="the escape counts only while the window is full, so after one escape "
+                   reason="with the escape counting only while the window is full, after one escape "
                           "P3 still holds four lanes and the refiled producer never gets a slot")
 def test_r6_missed_load_with_window_full_escape():
-    simulate(r6_program(32).groups, Config(window_depth=12), lsu={(0, 0): "miss"})
+    simulate(r6_program(32).groups, Config(window_depth=12, escape_on_hold=False), lsu={(0, 0): "miss"})
 
 
 @pytest.mark.parametrize("depth", [12, 16, 24])
