@@ -113,6 +113,9 @@ def read_def(path):
         name = plain(words[1])
         members = []
         for at, word in enumerate(words):
+            # Connections end where the net's options and routing begin
+            if word == "+":
+                break
             if word == "(" and at + 3 < len(words) and words[at + 3] == ")":
                 members.append((plain(words[at + 1]), words[at + 2]))
         nets[name] = members
