@@ -305,14 +305,15 @@ def check_chains(report, masters, placed, chains):
             if instance != "PIN" and masters[placed["components"][instance]["master"]]["pins"].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append((instance, pin))
     placed["pin_nets"] = pin_nets
-    def source(net, depth=0):
-        """The pin that drives a net, looking back through buffers that repair inserted."""
+    def source(net, depth=0, inverted=False):
+        """The pin that drives a net, looking back through buffers and inverter pairs that repair inserted."""
         for instance, pin in drivers.get(net, []):
-            if placed["components"][instance]["master"].startswith("BUF") and depth < 64:
-                return source(pin_nets.get((instance, "A")), depth + 1)
-            return (instance, pin)
+            master = placed["components"][instance]["master"]
+            if master.startswith(("BUF", "INV")) and depth < 64:
+                return source(pin_nets.get((instance, "A")), depth + 1, inverted ^ master.startswith("INV"))
+            return None if inverted else (instance, pin)
         ports = [("PIN", pin) for instance, pin in placed["nets"].get(net, []) if instance == "PIN"]
-        return ports[0] if ports else None
+        return ports[0] if ports and not inverted else None
 
     faults = []
     indexes = sorted(chain["chain"] for chain in chains["chains"])
