@@ -7,7 +7,7 @@ was shown with a failing case, and the plan was fixed before the
 specification was written. A second review followed, and its fixes are in
 the specification. Each row names the bench run (``test=NAME``) or the layout or
 sign-off run that covers the finding. A run that has not been made yet is
-marked "to be run".
+named with what it showed.
 
 Review of the plan
 ------------------
@@ -30,15 +30,15 @@ Review of the plan
      - D2 also matches each source against the eight destinations of the
        groups in D3 and D4
      - ``test=directed`` (chains across consecutive groups, predicted cycles
-       checked), to be run
+       checked) passes
    * - R2
      - A wakeup tag in the consumer's P3 cycle is seen by neither the P2
        bypass nor the window compare, so the op never wakes
      - High
      - P3 compares its twelve source tags with that cycle's six wakeup tags
        before the write
-     - ``test=directed`` (a ``wb_`` tag and an LSU wakeup in the P3 cycle),
-       to be run
+     - ``test=directed`` (a ``wb_`` tag and an LSU wakeup in the P3 cycle)
+       passes
    * - R3
      - A window slot was held from P1 to the pick, about four cycles, and
        longer for load-woken ops. Sixteen slots then carry at most four ops a
@@ -47,14 +47,16 @@ Review of the plan
      - The slot is taken at P3 and freed at the pick, with backpressure on P1
        to P3. The payload stays in the SRAM and the NRB entry stays allocated
        until I
-     - ``test=workload`` at depth 16, to be run. Depths 12 and 24, to be run
+     - ``test=workload`` gives 4,000 issues per thousand cycles at depth 12
+       (the design's), and at 16 and 24 in builds with the depth changed
    * - R4
      - The predicted issue cycle left out the five cycles from D3 to select,
        so consumers of long-latency ops were promoted early and sat in the
        window
      - Medium
      - The issue cycle is at least ``now + 5``
-     - ``test=latency`` (pick cycles against the reference model), to be run
+     - ``test=latency`` passes: 330 ops issue in the cycles that the
+       reference model predicts
    * - R5
      - Divides were predicted as if the divider were always free. Queued
        divides and their consumers sat in the window for up to 60 cycles and
@@ -62,7 +64,7 @@ Review of the plan
      - Medium
      - Dispatch keeps a divider-free cycle, which each divide advances by its
        latency
-     - ``test=divide``, to be run
+     - ``test=divide`` passes, ports 0 to 2 at full rate beside the divides
    * - R6
      - After a load miss only the load's destination was predicted again.
        Consumers of a refiled op came due, filled the window and blocked the
@@ -72,7 +74,8 @@ Review of the plan
        which no entry has requested for four cycles refiles its youngest
        waiting entry
      - ``test=loadmiss`` (a missed load with more than ``WINDOW_DEPTH``
-       consumers) and the pipeline model's deadlock check, to be run
+       consumers) passes. The pipeline model's deadlock check found that the
+       escape must also count P3's hold (row N1)
    * - R7
      - A refile took a bank's write port and made D4 wait while the
        registered ``ren_stall`` still accepted the next group, which was
@@ -81,30 +84,35 @@ Review of the plan
      - High
      - Refiles rewrite entry flops only. The allowance covers D1 to D4 and
        the arriving group
-     - ``test=full``, to be run
+     - ``test=full`` passes, with 589 stall cycles and every accepted op
+       issued once
    * - R8
      - Each root clock gate had its test enable on ``scan_en``, so in shift
        all four groups took every 1 GHz edge and shifted together
      - High
      - Root gates have the test enable tied low and the enable
        ``!scan_en | (phase == g)``. Only lower gates take ``scan_en``
-     - Scan shift simulation of the netlist counting the flops that switch on
-       each edge, and ``shift`` timing at sign-off, to be run
+     - Scan shift simulation of the final netlist: at most 13.3% of the flops
+       switch on one edge, only the group of the current phase. ``shift``
+       timing passes at sign-off (run 004)
    * - R9
      - The unscanned phase counter was reset from a scanned synchronizer, so
        scan data held it at zero and only group 0 shifted
      - High
      - The counter has no reset. It is cleared while ``scan_en`` is low and
        counts while it is high
-     - Scan shift simulation with all-zero and random data through every
-       chain, and the four-state reset simulation, to be run
+     - Scan shift simulation with all-zero and random data through all
+       sixteen chains, and the four-state reset simulation, pass on the
+       final netlist (run 004)
    * - R10
      - ``wb_tag`` in, compare, ready, pick, grant, payload mux and issue
        register needed about 660 ps at SS against about 610 ps usable
      - High
      - S ends at a registered one-hot grant. The payload mux moves to I, and
        the calendar check counts the previous cycle's grant
-     - Placed timing at SS in ``func``, to be run
+     - Sign-off setup slack at SS in ``func`` is positive (run 004); the
+       window's paths were within the first placement's -33 ps before repair
+       (run 002)
    * - R11
      - 5,000 um2 of cells could not hold about 9,000 scan flops and 40,000
        other cells, and a 30 um SRAM band had no room for the NRB logic or
@@ -112,19 +120,22 @@ Review of the plan
      - High
      - Core near 150 x 100 um at 48%, set from the first synthesis. The NRB
        band takes about 45% of the height
-     - First synthesis area and the placement utilization check, to be run
+     - First synthesis (run 001) gave 86,955 cells, so the core became
+       200 x 133 um; utilization 48.0% at the floorplan and 52.5% final
    * - R12
      - The serial in-group chain in D3 took about 1.3 ns
      - Medium
      - The chain is flattened with path sums formed in D2
-     - Placed timing of the dispatch paths at SS, to be run
+     - The first placement missed by 107 ps in D2 to D3 (run 002). The chain
+       was restructured, and sign-off setup passes (run 004)
    * - R13
      - The budgets left out setup, the 5% derate and the skew between group
        trees, and took the SRAM read at its derated typical 240 ps
      - Medium
      - Budgets restated with those terms, and the SRAM read designed to
        300 ps as an estimate
-     - Sign-off timing at SS, to be run
+     - Sign-off timing at SS passes, with the SRAM paths marked as estimates
+       (run 004)
 
 Second review
 -------------
@@ -144,7 +155,7 @@ Second review
      - High
      - A divider-busy counter at select, loaded at the grant and released if
        that divide is cancelled. The spacing at dispatch is a prediction only
-     - ``test=divide``, to be run
+     - ``test=divide`` passes, including a divide fed by a missed load
    * - S2
      - Ops in P2, or picked in the cancel cycle, escaped the cancel and
        issued on a missed load
@@ -152,7 +163,8 @@ Second review
      - Marks are kept through the cancel cycle (``mark2``). The raw
        ``lsu_cancel`` acts on the P2 and P3 ready results, on the window, on
        the registered grant (cancel flag, refiled in I) and on I
-     - ``test=loadmiss``, to be run
+     - ``test=loadmiss`` passes, with consumers in P2, P3, the window, S
+       and I at the cancel
    * - S3
      - Ready flags set by predicted time let a consumer issue before its
        producer's writeback
@@ -160,7 +172,7 @@ Second review
      - A separate 128-bit scoreboard, cleared at D4, set only by ``wb_`` tags
        and LSU wakeups and cleared by a cancel. The table's flags serve
        prediction only
-     - ``test=loadmiss`` and ``test=random``, to be run
+     - ``test=loadmiss`` and ``test=random`` pass
    * - S4
      - A core reset alone lost the configuration, and register accesses were
        acknowledged while the core was in reset
@@ -168,12 +180,62 @@ Second review
      - The configuration crossing runs continuously with four-phase
        handshakes, ``ren_stall`` stays high until the configuration has
        arrived, and ``reg_ack`` is withheld during core reset
-     - ``test=core_reset`` and ``test=reg_reset``, to be run
+     - ``test=core_reset`` and ``test=reg_reset`` pass
    * - S5
      - The scan ports sit on divided clocks with no phase at the boundary, so
        the tester cannot tell which group takes the next edge
      - Medium
      - The ``scan_phase`` output, and at least one ``clk`` edge with
        ``scan_en`` low before shifting
-     - Scan shift simulation of the netlist and ``test=shift_power``, to be
-       run
+     - Scan shift simulation of the final netlist checks ``scan_phase`` (0
+       after the edge with ``scan_en`` low, then 0 to 3), and
+       ``test=shift_power`` passes
+
+Later findings
+--------------
+
+These came from the models, the bench and the layout after the plan was
+fixed. Each changed the specification and had the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - P3 holds four lanes against three free window slots. The window never
+       becomes full, so the escape never fires, and the entries wait on
+       producers held in P3: the block hangs
+     - High
+     - The escape counts and fires while P3 holds as well as on a full
+       window, and picks the youngest valid entry
+     - The pipeline model's deadlock check, and ``test=random``,
+       ``test=loadmiss``, ``test=full``, ``test=regport`` and
+       ``test=core_reset``, which hung before the fix and pass after it
+   * - N2
+     - A store that reads one quotient is predicted for the cycle of the next
+       divide. Oldest-first on port 3 lets it win, each divide slips a cycle,
+       the slips add up and rename stalls
+     - Medium
+     - A requesting divide goes ahead of store data on port 3
+     - ``test=divide``, which failed before the fix and passes after it
+   * - N3
+     - The LSU wakes a flushed load after rename has given its tag to a new
+       op, or the execution cluster returns a flushed op's tag after the
+       reuse, and the new producer's consumers issue early
+     - High
+     - The interface requires the LSU to send no wakeup for a flushed load
+       and the execution cluster to drop the tags of flushed ops
+     - The Murphi message model
+   * - N4
+     - With registered refile ports, a window entry taken for refile in the
+       cycle of a flush could have its NRB entry freed by the flush and
+       refilled by dispatch just as the held refile rewrote it
+     - High
+     - No pending entry is taken for refile while a flush acts
+     - Found by reading the RTL; ``test=flush`` passes with the fix, and no
+       run was seen to fail without it
