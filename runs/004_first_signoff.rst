@@ -63,3 +63,36 @@ of the flops switching on one edge and only in the group of the current
 phase), the four-state reset simulation of the RTL and the netlist, and
 the placed figures (utilization 52.5%, group shares 26.5, 25.5, 23.8 and
 24.1%, SLVT 13.0%, 96,837 placed cells with the SRAMs).
+
+Power and IR drop, run again on their own with ``--only power,ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - SRAM power (mW)
+     - Drop VDD
+     - Drop VSS
+     - Limit
+   * - ``func``, ``test=workload``
+     - 84.9
+     - 50.0
+     - 8.35%
+     - 8.24%
+     - 2.4%
+   * - ``shift``, ``test=shift_power``
+     - 37.1
+     - 13.7
+     - 2.64%
+     - 2.59%
+     - 2.4%
+
+Both drops peak at the SRAMs in the middle band, the points farthest from
+the four bumps of each rail. The SRAM power is not the specification's: the
+command adds the stated 1.5 mW (0.2 mW in shift) to what the SRAM's Liberty
+already gives, about 4.75 mW each in ``func``. The grid is the next work:
+wider M8 and M9 straps and feed points over the whole of each bump, and an
+SRAM view whose own power is zero so that the specification's figure alone
+counts. Mutants were run again on the committed bench in the CI run: 29 of
+30 and 15 of 20 caught.

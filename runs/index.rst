@@ -49,3 +49,13 @@ placement.
      - 0
      - 96,829
      - 14,009
+   * - `004 <004_first_signoff.rst>`_
+     - 5b1ca8a (window 12)
+     - sign-off
+     - +26.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 96,829
+     - 13,093
