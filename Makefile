@@ -113,7 +113,7 @@ check-place: $(BUILD_DIR)/detail_place/fps.def
 	  --placed $< --chains $(BUILD_DIR)/scan_stitch/scan_chains.json --flow flow
 
 # Function checks of the sign-off command: lock, design description, bench and mutants
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only $(SIGNOFF_FUNCTION) --out $(BUILD_DIR)/signoff-function
 
