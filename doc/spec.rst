@@ -241,8 +241,8 @@ edge. LSU wakeups in cycle ``c`` set ready bits at the end of ``c``, so their
 consumers are picked from ``c + 1``.
 
 In I the registered grant selects the payload into the issue registers, marks
-the calendar slot and releases the NRB entry, unless the op is cancelled or
-flushed in that cycle.
+the calendar slot and, from registers in the next cycle, releases the NRB
+entry, unless the op is cancelled or flushed in that cycle.
 
 Load speculation and recovery
 -----------------------------
