@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling, twice the planned 50,000 placed cells
+# Planned cells, with room above the first synthesis (85,130 at window depth 12);
+# the command allows 1.5 times this, buffers and ties aside
 cells = 100000
 
 [limits]
@@ -121,3 +122,10 @@ min = 4000
 [[goal]]
 figure = "bench_promote_latency_max"
 max = 4
+
+# Outline frozen at RTL freeze: 3:2 at 48% for the netlist at freeze,
+# die 204.39 x 137.70 um around a core of 200.07 x 133.38 um
+[[goal]]
+figure = "die_area_um2"
+min = 28140
+max = 28150
