@@ -16,6 +16,7 @@ RTL_SOURCES ?= rtl/fps_pkg.sv $(filter-out rtl/fps_pkg.sv,$(sort $(wildcard rtl/
 SDC_FILES = constraints/func.sdc constraints/ports.sdc
 MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/ports.sdc
 PYTHON_EXE ?= python3
+PYTEST_PYTHON ?= python3
 SIGNOFF_CONFIG ?= signoff/fps.toml
 STAMPS = $(BUILD_DIR)/stamps
 
@@ -119,7 +120,7 @@ function:
 
 # Tests of the reference model and the project's scripts
 pytest:
-	python3 -m pytest -q tests
+	$(PYTEST_PYTHON) -m pytest -q tests
 
 # Continuous integration, in order of cost
 ci: pytest function place check-place equivalence early
