@@ -2,7 +2,7 @@ argenteuil-fps integration notes
 ================================
 
 argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
-50,000 cells and eight SRAMs that runs at 850 MHz. You place one copy in each
+97,000 cells and eight SRAMs that runs at 850 MHz. You place one copy in each
 core, with rename to the north, the FP execution cluster to the south, the
 LSU to the east, and the ROB flush, the register port, the clocks and the
 test ports to the west.
