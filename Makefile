@@ -74,7 +74,6 @@ $(BUILD_DIR)/cts/fps.odb $(BUILD_DIR)/route/fps.odb: $(BUILD_DIR)/%/fps.odb: $(S
 PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 final: $(BUILD_DIR)/final/fps.gds $(BUILD_DIR)/final/layout.png
 $(BUILD_DIR)/final/fps.def: $(STAMPS)/final.sha
 	@mkdir -p $(@D)
@@ -82,8 +81,8 @@ $(BUILD_DIR)/final/fps.def: $(STAMPS)/final.sha
 $(BUILD_DIR)/final/fps.gds: $(BUILD_DIR)/final/fps.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEF) \
 	  --gds $(PLATFORM_GDS) --allow-empty 'fakeregfile_.*' --top fps --out $@ 2>&1 | tee $(@D)/merge_gds.log
-$(BUILD_DIR)/final/layout.png: $(BUILD_DIR)/final/fps.def scripts/picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PICTURE) scripts/picture.tcl 2>&1 | tee $(@D)/picture.log
+$(BUILD_DIR)/final/layout.png: $(BUILD_DIR)/final/fps.def scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(PLATFORM_LEF) --width 800 --out $@ 2>&1 | tee $(@D)/picture.log
 	test -s $@
 
 # Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode and the scan chains
