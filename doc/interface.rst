@@ -479,7 +479,8 @@ Writeback tags
 ``wb_valid[p]`` with its tag announces that the register's value can be
 consumed by ops picked in this cycle. The execution cluster must return the
 tag of an op issued on port ``p`` on ``wb_`` port ``p``, ``L - 2`` cycles
-after the op was on ``iss_``, which is ``L`` cycles after its pick. A
+after the op was on ``iss_``, which is ``L`` cycles after its pick, unless a
+flush has dropped the op (see `Flush`_). A
 dependent op can then be picked ``L`` cycles after its producer. The
 result-bus calendar of each port makes sure that no two tags are due on one
 port in one cycle.
@@ -491,7 +492,8 @@ LSU
 destination, and the load's consumers can be picked from cycle ``c + 1``.
 The wakeup is speculative. If the load misses, the LSU raises
 ``lsu_cancel[p]`` in cycle ``c + 2``, and in no other cycle, to cancel that
-wakeup. It sends the wakeup again when the data is ready.
+wakeup. It sends the wakeup again when the data is ready, unless a flush
+has dropped the load (see `Flush`_).
 
 A store-data op leaves on ``lsu_std_valid``, ``lsu_std_tag`` and
 ``lsu_std_age`` from the issue registers, two cycles after its pick. It
@@ -508,7 +510,15 @@ ops are freed. The op whose age is ``flush_age`` is kept. An op that is on ``iss
 the flush acted and still issues.
 
 From cycle ``f`` on, rename must not send an op younger than ``flush_age``
-that was created before the flush.
+that was created before the flush. Ops accepted in cycle ``f`` are in D1
+when the flush acts, so the younger ones among them are dropped.
+
+Rename can give a dropped op's destination to a new op at once, provided
+that the neighbouring units keep two rules. The LSU sends no wakeup, first
+or repeated, for a dropped load after cycle ``f + 1``. The execution cluster
+drops the ``wb_`` tag of every dropped op that had already issued. The
+block sets the scoreboard bit of every tag it receives and cannot tell a
+stale tag from a new one.
 
 Register port
 -------------
@@ -617,78 +627,6 @@ Register reset alone. The register port's registers return to their reset
 values and ``reg_ack`` stays low. The core keeps running with its present
 configuration and applies the reset values at the next transfer.
 
-Simultaneous requests
----------------------
-
-The table gives the outcome wherever two requests meet on one resource or
-address. Stage names (D1 to D4, P1 to P3, S and I) are those of the
-specification's pipeline.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Case
-     - Outcome
-   * - A flush and a cancel, refile, dispatch, promotion or issue of the same
-       op in one cycle
-     - The flush wins. The op is dropped, its NRB entry is freed, and it is
-       neither refiled nor issued. An op moving between two stages in that
-       cycle is dropped too
-   * - An LSU wakeup and a ``wb_`` tag for one tag in one cycle
-     - Both set the tag's scoreboard bit. A consumer can be picked in that
-       cycle through its match with the ``wb_`` tag
-   * - Two cancels in one cycle
-     - Each acts on the ops that carry the mark of its pipe's wakeup two
-       cycles before. Both scoreboard bits are cleared. The missed loads'
-       destinations take both recovery writes of the ready-time table, so no
-       refiled op updates its prediction in that cycle
-   * - A cancel whose wakeup's consumer is in P2 or P3
-     - The source that the wakeup made ready is not ready. The op goes on
-       into the window and waits for the load's next wakeup
-   * - A cancel whose wakeup's consumer is in the window (S) and not picked
-     - The entry becomes refile-pending, stops requesting, and is freed when a
-       refile port takes it
-   * - A cancel whose wakeup's consumer is picked in the cancel cycle
-     - The entry is freed, and its grant is registered with a cancel flag, so
-       the op is refiled in the issue stage
-   * - A cancel whose wakeup's consumer is in the issue stage
-     - The issue registers are not loaded, no calendar slot is taken, and the
-       op is refiled at ``now + load_miss``. A cancelled divide frees the
-       divider
-   * - More refiles than the four refile ports in one cycle
-     - Issue-stage refiles go first, then refile-pending window entries in
-       entry order. The others wait
-   * - A divide and a store-data op requesting port 3
-     - The older op is granted. A divide requests only while the divider is
-       free
-   * - An op in select and the op in the issue stage due on one writeback
-       port in one cycle
-     - The op in select does not request, and waits for a free slot
-   * - Four ready-time table writes from dispatch to one tag
-     - The highest lane wins
-   * - Dispatch and recovery writes to one ready-time table entry
-     - The dispatch write wins
-   * - A D2 read of a tag that a group in D3 or D4 writes
-     - The ready cycle of the youngest such lane replaces the table's
-   * - A D4 clear and a wakeup set of one scoreboard bit
-     - The clear wins, because the register was reallocated
-   * - More than four NRB banks offering in P1
-     - Four are granted, from a rotating start bank
-   * - A P3 lane with no free window slot
-     - P3 and P2 hold all their lanes, and P1 grants nothing
-   * - A counter read while a snapshot is in progress
-     - It is acknowledged when the snapshot completes
-   * - A register access while the core is in reset
-     - ``reg_ack`` is withheld. The access completes after the core reset
-       ends
-   * - The first rename offer after core reset ends
-     - It transfers in the first cycle in which ``ren_stall`` is low, once
-       the configuration has arrived
-   * - The first register access after register reset ends
-     - It is acknowledged once the register domain has left reset, and the
-       configuration registers read their reset values
-
 Scan
 ----
 
@@ -706,3 +644,402 @@ counter, which is the group that takes the next edge.
 
 In ``capture`` all four groups run on ``clk`` with a 4 ns period, and the
 register domain runs on group 3's clock.
+
+Simultaneous requests
+---------------------
+
+The tables below give the outcome wherever requests meet on one resource in
+one cycle, and the testbench run (``+test=NAME``) and check that cover each
+rule. Stage names (D1 to D4, P1 to P3, S and I) are those of the
+specification's pipeline. ``flush_valid`` is high in cycle ``f``, so the
+flush acts in ``f + 1``. A wakeup in cycle ``c`` is cancelled in ``c + 2``.
+Where a case cannot occur, the row says why. Rules that no check covers are
+listed in `Unchecked rules`_.
+
+.. list-table:: Testbench checks
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check
+     - What it asserts
+   * - Issue
+     - In every run with traffic, each op on ``iss_`` or ``lsu_std_`` was
+       accepted from rename and is still in flight, so it was neither
+       dropped by a flush nor issued before. It carries its accepted
+       payload, leaves on the port of its class, and was picked no earlier
+       than each source's ``wb_`` tag or one cycle after the source's last
+       uncancelled wakeup
+   * - Calendar
+     - In every run with traffic, no two issued ops return on one ``wb_``
+       port in one cycle
+   * - Divider
+     - In every run with traffic, no divide issues before the latency of
+       the divide ahead of it has passed
+   * - Drain
+     - In every run with traffic, every accepted op issues and every load
+       is woken for good within a limit after rename stops
+   * - Prediction
+     - A contention-free op is picked in the cycle predicted from its
+       sources, at most four cycles after it comes due
+   * - Deadline
+     - A scripted op with a slack is picked within that slack of the cycle
+       in which its sources are ready
+   * - Counters
+     - The snapshot counters equal the testbench's counts of accepted,
+       promoted (filed plus refiled), issued and flushed ops
+   * - Reset
+     - No op issues and ``ren_stall`` is high during a core reset.
+       ``reg_ack`` is not high from six ``reg_clk`` cycles after ``rst_n``
+       falls, or four after ``reg_rst_n`` falls, until the pin rises. Each
+       access returns the expected value
+
+NRB banks and promotion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Check
+   * - A dispatch write, the offer or its grant, releases, refiles and the
+       flush on different entries of one bank
+     - All act in that cycle. A bank takes one dispatch write and makes one
+       offer a cycle, and takes up to four releases and four refiles
+     - ``full``: issue and drain, with each bank pair filled until
+       ``ren_stall`` rises and ops refiled
+   * - An entry freed (released or flushed) and dispatch
+     - The free count and the lowest free entry come from the entry flops,
+       so the freed entry can be written, and counts for ``ren_stall``, from
+       the next cycle
+     - ``full``: drain (no accepted op is lost at the stall point)
+   * - A dispatch write and the offer of one bank
+     - The new entry takes part in the offer from the next cycle
+     - ``latency``: prediction
+   * - Several due entries in one bank
+     - The bank offers the first from its rotating start, which moves past
+       each granted entry
+     - ``directed``: deadline (after entry 1 is granted, entry 2 goes ahead
+       of entry 0)
+   * - More than four banks offering
+     - Four are granted from a rotating start bank, which moves past the
+       last bank granted and stays when none is granted
+     - ``workload``: four promotions a cycle. The order is unchecked
+   * - Offers while P3 holds
+     - No bank is granted. The bank of each held P2 lane reads the held
+       entry again. All offers wait
+     - ``full`` and ``loadmiss``: issue and drain with the window full
+   * - Two or more FMA ops in one P3 group
+     - They take ports 0 and 1 alternately in lane order, continuing from
+       the last FMA of the cycle before
+     - ``directed``: prediction (two FMAs promoted together)
+   * - A grant and a flush that drops the granted op
+     - The entry is freed and the op is dropped in P2. Its bank is not held
+       for it, so dispatch can write the entry from the next cycle
+     - ``flush``: issue, with flush ages taken from ops that are due
+   * - A flush that drops a held P2 or P3 lane
+     - The bank of a dropped P2 lane reads the entry once more in the flush
+       cycle and is free from the next. A dropped P3 lane still counts
+       toward the hold in the flush cycle
+     - None
+   * - A release and a flush of one entry
+     - The entry is freed. The op is on ``iss_`` or ``lsu_std_`` in
+       ``f + 1`` and still issues
+     - ``flush``: issue (an op on ``iss_`` in ``f + 1`` counts as issued)
+   * - A refile and a flush of one entry
+     - The entry is freed and the op is dropped. A refile held in the
+       recovery unit when the flush reaches it is not sent
+     - ``flush``: issue and drain, with flushes weighted toward cycles in
+       which a cancel acts
+   * - A dispatch write and a flush of one entry
+     - The write takes effect. D4 writes only the ops that the flush keeps,
+       into entries that are free
+     - ``flush``: drain (every kept op issues)
+   * - A refile and a dispatch write of one entry
+     - Cannot occur. No window entry is taken for refile or escape in a
+       cycle in which a flush acts, and a held refile that the flush reaches
+       is dropped. A refile therefore lands only on an entry that its op
+       still holds
+     - None
+   * - A grant and a refile of one entry
+     - Cannot occur. A refiled entry stays in flight until the refile lands
+       and is offered from the next cycle at the earliest
+     - ``loadmiss``: counters over 17,000 refiles
+   * - A release and a refile of one entry
+     - Cannot occur. An op in I either issues and releases its entry in the
+       next cycle, or is refiled
+     - ``loadmiss``: issue (no op issues twice) and counters
+
+Writeback slots and the divider
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Check
+   * - Two ops due on one ``wb_`` port in one cycle
+     - Cannot occur. An op of latency ``L`` in S requests only if slot ``L``
+       of its port's calendar is free and is not the slot of the op now in
+       I. The slot is marked in I. Each of the four ports has its own
+       calendar
+     - Every run: calendar
+   * - An op in S and an op in I that is cancelled or flushed in that cycle
+     - The op in I still blocks its slot, and the divider if it is a
+       divide, for the ops in S in that cycle. It marks no slot, so the slot
+       is free from the next cycle
+     - None
+   * - Store data on port 3
+     - It reserves no slot and does not wait for one
+     - ``workload``: four issues a cycle with store data on port 3
+   * - A divide in S while the divider is busy
+     - The divider is claimed by the grant. No divide is picked while a
+       divide is in I or the busy count of the last issued divide runs, so
+       after a pick in ``s`` with latency ``L`` the next divide is picked in
+       ``s + L`` at the earliest
+     - Every run: divider. ``divide``: back-to-back divides, and a divide
+       behind a missed load
+   * - A divide cancelled or flushed in I
+     - The divider is free from the next cycle
+     - ``loadmiss``: deadline for divides of latency 28 cancelled in I. The
+       flush case is unchecked
+   * - A divide and store data requesting port 3
+     - The divide is granted
+     - ``divide``: ports 0 to 2 keep pace with their traffic beside the
+       divides, and rename accepts at least 3,300 of their ops in 1,200
+       cycles
+   * - A divide flushed after D3
+     - Dispatch has already moved its divider-free cycle, and the move
+       stands. This affects predictions only
+     - None
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Check
+   * - A ``wb_`` tag in cycle ``c``
+     - Consumers can be picked from ``c``, in whatever stage they are. P2,
+       P3 and S compare their sources with the tag in that cycle, and a
+       consumer in D1 to D4 finds the bit set when it reaches P2
+     - ``directed``: prediction and issue, with the tag in each stage of
+       the consumer
+   * - An LSU wakeup in cycle ``c``
+     - Consumers can be picked from ``c + 1``, in whatever stage they are
+     - ``directed``: as above
+   * - Two announcements of one register in one cycle (two ``wb_`` ports,
+       or ``wb_`` and a load pipe)
+     - Not allowed. A register has one producer in flight
+     - None
+   * - A D4 clear and a ``wb_`` tag, LSU wakeup or cancel of one register
+     - The bit is cleared, because the register was reallocated
+     - None
+   * - A cancel and a new LSU wakeup of one register
+     - The bit is set. Consumers in P2 and P3 are ready through the new
+       wakeup. A window entry or an op in I that the cancel hits is refiled
+       all the same
+     - None
+   * - A cancel of a wakeup whose load a flush has dropped
+     - The bit is cleared
+     - None
+   * - A D2 read of a tag that a group in D3 or D4 writes
+     - The ready cycle of the youngest such lane replaces the table's
+     - ``directed``: prediction, on chains across consecutive groups
+   * - Ready-time table writes to one tag
+     - Of the D4 writes the highest lane wins. A D4 write wins over a
+       recovery write, and recovery port 1 over port 0. After two cancels in
+       one cycle both recovery writes go to the missed loads, so no refiled
+       op updates its prediction in that cycle
+     - None
+
+Load cancels
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Check
+   * - A cancel with the consumer in P2 or P3
+     - The source that the wakeup made ready is not ready. The op goes on
+       into the window and waits for the load's next wakeup
+     - ``loadmiss``: issue and drain, with consumers in P2, P3, the window,
+       S and I at the cancel, and in each P2 lane
+   * - A cancel with the consumer in the window and not picked
+     - The entry becomes refile-pending, stops requesting, and is freed when
+       a refile port takes it
+     - ``loadmiss``: as above
+   * - A cancel with the consumer picked in the cancel cycle
+     - The entry is freed, and its grant carries a cancel flag, so the op is
+       refiled in I
+     - ``loadmiss``: as above
+   * - A cancel with the consumer in I
+     - The issue registers are not loaded, no slot is marked, a divide frees
+       the divider, and the op is refiled at ``now + load_miss``
+     - ``loadmiss``: as above, and deadline for divides
+   * - Two cancels in one cycle
+     - Each acts on the ops that carry the mark of its own pipe's wakeup,
+       and both bits are cleared
+     - ``loadmiss``: issue and drain under random traffic on both pipes
+       (not directed)
+   * - More than four refiles in one cycle
+     - Refiles from I go first, each on the refile port of its issue port,
+       then refile-pending entries in entry order. The others wait. The
+       escape takes port 0 only when no other refile waits
+     - ``loadmiss``: deadline and drain, with up to twelve entries hit by
+       one cancel and a missed load with 28 consumers
+
+Flushes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Check
+   * - A flush and a cancel, refile, dispatch, promotion or issue of one op
+     - The flush wins. The op is dropped, its NRB entry is freed, and it is
+       neither refiled nor issued. An op moving between two stages in
+       ``f + 1`` is dropped too. Ops that the flush keeps are cancelled and
+       refiled as usual
+     - ``flush``: issue and drain, with flushes weighted toward cycles in
+       which a cancel acts
+   * - Ops on ``iss_`` or ``lsu_std_`` in ``f + 1`` or earlier
+     - They issue, and their NRB entries are freed
+     - ``flush``: issue
+   * - A rename group accepted in cycle ``f``
+     - It is in D1 when the flush acts, and its ops younger than
+       ``flush_age`` are dropped. A group accepted in ``f + 1`` is kept
+     - ``flush``: drain for groups from ``f + 1``. The group of cycle ``f``
+       is unchecked
+   * - Refile-pending entries and the escape in ``f + 1``
+     - No entry is taken. Pending entries that the flush keeps are taken
+       from ``f + 2``
+     - None
+   * - Flushes in consecutive cycles
+     - Each acts in the cycle after its own ``flush_valid``, on the ops
+       present then
+     - ``flush``: issue and drain, with up to three flushes in flight
+   * - An LSU wakeup for a load that the flush drops
+     - A wakeup in ``f + 1`` or earlier sets the bit, and its cancel, if one
+       follows, clears it. From ``f + 2`` on the LSU must send no wakeup
+       for the load
+     - ``flush``: issue and drain, with wakeups up to ``f + 1`` and their
+       cancels. The rule from ``f + 2`` is unchecked
+   * - A ``wb_`` tag of a dropped op that had already issued
+     - The execution cluster must drop it, because the tag would set the
+       bit of a register that a new op may hold
+     - None
+
+Resets and the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Outcome
+     - Check
+   * - A register access during a core reset
+     - ``reg_ack`` is withheld, and the access completes after the reset
+       with the configuration that the register domain kept. The register
+       domain learns of the reset through two synchronizers, so an access
+       can still complete in the first four ``reg_clk`` cycles after
+       ``rst_n`` falls
+     - ``core_reset``: reset, and the withheld read returns the programmed
+       value
+   * - A counter read waiting for a snapshot when a core reset begins
+     - It is not lost, and completes after the reset at the latest
+     - ``core_reset``: the read completes
+   * - The first register access after a core reset
+     - It is acknowledged once the register domain sees the core out of
+       reset, and reads the kept configuration
+     - ``core_reset``: the first read returns the programmed value
+   * - The first rename offer after a core reset
+     - ``ren_stall`` is high during the reset and until the configuration
+       has arrived, and the offer transfers in the first cycle in which it
+       is low. The counters restart from zero
+     - ``core_reset``: reset (also with the register domain held in reset
+       for 300 cycles), the first group transfers and issues, and counters
+   * - A register access during a register reset
+     - ``reg_ack`` stays low and the access is not performed. If you keep
+       ``reg_req`` high it is performed after the reset, against the reset
+       values. ``reg_ack`` can still rise in the first three ``reg_clk``
+       cycles after ``reg_rst_n`` falls. The core keeps running
+     - ``reg_reset``: reset, and ops keep issuing during the reset
+   * - The first register access after a register reset
+     - It is acknowledged five ``reg_clk`` edges after ``reg_rst_n`` rises
+       at the earliest, because the register domain treats the core as in
+       reset until its synchronizer shows otherwise. The configuration reads
+       its reset values, and the core applies them at the next transfer
+     - ``reg_reset``: the first read returns the reset value, and later
+       traffic runs on the reset latencies (calendar and divider)
+   * - A counter read or snapshot write while a snapshot is in progress
+     - It is acknowledged when the snapshot completes. Other accesses are
+       not held back
+     - ``regport``: a read after a snapshot returns the new copy, and a
+       write during the snapshot takes effect
+
+Unchecked rules
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Why unchecked
+   * - The LSU sends no wakeup for a dropped load from ``f + 2`` on
+     - A rule on the LSU. The Murphi message model fails without it
+       (counterexample 2). The testbench's LSU keeps it, and its rename does
+       not reuse the register while a wakeup may still come
+   * - The execution cluster drops the ``wb_`` tag of a dropped op
+     - A rule on the execution cluster. The Murphi message model fails
+       without it (counterexample 3). The testbench's cluster returns every
+       tag, and its rename holds the register until the tag has returned
+   * - One announcement of a register a cycle
+     - A rule on your side, which the testbench never breaks
+   * - A D4 clear against a set of one register
+     - The testbench reuses a register only after its last tag or wakeup
+   * - A cancel against a new wakeup of one register
+     - The testbench's LSU sends a load's next wakeup at least four cycles
+       after the missed one
+   * - A cancel or wakeup for a load that a flush dropped
+     - It has no effect at the ports until the register is dispatched
+       again, and D4 then clears the bit
+   * - A cancelled or flushed op in I still blocks S
+     - It delays an op by a cycle at most, and the calendar and divider
+       checks look only for double bookings
+   * - A divide flushed in I frees the divider
+     - No run times a divide against a flushed one
+   * - The divider-free cycle of a flushed divide, and the ready-time table
+       priorities
+     - They shape predictions only, and the testbench never writes one
+       register twice in a cycle
+   * - A flush of a held P2 or P3 lane
+     - No run is arranged to flush while P3 holds
+   * - No refile is taken while a flush acts
+     - ``flush`` passes with the rule, but no run was seen to fail without
+       it
+   * - A group accepted in cycle ``f``
+     - The testbench sends nothing while ``flush_valid`` is high
+   * - The order of the promotion start bank
+     - ``workload`` counts promotions, not their order
+   * - An access held over a register reset
+     - The testbench withdraws its request during a register reset
+   * - ``reg_ack`` up to four (core) or three (register) ``reg_clk``
+       cycles after the reset pin falls
+     - The reset check starts six and four cycles after the fall
