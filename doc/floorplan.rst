@@ -7,6 +7,19 @@ window, select and issue registers sit along the south edge, next to the FP
 execution cluster. The LSU is to the east, and the flush, the register port,
 the clocks, the resets and the scan ports come in from the west.
 
+.. figure:: floorplan.png
+   :width: 100%
+
+   The layout of ``make final`` at commit 11cfa41, drawn by
+   ``scripts/unit_picture.py --flow``. Cells are coloured by their
+   top-level unit as in the README picture. The arrows follow an op from the
+   rename lanes through dispatch into the NRB, and after promotion from the
+   window out to the FP execution cluster, with the LSU ports on the east
+   edge. They join the centres of the units and are not wires. In this
+   layout placement put the logic of all eight banks in the west half, so
+   SRAM pairs 4/5 and 6/7 sit among the dispatch unit and the ready-time
+   table, away from their own entry flops.
+
 Outline
 -------
 
