@@ -7,10 +7,12 @@ threads=${NUM_THREADS:-4}
 top=fps
 odb=$build/detail_place/$top.odb
 edit=""
+given=""
 folder=equivalence
 while [ $# -gt 0 ]; do
   case $1 in
     --odb) odb=$2; shift 2 ;;
+    --netlist) given=$2; shift 2 ;;
     --edit) edit=$2; shift 2 ;;
     --folder) folder=$2; shift 2 ;;
     *) echo "equivalence: unknown option $1" >&2; exit 5 ;;
@@ -23,7 +25,7 @@ fi
 
 # Check the inputs of the flow
 stages=$build/synth/stages
-for path in "$odb" "$stages/ladder.txt"; do
+for path in "${given:-$odb}" "$stages/ladder.txt"; do
   if [ ! -f "$path" ]; then
     echo "equivalence: $path is missing, run synthesis and placement first" >&2
     exit 5
@@ -57,7 +59,11 @@ gatesyn ref --top $top $(printf -- '--lib %s ' "${libraries[@]}") --remove-port 
   --threads "$threads" --findings "$inputs/findings.txt" -o "$inputs/${top}_ref.v" $SOURCES \
   > "$work/reference.log" 2>&1 || { cat "$work/reference.log" >&2; exit 4; }
 
-# Write the placed netlist without well taps and fill
+# Write the placed netlist without well taps and fill, unless a netlist is given
+if [ -n "$given" ]; then
+  echo "equivalence: taking the netlist $given"
+  cp "$given" "$work/${top}_placed.v"
+else
 echo "equivalence: writing the placed netlist from $odb"
 cat > "$work/write_netlist.tcl" <<EOF
 read_db $odb
@@ -72,6 +78,7 @@ write_verilog -remove_cells [lsort -unique \$physical] $work/${top}_placed.v
 EOF
 laypnr -exit -no_init -threads "$threads" "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
   || { cat "$work/write_netlist.log" >&2; exit 5; }
+fi
 
 # Apply the edit of a test case
 netlist=$work/${top}_placed.v
