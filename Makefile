@@ -85,15 +85,23 @@ $(BUILD_DIR)/final/layout.png: $(BUILD_DIR)/final/fps.def scripts/unit_picture.p
 	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(PLATFORM_LEF) --width 800 --out $@ 2>&1 | tee $(@D)/picture.log
 	test -s $@
 
-# Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode and the scan chains
-handoff: $(BUILD_DIR)/handoff/fps_fast.lib
-$(BUILD_DIR)/handoff/fps_slow.lib: $(STAMPS)/handoff.sha $(BUILD_DIR)/final/fps.gds
+# Hand-off views: each corner's timing model and parasitics in a session of its own, then the GDS, the abstract,
+# both netlists, each mode's SDC without library names, and the scan chains traced in the final layout
+HANDOFF = $(BUILD_DIR)/handoff
+handoff: $(HANDOFF)/fps_scan_chains.json
+$(HANDOFF)/fps_slow.lib: $(STAMPS)/handoff.sha
 	@mkdir -p $(@D)
 	CORNERS=slow $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_slow.log
-$(BUILD_DIR)/handoff/fps_fast.lib: $(BUILD_DIR)/handoff/fps_slow.lib
+$(HANDOFF)/fps_fast.lib: $(HANDOFF)/fps_slow.lib
 	CORNERS=fast $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_fast.log
-	cp $(BUILD_DIR)/final/fps.gds $(BUILD_DIR)/final/fps.v $(BUILD_DIR)/final/fps_*.sdc $(@D)/
-	cp $(BUILD_DIR)/scan_stitch/scan_chains.json $(@D)/fps_scan_chains.json
+$(HANDOFF)/fps_typical.spef: $(HANDOFF)/fps_fast.lib
+	CORNERS=typical $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_typical.log
+$(HANDOFF)/fps_scan_chains.json: $(HANDOFF)/fps_typical.spef $(BUILD_DIR)/final/fps.gds flow/scan_chains.tcl
+	SCAN_CHAINS_FILE=$@ $(LAYOUT) flow/scan_chains.tcl 2>&1 | tee $(@D)/scan_chains.log
+	cp $(BUILD_DIR)/final/fps.gds $(@D)/
+	for mode in func shift capture; do \
+	  sed -E '/^set_driving_cell/s/ -library [^ ]+//' $(BUILD_DIR)/final/fps_$$mode.sdc > $(@D)/fps_$$mode.sdc; \
+	done
 
 # Bump feed points for the IR-drop check
 power-sources: $(BUILD_DIR)/final/fps.def
