@@ -34,7 +34,7 @@ def read_flops(netlist):
     return flops
 
 
-def check_chain_file(report, chains, flops):
+def check_chain_file(report, chains, flops, phases):
     faults = []
     indexes = sorted(chain["chain"] for chain in chains)
     if indexes != list(range(CHAINS)):
@@ -45,8 +45,14 @@ def check_chain_file(report, chains, flops):
             faults.append(f"chain {index} is in group {chain['group']}, wanted {index // CHAINS_PER_GROUP}")
         if chain["length"] != len(chain["flops"]):
             faults.append(f"chain {index} gives length {chain['length']} for {len(chain['flops'])} flops")
-        if chain["inverting"] != bool(len(chain["flops"]) % 2):
+        if "polarity" in chain:
+            if len(chain["polarity"]) != len(chain["flops"]) or set(chain["polarity"]) - {"0", "1"}:
+                faults.append(f"chain {index} gives a polarity of {len(chain['polarity'])} stages for "
+                              f"{len(chain['flops'])} flops")
+        elif chain["inverting"] != bool(len(chain["flops"]) % 2):
             faults.append(f"chain {index} is marked inverting={chain['inverting']} with {len(chain['flops'])} stages")
+        if chain.get("phase", phases.get(chain["group"])) != phases.get(chain["group"]):
+            faults.append(f"chain {index} shifts on phase {chain['phase']}, its group on {phases.get(chain['group'])}")
         for name in chain["flops"]:
             if name not in flops:
                 faults.append(f"chain {index} names {name}, which is no flop of the netlist")
@@ -126,15 +132,16 @@ def out_bit(text, index):
     return int(digit) if digit in "01" else None
 
 
-def expected_stage(pattern, chain, window, position):
-    """The bit of a stage after a window, taken in that many windows earlier and inverted by each stage up to it."""
+def expected_stage(pattern, chain, window, position, inverted=None):
+    """The bit of a stage after a window, taken in that many windows earlier and inverted by each stage up to it,
+    or as often as the chain file gives."""
     source = window - position
     if source < 0:
         return None
-    return ((pattern[source] >> chain) & 1) ^ ((position + 1) & 1)
+    return ((pattern[source] >> chain) & 1) ^ (inverted if inverted is not None else (position + 1) & 1)
 
 
-def check_run(report, kind, chains, total_flops, pattern, start, edges, states):
+def check_run(report, kind, chains, total_flops, pattern, start, edges, states, phases):
     windows = len(pattern)
 
     # Phase after the edge with scan_en low, and on each shift edge
@@ -152,7 +159,7 @@ def check_run(report, kind, chains, total_flops, pattern, start, edges, states):
     for index, item in enumerate(edges):
         phase = int(item["phase"], 2) if set(item["phase"]) <= {"0", "1"} else None
         for group, count in enumerate(item["changes"]):
-            if count and group != phase:
+            if count and phases[group] != phase:
                 faults.append(f"group {group} switched {count} flops on edge {index} of phase {item['phase']}")
             group_most[group] = max(group_most[group], count)
         most = max(most, sum(item["changes"]) + item["other"])
@@ -174,7 +181,7 @@ def check_run(report, kind, chains, total_flops, pattern, start, edges, states):
         for window in range(length - 1, windows):
             last = edges[4 * window + 3]["out"]
             got = out_bit(last, index)
-            wanted = expected_stage(pattern, index, window, length - 1)
+            wanted = expected_stage(pattern, index, window, length - 1, int(chain["inverting"]))
             compared += 1
             if got != wanted:
                 faults.append(f"chain {index} gave {got if got is not None else 'x'} after shift {window + 1}, "
@@ -193,7 +200,8 @@ def check_run(report, kind, chains, total_flops, pattern, start, edges, states):
                 faults.append(f"no state of chain {index} after window {window}")
                 break
             for position, name in enumerate(chain["flops"]):
-                wanted = expected_stage(pattern, index, window, position)
+                wanted = expected_stage(pattern, index, window, position,
+                                        int(chain["polarity"][position]) if "polarity" in chain else None)
                 if wanted is None:
                     continue
                 compared += 1
@@ -210,7 +218,8 @@ def check_run(report, kind, chains, total_flops, pattern, start, edges, states):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain and stagger-group definitions")
+    parser.add_argument("--chains", required=True,
+                        help="scan chain file of the hand-off, or the chain and stagger-group definitions of the stitcher")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                                                              f"{os.environ.get('FLOW_HOME', '')}/platforms/asap7"))
     parser.add_argument("--work", required=True, help="folder for the generated files and logs")
@@ -226,19 +235,28 @@ def main():
     # Read the chains and the flops of the netlist
     try:
         say(f"reading {arguments.chains}")
-        chains = sorted(json.loads(Path(arguments.chains).read_text())["chains"], key=lambda chain: chain["chain"])
+        definitions = json.loads(Path(arguments.chains).read_text())
+        chains = sorted(definitions["chains"], key=lambda chain: chain["chain"])
         for chain in chains:
             chain["flops"] = [plain(name) for name in chain["flops"]]
+        phases = {group["group"]: group.get("phase", group["group"]) for group in definitions["groups"]}
+        test = definitions.get("test", {"test_mode": 1, "reg_clk": 0})
+        unscanned = [plain(item["name"]) for item in definitions["unscanned"]] if "unscanned" in definitions else None
         say(f"reading {arguments.netlist}")
         flops = read_flops(arguments.netlist)
         models = simulation.cell_models(arguments.platform, work)
     except (OSError, ValueError, KeyError, TypeError) as error:
         report.item("inputs", [str(error)])
         return report.close()
-    if not check_chain_file(report, chains, flops):
+    if not check_chain_file(report, chains, flops, phases):
         return report.close()
     in_chains = {name for chain in chains for name in chain["flops"]}
     others = sorted(set(flops) - in_chains)
+    if unscanned is not None:
+        faults = [f"{name} is in no chain and not listed as unscanned" for name in others if name not in unscanned]
+        faults += [f"{name} is listed as unscanned but is no flop outside the chains" for name in unscanned
+                   if name not in others]
+        report.item("unscanned flops", faults, ", ".join(unscanned) or "none")
     say(f"{len(flops):,} flops, {len(in_chains):,} in chains, outside them: {', '.join(others[:4]) or 'none'}"
         + (f" and {len(others) - 4} more" if len(others) > 4 else ""))
 
@@ -257,13 +275,14 @@ def main():
         pattern_file = work / f"{kind}.hex"
         pattern_file.write_text("".join(f"{word:04x}\n" for word in pattern))
         status, lines = simulation.run(arguments.simulate, "scan_shift_tb", files, work, f"shift_{kind}", gates=True,
-                                       plusargs=[f"+pattern={pattern_file.resolve()}"], timeout=arguments.timeout)
+                                       plusargs=[f"+pattern={pattern_file.resolve()}", f"+test_mode={test['test_mode']}",
+                                                 f"+reg_clk={test['reg_clk']}"], timeout=arguments.timeout)
         start, edges, states, done = parse_run(lines)
         if status != 0 or not done or len(edges) != 4 * windows:
             report.item(f"{kind} simulation", [f"status {status}, {len(edges)} of {4 * windows} edges, "
                                                 f"see {work / f'shift_{kind}.log'}"])
             continue
-        check_run(report, kind, chains, len(flops), pattern, start, edges, states)
+        check_run(report, kind, chains, len(flops), pattern, start, edges, states, phases)
     return report.close()
 
 

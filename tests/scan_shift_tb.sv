@@ -7,6 +7,7 @@ module scan_shift_tb;
 
   logic         clk = 1'b0;
   logic         test_mode = 1'b1;
+  logic         reg_clk = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
@@ -54,7 +55,7 @@ module scan_shift_tb;
     .lsu_std_age    (lsu_std_age),
     .flush_valid    (1'b0),
     .flush_age      (9'b0),
-    .reg_clk        (1'b0),
+    .reg_clk        (reg_clk),
     .reg_rst_n      (1'b0),
     .reg_req        (1'b0),
     .reg_write      (1'b0),
@@ -105,6 +106,10 @@ module scan_shift_tb;
       $fatal(1, "scan_shift_tb: no +pattern= file");
     end
     $readmemh(path, pattern);
+
+    // Take the test settings of the chain file, if it gives them
+    void'($value$plusargs("test_mode=%d", test_mode));
+    void'($value$plusargs("reg_clk=%d", reg_clk));
 
     // Clear the phase counter with one edge while scan_en is low
     @(negedge clk);

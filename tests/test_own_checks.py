@@ -64,3 +64,19 @@ def test_placed_figures_finds_crowding_skew_and_slvt():
         "SLVT share": "FAIL",
         "placed cells": "PASS",
     }
+
+
+def test_scan_shift_finds_swapped_flops_in_the_handoff_chain_file(tmp_path):
+    case = CASES / "scan_file_bad"
+    status, lines = run_check("scan_shift.py", "--netlist", case / "fps.v", "--chains", case / "fps_scan_chains.json",
+                              "--platform", PLATFORM, "--work", tmp_path)
+    found = verdicts(lines)
+    assert status == 1
+    assert found["chain file"] == "PASS"
+    assert found["unscanned flops"] == "PASS"
+    for kind in ("zero", "random"):
+        assert found[f"{kind} phase counter"] == "PASS"
+        assert found[f"{kind} stagger"] == "PASS"
+        assert found[f"{kind} chain outputs"] == "PASS"
+        assert found[f"{kind} chain order"] == "FAIL"
+    assert any("chain 5 position 0 (chain5_stage1)" in line for line in lines)
