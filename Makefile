@@ -103,6 +103,31 @@ $(HANDOFF)/fps_scan_chains.json: $(HANDOFF)/fps_typical.spef $(BUILD_DIR)/final/
 	  sed -E '/^set_driving_cell/s/ -library [^ ]+//' $(BUILD_DIR)/final/fps_$$mode.sdc > $(@D)/fps_$$mode.sdc; \
 	done
 
+# Hand-off views checked by use: the abstract read back, the timing models under a top against flat timing,
+# the netlist against the RTL, each SPEF and SDC on the netlist, and the scan chain file in the shift simulation
+VIEWS_CHECKS = $(BUILD_DIR)/checks/views
+check-abstract: $(HANDOFF)/fps_scan_chains.json
+	python3 scripts/check_abstract.py --lef $(HANDOFF)/fps.lef --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --work $(VIEWS_CHECKS)/abstract --layout "$(LAYOUT)"
+check-models: $(HANDOFF)/fps_scan_chains.json
+	python3 scripts/check_model.py --handoff $(HANDOFF) --work $(VIEWS_CHECKS)/models --layout "$(LAYOUT)"
+check-netlist: $(HANDOFF)/fps_scan_chains.json
+	SOURCES="$(RTL_SOURCES)" $(EQUIVALENCE) --netlist $(HANDOFF)/fps.v --folder checks/views/equivalence
+check-parasitics: $(HANDOFF)/fps_scan_chains.json
+	python3 scripts/check_parasitics.py --handoff $(HANDOFF) --work $(VIEWS_CHECKS)/parasitics --layout "$(LAYOUT)"
+check-scan-file: $(HANDOFF)/fps_scan_chains.json
+	python3 scripts/scan_shift.py --netlist $(HANDOFF)/fps.v --chains $< --platform $(PLATFORM_DIR) \
+	  --work $(VIEWS_CHECKS)/scan_shift --simulate "$(SIMULATE_HOOK)"
+check-views:
+	$(MAKE) -k check-abstract check-models check-netlist check-parasitics check-scan-file
+
+# The same checks on spoiled copies of the views, each of which must fail
+check-views-bad: $(HANDOFF)/fps_scan_chains.json
+	HANDOFF=$(HANDOFF) WORK=$(BUILD_DIR)/checks/views_bad LAYOUT_COMMAND="$(LAYOUT)" SIMULATE_COMMAND="$(SIMULATE_HOOK)" \
+	  EQUIVALENCE_COMMAND="$(EQUIVALENCE)" SOURCES="$(RTL_SOURCES)" bash tests/cases/views_bad/run.sh
+
+.PHONY: check-abstract check-models check-netlist check-parasitics check-scan-file check-views check-views-bad
+
 # Bump feed points for the IR-drop check
 power-sources: $(BUILD_DIR)/final/fps.def
 	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
