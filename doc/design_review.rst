@@ -239,3 +239,82 @@ fixed. Each changed the specification and had the same review.
      - No pending entry is taken for refile while a flush acts
      - Found by reading the RTL; ``test=flush`` passes with the fix, and no
        run was seen to fail without it
+
+Review of the SRAM clock gates
+------------------------------
+
+The SRAM clock gates were added after RTL freeze, because the sign-off power
+of run 004 charged each SRAM's two clock pins on every edge. The change was
+reviewed against the specification and the RTL before it was made, by
+working through shift and capture, each reset in mid-traffic, a read and a
+write to one bank in one cycle, the first access after an idle stretch, and a
+refile meeting a promotion on one bank. Those cases showed no fault: the
+review ran the twelve bench runs on the gated RTL with an ungated twin of
+each SRAM beside it and found no difference in read data, and no SRAM edge
+while ``scan_en`` was high. The findings below are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The clock-tree stage finds each SRAM's clock pins on the gates'
+       outputs instead of a group net and stops; relaxed naively, it would
+       hang the SRAM pins on the tree and bypass both gates without an
+       error
+     - High
+     - The stage takes the gates' clock pins, not the SRAM pins, off the
+       group nets, checks that a gate drives each SRAM clock pin, and hangs
+       both gates on the SRAM's own buffer after the tree
+     - Run 006: the clock-tree stage lists eight SRAMs with two gates each
+   * - G2
+     - A gate cell drives the 25 fF SRAM clock pin with about 130 ps of
+       delay and a 270 to 330 ps transition at the slow corner, above the
+       SRAM's 227 ps limit, and the added delay costs either the read-data
+       path or the enable's setup at the gate
+     - Medium
+     - A strong buffer between each gate and its SRAM pin, placed at the pin
+     - Run 006: sign-off timing, clocks and electrical checks
+   * - G3
+     - With the SRAM a black box to pattern generation, stuck-at faults on
+       the gate enables and their gating with ``scan_en`` cannot be
+       observed, and the proposal's write-then-read capture does not exist
+       with one capture edge per load
+     - Medium
+     - A scan flop in each SRAM wrapper captures the exclusive OR of the two
+       gate enables; the specification states that the gates' clock pins and
+       outputs are covered by a memory test, not by scan
+     - The equivalence proof and the scan shift simulation of run 006's
+       netlist (the flop sits in its bank's chain)
+   * - G4
+     - The clock report stops at the gates, so the SRAM pins drop out of the
+       group latency report without an error
+     - Low
+     - The report follows each SRAM gate to its output
+     - Run 006: the group latency report lists the SRAM clock pins
+   * - G5
+     - The proposal said that the SRAM's Liberty holds read data on an edge
+       with the enable low; only the simulation model does
+     - Low
+     - The specification states instead that the design never uses read
+       data from a cycle without a read
+     - The review's bench runs with a use check in promotion (no load of
+       data not read at the last edge)
+   * - G6
+     - The reason implied a saving of about 38 mW, but the read and write
+       enables are high in 57% of the workload's cycles
+     - Low
+     - Expect about 16 mW less in ``func`` and about 11 mW less in
+       ``shift``, and measure it
+     - Run 006: the sign-off power of both workloads
+   * - G7
+     - "The phase counter is the only unscanned logic" and the instance list
+       go stale
+     - Low
+     - The specification names the gates and their latches
+     - None (documentation)

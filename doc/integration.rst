@@ -104,7 +104,8 @@ Scan
 
 The flops form sixteen chains in four stagger groups. Chain ``c`` belongs to
 group ``c / 4`` and runs from ``scan_in[c]`` to ``scan_out[c]``. The
-two-bit phase counter is the only unscanned logic. ``scan_chains.json``
+two-bit phase counter and the latches inside the clock gates are the only
+unscanned logic. ``scan_chains.json``
 lists the flops of each chain in shift order and says whether the chain
 inverts.
 

@@ -213,6 +213,13 @@ grants nothing. Without contention an op that comes due in cycle ``t`` is
 picked in P1 at ``t``, written into the window at the end of ``t + 2`` and can be
 picked in ``t + 3``.
 
+Each SRAM's read clock and write clock pass a clock gate of their own, below
+the bank's group clock. The read gate opens in a cycle in which the bank offers
+or holds (the SRAM read enable), and the write gate in a cycle in which
+dispatch writes the bank. The SRAM is therefore clocked only on edges that it
+uses, and the design never uses read data from a cycle without a read. Both
+gates stay closed while ``scan_en`` is high.
+
 A window slot is held only from its P3 write to its pick. The payload stays in
 the SRAM and the NRB entry stays allocated until the op leaves I, so a refile
 rewrites only entry flops (new stamp, in flight and due cleared).
@@ -375,8 +382,9 @@ The instance names in ``fps`` are ``u_dispatch``, ``u_ready_table``,
 ``u_scoreboard``, ``u_bank0`` to ``u_bank7``, ``u_promote``, ``u_window``,
 ``u_calendar0`` to ``u_calendar3``, ``u_recovery``, ``u_regport``,
 ``u_counters`` and ``u_clock_ctrl``. Inside them: ``u_bankN.u_sram.u_macro``
-(the SRAM), ``u_clock_ctrl.u_gate0`` to ``u_gate3`` (root gates, each holding
-``u_icg``) and ``u_clock_ctrl.u_reg_clock_mux``.
+(the SRAM), ``u_bankN.u_sram.u_rd_gate`` and ``u_wr_gate`` (the SRAM's clock
+gates, each holding ``u_icg``), ``u_clock_ctrl.u_gate0`` to ``u_gate3`` (root
+gates, each holding ``u_icg``) and ``u_clock_ctrl.u_reg_clock_mux``.
 
 Every unit has ``clk`` (its group clock) and ``rst`` (active-high synchronous
 reset from the core reset synchronizer), except the register port, which has
@@ -590,7 +598,20 @@ is high, so group 0 takes the first shift edge after ``scan_en`` rises. The
 tester must give at least one ``clk`` edge with ``scan_en`` low before the first
 shift, and can follow the phase on ``scan_phase``. With ``clk`` at 1 GHz each
 group shifts at 250 MHz, and the groups' edges are 1 ns apart. In other modes
-the root gates pass every edge. The phase counter is the only unscanned logic.
+the root gates pass every edge. The phase counter and the latches inside the
+clock gates are the only unscanned logic.
+
+The SRAM clock gates are tested as follows. Their test enables are tied low,
+and their enables are formed from scanned flops and ``scan_en``, so in shift
+both gates of every SRAM are closed and shifting neither reads nor writes an
+SRAM. In capture each gate's enable is the bank's functional enable. Because
+the SRAM is a black box to pattern generation, a scan flop in each SRAM
+wrapper captures the exclusive OR of the two gate enables, so stuck-at faults
+on the enables and their gating with ``scan_en`` are observed in capture. The
+gates' clock pins and outputs drive only the SRAM, and a fault there is found
+by a memory test through the functional ports, not by scan. The scan shift
+simulation of the final netlist checks that no SRAM clock pin toggles while
+``scan_en`` is high.
 In test mode the register domain runs on group 3's clock through the clock
 mux.
 
