@@ -263,6 +263,7 @@ module fps
   ) u_bank0 (
     .clk          (group_clk[0]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[0]),
     .wr_idx       (bank_wr_idx[0]),
@@ -291,6 +292,7 @@ module fps
   ) u_bank1 (
     .clk          (group_clk[0]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[1]),
     .wr_idx       (bank_wr_idx[1]),
@@ -319,6 +321,7 @@ module fps
   ) u_bank2 (
     .clk          (group_clk[1]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[2]),
     .wr_idx       (bank_wr_idx[2]),
@@ -347,6 +350,7 @@ module fps
   ) u_bank3 (
     .clk          (group_clk[1]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[3]),
     .wr_idx       (bank_wr_idx[3]),
@@ -375,6 +379,7 @@ module fps
   ) u_bank4 (
     .clk          (group_clk[2]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[4]),
     .wr_idx       (bank_wr_idx[4]),
@@ -403,6 +408,7 @@ module fps
   ) u_bank5 (
     .clk          (group_clk[2]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[5]),
     .wr_idx       (bank_wr_idx[5]),
@@ -431,6 +437,7 @@ module fps
   ) u_bank6 (
     .clk          (group_clk[3]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[6]),
     .wr_idx       (bank_wr_idx[6]),
@@ -459,6 +466,7 @@ module fps
   ) u_bank7 (
     .clk          (group_clk[3]),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .now          (now),
     .wr_en        (bank_wr_en[7]),
     .wr_idx       (bank_wr_idx[7]),

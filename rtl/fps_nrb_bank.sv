@@ -8,6 +8,7 @@ module fps_nrb_bank
 ) (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
   input  logic [STAMP_W-1:0]                     now,
 
   // Dispatch write
@@ -216,6 +217,7 @@ module fps_nrb_bank
 
   fps_sram_32x46 u_sram (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (offer | hold),
     .rd_addr (read_addr),
     .rd_data (rd_data),
