@@ -9,7 +9,10 @@ proc tree_sinks {net} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential]} {
+    if {[string match ICG* [$master getName]] && [$iterm getMTerm] eq [$master findMTerm CLK]
+        && ![string match u_clock_ctrl.* [$inst getName]]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isBlock] || [$master isSequential]} {
       lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
     } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
       foreach out [$inst getITerms] {

@@ -33,23 +33,32 @@ proc group_of_net {net} {
   return ""
 }
 
-# Take the SRAM clock pins off their group nets
-# The tree builder puts macros on a tree of their own, which clocks them well ahead of the flops around them.
-# Each SRAM gets a buffer in its group's tree once the tree stands.
+# Take the SRAM clock gates off their group nets
+# The tree builder puts macros and the gates in front of them on a tree of their own, which clocks them well
+# ahead of the flops around them. Each SRAM's two gates get a buffer in its group's tree once the tree stands.
 set sram_groups {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set group [group_of_net [[$inst findITerm rclk] getNet]]
-  if {$group eq "" || [[$inst findITerm wclk] getNet] ne [dict get $group_nets $group]} {
-    error "cts: the clock pins of [$inst getName] are not on one group clock net"
+  set gate_pins {}
+  foreach pin {rclk wclk} {
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: $pin of [$inst getName] is not driven by a clock gate"
+    }
+    lappend gate_pins [[$driver getInst] findITerm CLK]
   }
-  dict set sram_groups $inst $group
-  [$inst findITerm rclk] disconnect
-  [$inst findITerm wclk] disconnect
+  set group [group_of_net [[lindex $gate_pins 0] getNet]]
+  if {$group eq "" || [[lindex $gate_pins 1] getNet] ne [dict get $group_nets $group]} {
+    error "cts: the clock gates of [$inst getName] are not on one group clock net"
+  }
+  dict set sram_groups $inst [list $group $gate_pins]
+  foreach gate_pin $gate_pins {
+    $gate_pin disconnect
+  }
 }
-puts "cts: [dict size $sram_groups] SRAMs taken off the group clocks"
+puts "cts: [dict size $sram_groups] SRAMs with their clock gates taken off the group clocks"
 
 # Take the test leg of the register-domain mux off group 3
 # Left on, the tree of clk runs through the mux, and the register port joins group 3's tree instead of
@@ -107,7 +116,7 @@ proc tree_leaves {net} {
           lappend leaves {*}[tree_leaves [$out getNet]]
         }
       }
-    } elseif {[$master isSequential] && ![$master isBlock]} {
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       incr registers
     }
   }
@@ -117,10 +126,9 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Give each SRAM a buffer of its own beside the nearest leaf of its group
-# The two clock pins load about as much as a hundred flops. A strong buffer hung on the same parent net as the
-# leaf still clocked the SRAM about 30 ps after its neighbours, so the buffer hangs one level higher, on the
-# net that drives the leaf's parent.
+# Give each SRAM's gates a buffer of its own beside the nearest leaf of its group
+# Hung on the leaf's parent net, such a buffer clocked the SRAM about 30 ps after its neighbours, and the gate and
+# the pin buffer behind it add about 40 ps more, so it hangs two levels above the leaf's parent.
 set sram_buffer [$db findMaster BUFx24_ASAP7_75t_L]
 proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
@@ -131,7 +139,8 @@ proc leaf_driver {net} {
   return ""
 }
 set dbu [$block getDbUnitsPerMicron]
-dict for {sram group} $sram_groups {
+dict for {sram entry} $sram_groups {
+  lassign $entry group gate_pins
   lassign [[$sram findITerm rclk] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
@@ -151,9 +160,11 @@ dict for {sram group} $sram_groups {
     error "cts: no leaf buffer of group $group for [$sram getName]"
   }
   set parent [[$best findITerm A] getNet]
-  set upper [leaf_driver $parent]
-  if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
-    set parent [[$upper findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set upper [leaf_driver $parent]
+    if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+      set parent [[$upper findITerm A] getNet]
+    }
   }
   set name [regsub -all {\W} [$sram getName] _]
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
@@ -161,11 +172,30 @@ dict for {sram group} $sram_groups {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  [$sram findITerm rclk] connect $net
-  [$sram findITerm wclk] connect $net
+  foreach gate_pin $gate_pins {
+    $gate_pin connect $net
+  }
   set outside [expr {[$sram getOrient] eq "R0" ? -[$sram_buffer getWidth] : 0}]
   $buffer setLocation [expr {int($pin_x) + $outside}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
+
+  # Drive each SRAM clock pin from a strong buffer behind its gate
+  # A gate cell alone would take about 130 ps and a 270 ps slew at the slow corner to load the pin.
+  foreach gate_pin $gate_pins pin {rclk wclk} {
+    set gate [$gate_pin getInst]
+    set pin_buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${name}_$pin]
+    set pin_net [odb::dbNet_create $block clknet_sram_${name}_$pin]
+    $pin_net setSigType CLOCK
+    [$sram findITerm $pin] disconnect
+    [$pin_buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    [$pin_buffer findITerm Y] connect $pin_net
+    [$sram findITerm $pin] connect $pin_net
+    lassign [[$sram findITerm $pin] getAvgXY] found buffer_x buffer_y
+    $pin_buffer setLocation [expr {int($buffer_x) + $outside}] [expr {int($buffer_y)}]
+    $pin_buffer setPlacementStatus PLACED
+    $gate setLocation [expr {int($buffer_x) + 2 * $outside}] [expr {int($buffer_y)}]
+    $gate setPlacementStatus PLACED
+  }
   puts [format "cts: %s on group %d, buffer beside leaf %s (%.1f um away)" [$sram getName] $group [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
