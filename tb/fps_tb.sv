@@ -2639,6 +2639,31 @@ module fps_tb;
       idle(40);
     end
     drain(600);
+
+    // Keep the consumers of an escaped op in the NRB
+    // Eleven ops wait on a late load in all entries but one of the twelve-entry window, their youngest sibling takes
+    // the last, and an independent op that finds no slot makes the window escape that sibling. Its consumers are
+    // then predicted from the refile, so they stay in the NRB and leave the free slot to the op sent with them.
+    reg_image[1] = {18'b0, 6'd40, 3'b0, 5'(cfg_load_hit)};
+    program_image();
+    for (int n = 0; n < 4; n++) begin
+      int base = cyc + 4;
+      int late;
+      int youngest;
+      scr_count = 0;
+      scr_next = 0;
+      late = script_load(base, 0, 110, 0, 0);
+      for (int i = 0; i < 11; i++)
+        void'(script_add(base + 1 + i / 4, i % 4, (i % 3 == 0) ? 1 : 0, 0, 1, late, SRC_NONE, SRC_NONE, 1'b0));
+      youngest = script_add(base + 4, 0, n % 2, 0, 1 + n / 2, late, SRC_NONE, SRC_NONE, 1'b0);
+      void'(script_add(base + 6, 1, 1, 0, 1, SRC_POOL, SRC_NONE, SRC_NONE, 1'b0));
+      void'(script_add(base + 30, 0, 0, 0, 1, youngest, SRC_NONE, SRC_NONE, 1'b0));
+      void'(script_add(base + 30, 1 + n % 2, 1, 0, 1, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1));
+      void'(script_add(base + 30, 3, 0, 0, 1, youngest, SRC_POOL, SRC_NONE, 1'b0));
+      run_script();
+      drain(1000);
+    end
+    note("consumers of escaped ops waited in the NRB");
     note($sformatf("%0d ops picked in their predicted cycle in all", exact_ops));
   endtask
 
