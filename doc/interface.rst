@@ -602,9 +602,10 @@ address is acknowledged, reads zero and writes nothing.
 
 Configuration. The register port copies its configuration into a held
 register, raises a four-phase request to the core and keeps the copy stable
-until the core acknowledges. It repeats this continuously, so the core has
-new values within about six ``reg_clk`` cycles of a write. A latency change
-applies to ops picked after the core has taken it. Change the latencies only
+until the core acknowledges. It repeats this continuously, so the core has a
+written value within six to eight ``reg_clk`` cycles and three or four
+``clk`` cycles of its acknowledge. The specification gives the exact timing,
+and the stages at which an op takes its latencies. Change the latencies only
 while the scheduler is empty, because ops in flight keep the writeback slots
 that they reserved.
 
@@ -626,6 +627,9 @@ register domain.
 Register reset alone. The register port's registers return to their reset
 values and ``reg_ack`` stays low. The core keeps running with its present
 configuration and applies the reset values at the next transfer.
+
+The specification gives the number of ``reg_clk`` edges at each step of both
+resets.
 
 Scan
 ----
@@ -649,12 +653,12 @@ Simultaneous requests
 ---------------------
 
 The tables below give the outcome wherever requests meet on one resource in
-one cycle, and the testbench run (``+test=NAME``) and check that cover each
-rule. Stage names (D1 to D4, P1 to P3, S and I) are those of the
-specification's pipeline. ``flush_valid`` is high in cycle ``f``, so the
-flush acts in ``f + 1``. A wakeup in cycle ``c`` is cancelled in ``c + 2``.
-Where a case cannot occur, the row says why. Rules that no check covers are
-listed in `Unchecked rules`_.
+one cycle, as the specification (doc/spec.rst) states it, and the testbench
+run (``+test=NAME``) and check that cover each rule. Stage names (D1 to D4,
+P1 to P3, S and I) are those of the specification's pipeline. ``flush_valid``
+is high in cycle ``f``, so the flush acts in ``f + 1``. A wakeup in cycle
+``c`` is cancelled in ``c + 2``. Where a case cannot occur, the row says why.
+Rules that no check covers are listed in `Unchecked rules`_.
 
 .. list-table:: Testbench checks
    :header-rows: 1

@@ -119,9 +119,9 @@ Issue ports
 Each port picks at most one op a cycle. Port 3 picks either a divide or a store
 data op. The divider is not pipelined: after a divide is picked in cycle ``s``
 with latency ``L``, no divide is picked before cycle ``s + L``. The busy count
-starts with the grant and is released early if that divide is cancelled in I.
-Each writeback port carries at most one tag a cycle, and a result-bus calendar
-per port guarantees it.
+starts with the grant. If that divide is cancelled or flushed in I, the divider
+is free from the next cycle. Each writeback port carries at most one tag a
+cycle, and a result-bus calendar per port guarantees it.
 
 Pipeline
 --------
@@ -173,7 +173,9 @@ predicted issue cycle of an op is the latest of its valid sources' ready
 cycles, ``now + 5`` (the depth from D3 to select, so that no op is due before
 it can be picked), and for a divide the dispatch unit's divider-free cycle,
 each counted at D3 and clamped to ``now + 63``. Each divide then moves the
-divider-free cycle to its issue cycle plus its latency, in lane order.
+divider-free cycle to its issue cycle plus its latency, in lane order. The
+move is made when the divide leaves D4, so a divide that a flush drops in D4
+or later keeps it, which affects only the predictions of later divides.
 
 The destination ready cycle is the issue cycle plus the op's latency, clamped
 to ``now + 63``. An FP load is not filed. Its destination ready cycle is
@@ -247,16 +249,18 @@ destination, sources, age), its latency, its NRB entry (bank and index), its
 load marks and a refile-pending bit. An age matrix gives oldest-first order.
 
 In S an entry requests its port when it is valid, not refile-pending, every
-source is ready (by its ready bit or by a match with a valid ``wb_`` tag in this
-cycle), its writeback slot is free in its port's calendar, counting the op now
-in I, and, for a divide, the divider is free. Each port grants its oldest
-requester, except that on port 3 a requesting divide goes ahead of store
-data. Dispatch spaces divides by its divider-free cycle, and a store that
-reads one quotient is often predicted for the cycle of the next divide, so
-oldest-first on port 3 would make every divide late and let the lateness
-build up. The grant is registered one-hot and clears the entry in the same
-edge. LSU wakeups in cycle ``c`` set ready bits at the end of ``c``, so their
-consumers are picked from ``c + 1``.
+source is ready (by its ready bit or by a match with a valid ``wb_`` tag in
+this cycle), its writeback slot is free in its port's calendar, counting the op
+now in I, and, for a divide, the divider is free. The op in I blocks its slot,
+and the divider if it is a divide, even when it is cancelled or flushed in that
+cycle. It marks no slot, so the slot is free from the next cycle. Each port
+grants its oldest requester, except that on port 3 a requesting divide goes
+ahead of store data. Dispatch spaces divides by its divider-free cycle, and a
+store that reads one quotient is often predicted for the cycle of the next
+divide, so oldest-first on port 3 would make every divide late and let the
+lateness build up. The grant is registered one-hot and clears the entry in the
+same edge. LSU wakeups in cycle ``c`` set ready bits at the end of ``c``, so
+their consumers are picked from ``c + 1``.
 
 In I the registered grant selects the payload into the issue registers, marks
 the calendar slot and, from registers in the next cycle, releases the NRB
@@ -287,47 +291,89 @@ In the cancel cycle the unregistered ``lsu_cancel`` acts on every stage:
 * Scoreboard: the bit that the wakeup set is cleared. Ready-time table: the
   missed load's destination is written at ``now + load_miss``.
 
+When a new wakeup of the same register comes in the cancel cycle, the ops in
+P2 and P3 take it and their source is ready, but hit window entries and hit
+ops in I are refiled all the same.
+
 A refile rewrites the op's NRB entry at stamp ``now + load_miss`` (at least
 ``now + 1``) and clears in flight and due. The NRB has four refile ports, and
-their requests are registered, so a bank rewrites the entry one cycle after
-the refile is decided. I-stage refiles are held for one cycle and take the
-ports first, the one of issue port ``p`` on refile port ``p``. Refile-pending
-window entries fill the free ports in entry order, each freed from the window
-when it is taken. A refile that a flush reaches while it is held is dropped,
-and the flush frees the entry. The ready-time table takes two recovery writes a cycle, from registers, one
-cycle after they are decided: the missed loads' destinations first, then the
-destinations of refiled ops at ``now + load_miss + L`` (clamped to
-``now + 63``), in refile port order. On one tag, recovery port 1 wins over
-port 0. A refiled op whose
-destination finds no write port that cycle updates no prediction. This costs
-only prediction accuracy, because readiness comes from the scoreboard.
+their requests are registered, so a bank rewrites the entry one cycle after the
+refile is decided. I-stage refiles are held for one cycle and take the ports
+first, the one of issue port ``p`` on refile port ``p``. Refile-pending window
+entries fill the free ports in entry order, each freed from the window when it
+is taken. The ready-time table takes two recovery writes a cycle, from
+registers, one cycle after they are decided: the missed loads' destinations
+first, then the destinations of refiled ops at ``now + load_miss + L`` (clamped
+to ``now + 63``), in refile port order. On one tag, recovery port 1 wins over
+port 0. A refiled op whose destination finds no write port that cycle updates
+no prediction. This costs only prediction accuracy, because readiness comes
+from the scoreboard.
 
-Window escape. When the window has no free slot or P3 holds, and no entry
-has requested a port for four cycles, the youngest entry that is not refile-pending stops
-requesting and is refiled at ``now + load_miss`` on refile port 0, once the
-window is still full or P3 still holds, and no other refile is waiting.
-The youngest entry is chosen among valid entries only. Counting P3's hold is
-needed because P3 holds all four lanes when fewer slots are free than it has
-lanes, and the window then never becomes full. Ops promoted on a stale
-prediction can therefore never block their producers. The escape is enabled
-by the control register.
+Window escape. When P3 has held for four cycles in which no window entry
+requested a port, the youngest valid entry stops requesting. It is refiled at
+``now + load_miss`` on refile port 0 in the first cycle in which P3 still
+holds, no entry is refile-pending, no I-stage refile is held and no flush
+acts. The escape is enabled by the control register.
+
+Only P3's hold starts the escape. A full window without it cannot hang the
+block, because its entries wait for a ``wb_`` tag or an LSU wakeup, which will
+come, or for an op in D1 to D4, the NRB or P1 to P3. Such an op comes due
+within 63 cycles, is granted while P3 does not hold, and holds P3 if it finds
+no free slot. P3 also holds all four lanes when fewer slots are free than it
+has valid lanes, in which case the window is never full. Ops promoted on a
+stale prediction can therefore never block their producers.
 
 Flush
 -----
 
-``flush_valid`` and ``flush_age`` are registered at the west edge. In the next
-cycle every op younger than ``flush_age`` is dropped from every stage: D1 to
-D4, the NRB (entry freed), P1 to P3, the window, the grant and I. An op
-moving between two stages in that cycle is dropped too, and a held P2 lane
-that is dropped is no longer read from its bank. Ops accepted from rename in
-the cycle in which ``flush_valid`` is high are in D1 when the flush acts, so
-they are dropped if they are younger. Rename sends the ops that follow the
-flush from the next cycle on. Ops already on ``iss_`` or ``lsu_std_`` are not
-recalled. The neighbours keep two rules so that a flushed op's destination can
-be given to a new op at once: the LSU sends no wakeup, first or repeated, for
-a flushed load, and the execution cluster drops the writeback tag of every
-flushed op that had already issued. A flush wins over a cancel, a refile, a
-dispatch, a promotion and an issue of the same op in the same cycle.
+``flush_valid`` and ``flush_age`` in cycle ``f`` are registered at the west
+edge, and the flush acts in ``f + 1``. In that cycle every op younger than
+``flush_age`` is dropped from every stage: D1 to D4, the NRB (entry freed), P1
+to P3, the window, the grant and I. An op moving between two stages in that
+cycle is dropped too. Ops accepted from rename in ``f`` are in D1 when the
+flush acts, so they are dropped if they are younger. Rename sends the ops that
+follow the flush from ``f + 1`` on. Ops already on ``iss_`` or ``lsu_std_``
+are not recalled. A flush wins over a cancel, a refile, a dispatch, a
+promotion and an issue of the same op in the same cycle.
+
+The neighbours keep two rules so that a flushed op's destination can be given
+to a new op at once: the LSU sends no wakeup, first or repeated, for a flushed
+load from ``f + 2`` on, and the execution cluster drops the writeback tag of
+every flushed op that had already issued. The scoreboard cannot tell a flushed
+load's wakeup from others, so a wakeup in ``f + 1`` or earlier sets the bit,
+and the cancel of such a wakeup clears it.
+
+The flush meets the other work of ``f + 1`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work in ``f + 1``
+     - Outcome
+   * - D4 write into an NRB entry that the flush also selects (a free entry
+       whose stale age is younger than ``flush_age``)
+     - The write takes effect, because D4 writes only the ops that the flush
+       keeps
+   * - Refile that reaches its bank
+     - The entry of a dropped op is freed
+   * - I-stage refile held in the recovery unit
+     - Not sent if its op is dropped. The flush frees the entry
+   * - Refile-pending entries and the escape
+     - None is taken. The entries that the flush keeps are taken from
+       ``f + 2``
+   * - P1 grant of an op that the flush drops
+     - The op is dropped in P2, and its bank is not held for it, so dispatch
+       can write the freed entry from ``f + 2``
+   * - Held P2 lane that the flush drops
+     - Its bank reads the entry once more in ``f + 1`` and is free from
+       ``f + 2``
+   * - P3 lane that the flush drops
+     - It still counts toward the hold in ``f + 1``
+
+A refile chosen in ``f + 1`` would land in ``f + 2``, when dispatch can already
+write an entry that the flush freed. None is chosen for a dropped op, so a
+refile lands only on an entry that its op still holds and never meets a
+dispatch write.
 
 Units and their interfaces
 --------------------------
@@ -444,8 +490,9 @@ Window to NRB banks (I)
 Recovery ports
   From window: ``hit`` (per entry, hit by a cancel and not picked),
   ``pending[WINDOW_DEPTH-1:0]``, ``refile_dest`` and ``refile_lat`` of each
-  entry, ``full``, ``requested`` (some entry requested this cycle), and the I
-  refiles (``irefile_en[3:0]``, id, destination, latency). To window:
+  entry, ``youngest``, ``requested`` (some entry requested this cycle), and
+  the I refiles (``irefile_en[3:0]``, id, destination, latency). From
+  promotion: ``p3_hold``, on the recovery unit's ``full`` input. To window:
   ``refile_take[WINDOW_DEPTH-1:0]`` (the entries refiled this cycle, freed at
   the edge) and ``escape_take``. To each NRB bank: ``refile_en[3:0]``,
   ``refile_idx[3:0][4:0]`` and one ``refile_stamp[6:0]``. Recovery keeps the
@@ -498,8 +545,10 @@ Flush. ``flush_valid`` with ``flush_age`` drops every op younger than
 Register port. In the ``reg_clk`` domain, an access transfers in the cycle in
 which ``reg_req`` and ``reg_ack`` are both high. ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` are held with ``reg_req`` until then. ``reg_ack`` is high for one
-cycle at a time, and ``reg_rdata`` is valid in that cycle for a read. The
-requester may start the next access in the cycle after the ack.
+cycle at a time, and ``reg_rdata`` is valid in that cycle for a read. It is
+loaded only with an ack, so it keeps its value until the next ack. A write's
+ack loads zero, and a register reset clears it. The requester may start the
+next access in the cycle after the ack.
 
 .. list-table:: Registers (word addresses)
    :header-rows: 1
@@ -557,35 +606,72 @@ ages, tags, the age matrix, the issue data) have no reset, so ``iss_uop`` and
 ``lsu_std_tag`` are unknown until their first issue, while ``iss_valid`` and
 ``lsu_std_valid`` are low. The configuration in the core returns to the reset
 values, the scoreboard to all ready, the ready-time table to all passed, and
-the counters and their snapshot to zero. ``ren_stall``
-is high during reset and until the core has received the configuration again
-from the register port. The register port withholds ``reg_ack`` while the core
-is in reset and completes the waiting access after it ends. Register reset
-alone. The register port's registers return to their reset values, ``reg_ack``
-stays low, and the reset values are sent to the core, which applies them at
-the next transfer. Both crossing handshakes are four-phase, so either side
-alone can be reset and the next transfer is clean. The core reset
-synchronizer runs on group 0's clock, and its output, like the register
-reset synchronizer's, comes straight from a flop. ``test_mode`` changes only
-while ``reg_rst_n`` is low, because the register-domain clock mux is a plain
-AND-OR gate and can glitch.
+the counters and their snapshot to zero. ``ren_stall`` is high during reset and
+until the core has received the configuration again from the register port. The
+register port withholds ``reg_ack`` while the core is in reset and completes
+the waiting access after it ends. It sees the core reset through a second
+two-stage synchronizer on ``reg_clk``, so at the ``func`` clock periods
+``reg_ack`` can still rise on any of the first four ``reg_clk`` edges after
+``rst_n`` falls. A snapshot still in
+progress when a core reset begins is not lost. The core takes it after the
+reset, from the counters that restarted at zero.
+
+Register reset alone. The register port's registers return to their reset
+values, and the reset values are sent to the core, which applies them at the
+next transfer. ``reg_ack`` can still rise on any of the first three ``reg_clk``
+edges after ``reg_rst_n`` falls, because the reset passes its synchronizer
+first, and it then stays low until after the reset. During the reset the
+register port treats the core as in reset, and it learns otherwise through the
+same synchronizer as above. The first ack after a register reset therefore
+comes on the fifth ``reg_clk`` edge after ``reg_rst_n`` rises at the earliest
+(two edges for each synchronizer and one for the ack). An access that is held
+over the register reset, with ``reg_req`` kept high, is carried out afterwards,
+against the reset values.
+
+Both crossing handshakes are four-phase, so either side alone can be reset and
+the next transfer is clean. The core reset synchronizer runs on group 0's
+clock, and its output, like the register reset synchronizer's, comes straight
+from a flop. ``test_mode`` changes only while ``reg_rst_n`` is low, because the
+register-domain clock mux is a plain AND-OR gate and can glitch.
 
 Configuration crossing. The register port copies its configuration into a held
 register, raises a request, and keeps the copy stable until the core's
 acknowledge returns. The core takes the copy when the synchronized request
-rises. The register port repeats this continuously, so the core has new values
-within about six ``reg_clk`` cycles of a write. Latency changes apply to ops
-picked after the core takes them. Software changes latencies only while the
-scheduler is empty, because ops in flight keep the slots that they reserved.
+rises, which is on the third ``clk`` edge after the request rises (the fourth
+when its synchronizer captures late), and acknowledges on the same edge. The
+register port repeats this continuously. At the ``func`` clock periods a round
+takes six ``reg_clk`` cycles, or up to eight when a synchronizer captures a
+change one edge late. A written value is therefore in the copy that the
+register port loads within six (at most eight) ``reg_clk`` edges after the
+write's ack, and the core takes that copy three or four ``clk`` cycles later.
+
+After a register reset the request rises on the first ``reg_clk`` edge after
+the reset synchronizer's output falls, which is the third edge after
+``reg_rst_n`` rises, and it carries the reset values. The core takes them on
+the third or fourth ``clk`` edge after that, and ``ren_stall``, if it waits
+for the configuration, is low from the next ``clk`` edge. At the ``func``
+clock periods this is before the fourth ``reg_clk`` edge after ``reg_rst_n``
+rises, or the sixth when the synchronizers capture late. After a core reset a
+copy is waiting once the reset has lasted five ``reg_clk`` cycles. The core
+then takes it on the third ``clk`` edge after its reset synchronizer's output
+falls, and ``ren_stall`` is low from the fourth.
+
+Dispatch reads the latencies and ``load_hit`` in D1 for its predictions. The
+latency that sets an op's writeback slot, the divider's busy count and the
+prediction of its refiled destination is taken in P3, from the configuration
+of the cycle in which the op is written into the window. A refile takes
+``load_miss`` in the cycle in which it is chosen. Software changes latencies
+only while the scheduler is empty, because ops in flight keep the slots that
+they reserved.
 
 Counter snapshot. A write to the snapshot register raises a four-phase request.
 The core copies every counter into held snapshot registers and acknowledges.
 Counter reads return the held copy. A counter read or a snapshot write while a
 snapshot is in progress is acknowledged once it completes. Other accesses are
 not held back. The register port registers its inputs, so an access is
-acknowledged two ``reg_clk`` cycles after ``reg_req`` rises at the earliest,
-and a write's acknowledge carries ``reg_rdata`` of zero. Counters take their
-events through a register, so a count lags its event by one cycle.
+acknowledged two ``reg_clk`` cycles after ``reg_req`` rises at the earliest.
+Counters take their events through a register, so a count lags its event by one
+cycle.
 
 Scan and the shift stagger
 --------------------------
