@@ -34,8 +34,8 @@ detail_place_inputs = $(BUILD_DIR)/scan_stitch/fps.odb flow/detail_place.tcl flo
 cts_inputs = $(BUILD_DIR)/detail_place/fps.def flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/threshold_mix.tcl \
   $(MODE_SDC_FILES)
 route_inputs = $(BUILD_DIR)/cts/fps.odb flow/route.tcl flow/corners.tcl $(MODE_SDC_FILES)
-final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/corners.tcl flow/clock_report.tcl flow/threshold_mix.tcl \
-  $(MODE_SDC_FILES)
+final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/scan_case.tcl flow/corners.tcl flow/clock_report.tcl \
+  flow/threshold_mix.tcl $(MODE_SDC_FILES)
 handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(MODE_SDC_FILES)
 
 # Renew a stage's stamp only when the content of its inputs changed
@@ -78,6 +78,7 @@ final: $(BUILD_DIR)/final/fps.gds $(BUILD_DIR)/final/layout.png
 $(BUILD_DIR)/final/fps.def: $(STAMPS)/final.sha
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+	$(LAYOUT) flow/scan_case.tcl 2>&1 | tee $(@D)/scan_case.log
 $(BUILD_DIR)/final/fps.gds: $(BUILD_DIR)/final/fps.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEF) \
 	  --gds $(PLATFORM_GDS) --allow-empty 'fakeregfile_.*' --top fps --out $@ 2>&1 | tee $(@D)/merge_gds.log

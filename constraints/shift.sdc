@@ -25,6 +25,12 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds reg_clk low in both test modes, because the register domain then runs on group 3's clock.
 set_case_analysis 0 [get_ports reg_clk]
 
+# Functional data inputs of the scan flops
+# The scan flop's Liberty gives D one setup and hold check without a condition, beside the checks conditioned on
+# !SE, and the timer applies it although scan_en holds every SE at 1, so it would time and repair D paths that
+# shifting never uses. The flow's finish stage checks that SE is the constant 1 on every scan flop in this mode.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+
 # Ports
 source constraints/ports.sdc
 
