@@ -15,12 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Sparse M7 straps, and M8 and M9 meshes under the bumps
-# M7 carries signals too, so its straps stand four M6 pitches apart. M8 and M9 take the current from bumps
-# on a 50 um pitch, five strap pairs to a bump pitch.
+# Sparse M7 straps, and dense M8 and M9 meshes under the bumps
+# M7 carries signals too, so its straps stand four M6 pitches apart. M8 and M9 spread each bump's current over
+# its quarter of the die at 0.4 ohm a square, so their straps are as wide as M8 allows (2 um), a VDD and VSS pair
+# every 6 um, which puts a third of each layer on each net and two straps of each net under every 16 um bump.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Vias between layers
 # The default via arrays break the V6 and V8 cut spacing, so those two connections get a wider cut pitch.
@@ -31,12 +32,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# M5 straps over each SRAM, down to its M4 strips
-# Two strap pairs sit in the middle of the SRAM and keep away from its pin edge, which the router reaches on M4.
+# Local grid over each SRAM, down to its M4 strips
+# An SRAM draws several milliwatts through its 6 x 17 um outline, about five times the density of the logic, so it
+# gets its own M7, M6 and M5 straps from the M8 mesh to its strips. The M5 and M7 straps keep 1.2 um away from
+# both side edges, clear of the pins, which the router reaches on M4.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.5 -offset 1.5 -number_of_straps 2
+add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.192 -pitch 1.2 -offset 1.2 -number_of_straps 3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.192 -pitch 0.96 -offset 0.3
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.256 -pitch 2.4 -offset 1.2 -number_of_straps 2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 # Build
 pdngen
