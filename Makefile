@@ -133,6 +133,30 @@ check-views-bad: $(HANDOFF)/fps_scan_chains.json
 power-sources: $(BUILD_DIR)/final/fps.def
 	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
 
+# Drop of each supply by layer, drop maps, and the drop at the least favourable bump offset
+# Reads the instance power of the two sign-off power runs that make signoff writes.
+IR_DIR = $(BUILD_DIR)/ir
+IR_ANALYSIS = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_THREADS) scripts/ir_layers.tcl
+ir-maps: $(BUILD_DIR)/final/fps.def
+	@mkdir -p $(IR_DIR)
+	python3 scripts/power_sources.py --def $< --out $(IR_DIR)/offset_sources.toml --least-favourable
+	set -e; for workload in func shift; do \
+	  macro_mw=$$(sed -n 's/^macro_mw.fakeregfile_32x46 = //p' signoff/power_$$workload.toml); \
+	  run=$(BUILD_DIR)/signoff/fps-$$workload; \
+	  for net in VDD VSS; do \
+	    IR_DB=$$run/layout/final.odb IR_POWER=$$run/power/instances.tsv IR_NET=$$net IR_MACRO_MW=$$macro_mw \
+	      IR_OUT=$(IR_DIR)/$$workload $(IR_ANALYSIS) 2>&1 | tee $(IR_DIR)/$$workload.$$net.log; \
+	    python3 scripts/drop_map.py --maps $(IR_DIR)/$$workload --net $$net --def $< --sources signoff/power_sources.toml \
+	      --limit-mv 16.8 --title "$$net drop, $$workload" --out $(IR_DIR)/$$workload/$$net.png; \
+	    IR_DB=$$run/layout/final.odb IR_POWER=$$run/power/instances.tsv IR_NET=$$net IR_MACRO_MW=$$macro_mw \
+	      IR_SOURCES=$(IR_DIR)/offset_sources.toml IR_OUT=$(IR_DIR)/$$workload-offset $(IR_ANALYSIS) 2>&1 \
+	      | tee $(IR_DIR)/$$workload-offset.$$net.log; \
+	  done; \
+	done
+	grep -H "Percentage drop" $(IR_DIR)/*.log
+
+.PHONY: ir-maps
+
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD_DIR)/detail_place/fps.def
 	SOURCES="$(RTL_SOURCES)" $(EQUIVALENCE) $(EQUIVALENCE_OPTIONS)
@@ -183,19 +207,21 @@ figures: $(CHECK_DEF)
 	python3 scripts/placed_figures.py --platform $(PLATFORM_DIR) --def $< --chains $(SCAN_CHAINS) \
 	  --limits signoff/fps.limits.toml
 
-# Run all three, so that one failure does not hide another
+# Run them all, so that one failure does not hide another
 own-checks:
-	$(MAKE) -k scan-shift reset-x figures
+	$(MAKE) -k scan-shift reset-x figures check-views
 
 .PHONY: scan-shift reset-x figures own-checks
 
-# Whole sign-off: every stage to GDS, the command on both power workloads, and the project's own checks
+# Whole sign-off: every stage to GDS and the hand-off views, the command on both power workloads, the drop
+# analysis, and the project's own checks
 # The command's verdict is OPEN while misses stand in signoff/pending, so both runs go on to the own checks.
 SIGNOFF_JOBS ?= 4
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fps-func
+signoff: final handoff
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record --out $(BUILD_DIR)/signoff/fps-func
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/fps-shift
+	$(MAKE) ir-maps
 	$(MAKE) own-checks
 
 .PHONY: signoff

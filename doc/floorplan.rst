@@ -129,34 +129,53 @@ because their output share is only 35%.
 Power grid
 ----------
 
+The grid is sized from the current that each layer carries. At about 70 to
+85 mW and 0.7 V, each rail carries 100 to 120 mA over 28,000 um2, about
+4 uA per um2, and each SRAM draws 4 to 9 mA through its 6 x 17 um outline,
+about five times the density of the logic. The kit's upper layers are thin:
+M7, M8 and M9 have 0.4 ohm a square, vias from V6 up have 6 to 8 ohm a cut.
+
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Direction
-     - Use
-   * - M1
+     - Straps, per rail
+     - Reason
+   * - M1, M2
      - Along the rows
-     - Rails
+     - Rails, 0.018 um
+     - The cells' own rails
    * - M5
      - Vertical
-     - Straps over the core, and over each SRAM to reach its M4 power strips
+     - 0.12 um every 5.4 um; over each SRAM three 0.408 um straps
+     - Carries a rail's current at most 2.7 um. Over the SRAM, many V4 cuts
+       to each of its eleven M4 strips
    * - M6
      - Horizontal
-     - Straps
+     - 0.288 um every 5.4 um; over each SRAM every 0.96 um
+     - Joins M5 to M7
    * - M7
      - Vertical
-     - Sparse straps, so that M7 stays free for signals
+     - 0.544 um every 21.6 um; over each SRAM two more
+     - M7 carries signals, so the core straps stay sparse (5% of tracks);
+       the SRAM's own straps take its current from M8 straight down
    * - M8
      - Horizontal
-     - Mesh
+     - 2 um every 6 um (a VDD and VSS pair)
+     - A third of the layer per rail spreads each bump's current. 2 um is
+       the widest M8 that the kit allows
    * - M9
      - Vertical
-     - Mesh under the bumps
+     - 2 um every 6 um
+     - As M8, and two or three straps of each rail lie under every 16 um bump
 
 Signals route on M1 to M7. The bumps are on a 50 um pitch with VDD and VSS
-alternating in a checkerboard, so the block lies under about six bumps, three
-of each rail. Sign-off takes the bumps as source points on M9.
+alternating in a checkerboard. With the die's centre between four bumps, eight
+bump pads lie wholly over the die, four of each rail, and each bump feeds
+every M9 strap of its rail under the pad, at a point every 2 um. This
+position of the bump array is an integration constraint, given in the
+integration notes with the drop at the least favourable position.
 
 The limit is 3% static drop per rail at 1.25 times the power of each
 workload. Static drop scales with current, so the limit at the measured power
@@ -164,6 +183,12 @@ is 3% / 1.25 = 2.4%. The block has no grid level between it and the bumps,
 so it takes the whole 2.4%. The two workloads are the bench's sustained
 full-rate run with 1.5 mW per SRAM, and scan shift with half the flops
 toggling and 0.2 mW per SRAM.
+
+The first grid had 1.6 um M8 and M9 straps every 10 um and two thin M5 straps
+over each SRAM, fed at three points on one strap per bump. It dropped 8.35%
+in the functional workload, 20 to 28 mV in M8 and M9 and 30 mV between M7
+and an SRAM's strips (run 005). The widths and pitches above come from that
+split.
 
 Timing budgets
 --------------
