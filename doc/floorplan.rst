@@ -81,12 +81,12 @@ The scoreboard sits in the south band, because its twelve P2 lookups and its
 ``wb_`` and LSU sets start there, while the D4 clears from the north are
 registered.
 
-The middle band is split into four columns of 38 um, one for each rename
-lane. Column ``g`` holds SRAM pair ``g`` (banks ``2g`` and ``2g + 1``). A
-column has about 1,530 um2 of rows once its SRAM pair is taken out. The
-pair's entry flops (2 banks x 32 entries x 19 bits, about 1,220 flops) need
-about 440 um2 of that, which leaves room for the pick logic and the hold
-buffers.
+The middle band is split into four columns, each a quarter of the core
+width (50 um) and one for each rename lane. Column ``g`` holds SRAM pair
+``g`` (banks ``2g`` and ``2g + 1``). The plan also put each pair's entry
+flops (2 banks x 32 entries x 19 bits, about 1,220 flops) and pick logic in
+its column, but placement does not keep the bank logic there (see the
+picture above).
 
 SRAMs
 -----
@@ -94,7 +94,7 @@ SRAMs
 Each pair stands back to back in the middle of its column. Bank ``2g`` is
 placed at R0 with its pins facing west, and bank ``2g + 1`` at MY with its
 pins facing east, so each bank's pin edge faces its entry flops. A pair
-is 12.2 um wide and 16.8 um tall, which leaves channels of about 26 um
+is 12.2 um wide and 16.8 um tall, which leaves channels of about 38 um
 between pairs against the required 14 um. Keep rows free beside each pin
 edge for the hold buffers that the SRAM inputs need at the fast corner
 (about 50 ps, which is about five buffers an input).
@@ -122,7 +122,7 @@ Pins
      - 125
 
 Pins are on M5 on the north and south edges and on M4 on the east and west
-edges. Each lane's 56 rename pins lie over its 38 um column. The ``lsu_std_`` issue
+edges. Each lane's 56 rename pins lie over its column. The ``lsu_std_`` issue
 registers sit at the east edge rather than with the other issue registers,
 because their output share is only 35%.
 
@@ -186,9 +186,9 @@ toggling and 0.2 mW per SRAM.
 
 The first grid had 1.6 um M8 and M9 straps every 10 um and two thin M5 straps
 over each SRAM, fed at three points on one strap per bump. It dropped 8.35%
-in the functional workload, 20 to 28 mV in M8 and M9 and 30 mV between M7
-and an SRAM's strips (run 005). The widths and pitches above come from that
-split.
+in the functional workload (run 004). Split by layer on that layout and
+power, 20 to 28 mV of the drop lay in M8 and M9 and 30 mV between M7 and an
+SRAM's strips. The widths and pitches above come from that split.
 
 Timing budgets
 --------------
@@ -284,9 +284,10 @@ group.
 
 In ``func`` the four group trees are balanced as one clock. They share one
 insertion target, and any two of them stay within the 20 ps skew allowance
-at both corners. Each SRAM's ``rclk`` and ``wclk`` are leaves of its bank's
-group tree, not of a separate macro tree, so that an SRAM is clocked with the
-flops that feed it and the hold repair at its inputs stays small.
+at both corners. Each SRAM's ``rclk`` and ``wclk`` pass the SRAM's own two
+clock gates, which hang on its bank's group tree, not on a separate macro
+tree, so that an SRAM is clocked with the flops that feed it and the hold
+repair at its inputs stays small.
 
 ``reg_clk`` enters on the west edge, passes the clock mux
 ``u_reg_clock_mux`` and drives a separate tree over the register port in the
@@ -300,8 +301,9 @@ the root gate outputs, with a 4 ns period and rising edges at 0, 1, 2 and
 3 ns of the 1 GHz ``clk``.
 
 ``scan_en`` is buffered as a tree from its west pin to the SE pin of each
-scan flop and the test enable of each clock gate below the root gates. In ``capture``
-it is timed as an input against ``clk``.
+scan flop, the phase counter, the root gate enables and the enables of
+the SRAM clock gates. In ``capture`` it is timed as an input against
+``clk``.
 
 Stagger groups
 --------------
@@ -337,8 +339,9 @@ of each synthesis.
 Every flop is a scan flop except the two-bit phase counter. The root gates
 have their test enable tied low and pass an edge when
 ``!scan_en | (phase == g)``, so in ``shift`` group ``g`` takes every fourth
-edge and in the other modes all groups take each edge. Each lower clock
-gate is an ICG with its test enable on ``scan_en``.
+edge and in the other modes all groups take each edge. The only clock
+gates below them are the two of each SRAM, whose test enables are also tied
+low and which stay closed while ``scan_en`` is high.
 
 Sixteen chains, four in each group, are stitched by location after the first
 global placement. Chain ``c`` belongs to group ``c / 4``, and the order

@@ -2,145 +2,411 @@ argenteuil-fps integration notes
 ================================
 
 argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
-97,000 cells and eight SRAMs that runs at 850 MHz. You place one copy in each
-core, with rename to the north, the FP execution cluster to the south, the
-LSU to the east, and the ROB flush, the register port, the clocks and the
-test ports to the west.
+97,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
+in each core, with rename to the north, the FP execution cluster to the
+south, the LSU to the east, and the ROB flush, the register port, the clocks
+and the test ports to the west. The block is not signed off yet. The README
+gives its targets and open misses, and the power and drop figures on this
+page come from the whole sign-off run {{RUN}}.
 
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout and writes them to
-``build/handoff/``.
+``make handoff`` writes every view from the final layout into
+``build/handoff/``. Each corner's timing model and parasitics are written in
+a session of their own, so that no view takes the other corner's delays.
+``make check-views`` checks each view by using it, and run 007 records the
+checks and their failures on spoiled views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
      - Contents
    * - Layout
      - ``fps.gds``
-     - Routed block, merged with the kit's cells
+     - The routed block merged with the kit's cells, the same file that
+       sign-off DRC and LVS read
    * - Abstract
      - ``fps.lef``
-     - Outline, pins and routing blockages
+     - Outline, signal pins, the M8 and M9 supply straps as pins, and
+       obstructions on M1 to M7
    * - Timing models
-     - ``fps_ss.lib``, ``fps_ff.lib``
-     - SS at 0.63 V and 100 C, FF at 0.77 V and 0 C
+     - ``fps_slow.lib``, ``fps_fast.lib``
+     - ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - Netlist
      - ``fps.v``
-     - Routed netlist with the scan chains stitched
+     - The routed netlist with the chains stitched, without taps, fill
+       and decaps
+   * - Physical netlist
+     - ``fps_physical.v``
+     - The same with taps, fill, decaps and supply connections
    * - Parasitics
-     - ``fps_ss.spef``, ``fps_ff.spef``
+     - ``fps_slow.spef``, ``fps_typical.spef``, ``fps_fast.spef``
      - Extracted from the routed layout, one file a corner
    * - Constraints
      - ``fps_func.sdc``, ``fps_shift.sdc``, ``fps_capture.sdc``
-     - One file a mode, in ps and fF
-   * - Scan
-     - ``scan_chains.json``
-     - Each chain's group, ports, length, inversion and flops in shift order,
-       and each group's clock and first shift edge
+     - Each mode as timed on the built clock trees, in ps and fF, with no
+       library named in the driving cells
+   * - Scan chains
+     - ``fps_scan_chains.json``
+     - The chains traced in the final layout (see the test guide,
+       doc/test.rst, section Chain file)
 
-The SRAMs are the kit's ``fakeregfile_32x46`` abstracts. Their cells in the
-GDS are empty, and their timing comes from a typical view that sign-off
-derates by 10%, so the figures that rest on them are estimates.
+The SRAMs are the kit's ``fakeregfile_32x46``, which has a typical view
+only. Both corners time it on that view with twice the cells' derate
+(0.90 early, 1.10 late), its cells in the GDS are empty, and its power is
+the typical Liberty's plus a stated figure per SRAM. Every figure that
+rests on the SRAM is therefore an estimate: the timing of paths to and from
+the SRAMs at both corners, the hold repair at their inputs, the SRAM power,
+and the IR drop around the SRAMs, where the drop peaks.
+
+The views also leave out the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Left out
+     - What you do
+   * - Timing models
+     - ``shift`` and ``capture``, which have SDC only
+     - Time the test modes flat, on ``fps.v`` with the SPEF and the mode's
+       SDC
+   * - Timing models
+     - The derate of the clock-to-output arcs. The setup and hold arcs
+       carry that of ``func``
+     - Derate the block's cell delays at the top (0.95 early, 1.05 late),
+       and do not derate its checks
+   * - Timing models
+     - The cut of ``scan_out`` and ``scan_phase`` in ``func``, because the
+       writer leaves out exceptions with ``-to``
+     - Cut them at the top in ``func``
+   * - Timing models
+     - Driving cells
+     - Drive the inputs from your own logic
+   * - Timing models
+     - The reference pin from which the SDC counts the port budgets (the
+       mean clock arrival at the block's registers)
+     - Read the model's arcs from the ``clk`` pin, with the block's clock
+       latency inside them
+   * - Parasitics
+     - RC corners. The kit's extraction rules hold one model, so the three
+       files carry the same parasitics, and there is no typical timing
+       model
+     -
+   * - Abstract
+     - Routing over the block below M8, because M1 to M7 are obstructed
+       over the whole outline
+     - Route over the block on M8 and M9 only, between the supply straps
+
+In run 007 a top that holds only the block, timed through each model with
+these settings, agreed with flat timing of the netlist on its SPEF within
+1.1 ps (slow) and 0.8 ps (fast) at every port, against a 3 ps tolerance.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Interface section
+   * - North
+     - M5
+     - 225
+     - ``ren_``, lane 0 at the west end to lane 3 at the east end
+     - Rename
+   * - South
+     - M5
+     - 228
+     - ``iss_``, ``wb_``
+     - Issue, Writeback tags
+   * - East
+     - M4
+     - 35
+     - ``lsu_``
+     - LSU
+   * - West
+     - M4
+     - 125
+     - ``flush_``, ``reg_``, ``clk``, ``rst_n``, ``test_mode``, ``scan_``
+     - Flush, Register port, Ports (clock, reset and test)
+
+The pin counts and layers are those of run 007's abstract check. Supply pins
+are the M8 (horizontal) and M9 (vertical) straps, 2 um wide in VDD and VSS
+pairs every 6 um (doc/floorplan.rst, section Power grid). You may join
+either layer.
+
+Bumps
+-----
+
+The block has no grid level of its own between it and the bumps, so the
+bump array over it is an integration constraint. The drop figures below
+hold only for this position.
+
+* The bumps are on a 50 um pitch, VDD and VSS in a checkerboard.
+* The die's centre lies between four bumps. Eight pads then lie wholly over
+  the die, four of each rail.
+* Each pad feeds every M9 strap of its rail under it, at a point every
+  2 um along the strap.
+
+``signoff/power_sources.toml`` holds these feed points, and
+``make power-sources`` writes it again from the routed DEF. If your bump
+array sits elsewhere over the block, fewer pads can lie over it.
+``make ir-maps`` moves the array to the least favourable offset, the one
+that leaves the fewest pads on one rail and then the farthest point from
+them. In run {{RUN}} that offset is {{IR_OFFSET_XY}} um with
+{{IR_OFFSET_BUMPS}} pads over the die, and the worse rail drops
+{{IR_OFFSET_FUNC}} in ``func`` and {{IR_OFFSET_SHIFT}} in ``shift``. These
+two figures come from the project's layer-by-layer drop analysis, not from
+the sign-off command.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Notes
+   * - ``clk``
+     - ``func``
+     - 1,176 ps (850 MHz)
+     - Reaches the phase counter ungated and the four stagger groups
+       through their root gates
+   * - ``reg_clk``
+     - ``func``
+     - 5,000 ps (200 MHz)
+     - Asynchronous to ``clk``. Held low in test, where the register
+       domain runs on group 3's clock
+   * - ``clk``
+     - ``shift``
+     - 1,000 ps
+     - Each group takes every fourth edge as ``shift_clk0`` to
+       ``shift_clk3`` (4,000 ps), 1 ns apart
+   * - ``clk``
+     - ``capture``
+     - 4,000 ps
+     - Every group and the register domain take each edge
+
+Every clock has 35 ps of setup and 10 ps of hold uncertainty. The
+specification gives the clocks in section Clocks and resets, and the
+floorplan describes the trees in section Clock trees.
+
+Both resets are active low and asynchronous at the pin. Each passes a
+two-stage synchronizer on its own domain's clock and then acts
+synchronously, so keep both clocks running while a reset is low. Bring the
+block up as follows.
+
+1. Start ``clk`` and ``reg_clk``, and hold ``rst_n`` and ``reg_rst_n`` low
+   with ``test_mode`` and ``scan_en`` low. ``test_mode`` may change only
+   while ``reg_rst_n`` is low, because the register-domain clock mux is an
+   AND-OR gate and can glitch.
+2. Release both resets, in either order. The configuration crossing is a
+   four-phase handshake, so either side may leave reset first.
+3. The core takes the reset configuration, and ``ren_stall`` falls. The
+   first register access is acknowledged five ``reg_clk`` edges after
+   ``reg_rst_n`` rises at the earliest.
+4. Write CTRL, LOAD_LAT, DIV_LAT, CLASS_LAT0 and CLASS_LAT1 to match your
+   execution cluster and LSU (interface, section Register port).
+5. Keep rename idle until the core has the written values, which is at
+   most eight ``reg_clk`` edges after the ack of the last write and four
+   ``clk`` cycles after that. ``ren_stall`` does not cover this wait,
+   because it fell with the reset values.
+
+The latencies must match the cycles in which your execution cluster returns
+its tags on ``wb_``. Change them only while the scheduler is empty, because
+ops in flight keep the writeback slots that they reserved.
+
+A core reset alone keeps the configuration in the register domain, and the
+core takes it again before ``ren_stall`` falls. A register reset alone
+returns the configuration to its reset values, which the core applies at
+the next transfer while it keeps running. Reset the register domain alone
+only while the scheduler is empty or the latencies are at their reset
+values, and write the configuration again after it.
+
+The specification (section Clocks and resets) gives these edge counts at
+the ``func`` clock periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timing
+   * - ``reg_ack`` after ``rst_n`` falls
+     - Can still rise on the first four ``reg_clk`` edges, then stays low
+       until after the reset. The waiting access completes after it
+   * - ``reg_ack`` after ``reg_rst_n`` falls
+     - Can still rise on the first three ``reg_clk`` edges, then stays low
+       until after the reset
+   * - First ack after ``reg_rst_n`` rises
+     - The fifth ``reg_clk`` edge at the earliest
+   * - Reset configuration after ``reg_rst_n`` rises
+     - The request rises on the third ``reg_clk`` edge. The core takes it on
+       the third or fourth ``clk`` edge after that, and ``ren_stall`` is low
+       from the next ``clk`` edge, before the fourth ``reg_clk`` edge (the
+       sixth when the synchronizers capture late)
+   * - Configuration after ``rst_n`` rises
+     - A copy is waiting once the reset has lasted five ``reg_clk`` cycles.
+       The core takes it on the third ``clk`` edge after its reset
+       synchronizer's output falls, and ``ren_stall`` is low from the fourth
+   * - A written value
+     - In the register port's copy within six (at most eight) ``reg_clk``
+       edges after the write's ack, and taken by the core three or four
+       ``clk`` cycles later
+   * - Register access
+     - Acknowledged two ``reg_clk`` cycles after ``reg_req`` rises at the
+       earliest
 
 Port timing
 -----------
 
-The interface description (section Port timing) gives each port's budget,
-which is the share of the period that your logic may use. You can count on
-the following:
+The interface (doc/interface.rst, sections Ports and Port timing) gives each
+port's budget, the share of the period that your logic may use. A budget
+counts from the mean arrival of the clock at the block's registers, not
+from the ``clk`` pin, and the minimum delays are zero. Inputs are timed
+with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
 
-* Every output comes from a flop near its pin.
-* The rename, flush and register port inputs are registered near their pins.
-* The ``wb_`` and ``lsu_`` inputs drive the window logic directly, so their
-  budgets are the ones to watch.
-* Budgets count from the mean clock arrival at the block's registers. The
-  Liberty views carry the same timing at the pins.
-* The minimum delays are zero.
-* Inputs are timed for a ``BUFx4_ASAP7_75t_R`` driver and outputs for a
-  10 fF load.
+Every output comes from a flop near its pin, and every input but the
+``wb_`` and ``lsu_`` inputs is registered near its pin. Those two drive the
+window logic directly, so their budgets are the ones to watch.
 
-``reg_clk`` is asynchronous to ``clk``, and the crossings between them are
-inside the block. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so you may
-assert and release them at any time.
+The hand-off SDC carries the mean arrival as a reference pin inside the
+block. The timing models cannot carry it, so when you time with a model,
+the clock latency of the block is inside each arc, and the derate note of
+`Views`_ applies.
 
-Resets and configuration
-------------------------
-
-Both resets are active low. Keep ``clk`` and ``reg_clk`` running while a
-reset is low, because each reset reaches its registers through a two-stage
-synchronizer and then acts synchronously.
-
-To bring the block up:
-
-1. Hold ``rst_n`` and ``reg_rst_n`` low with both clocks running, and
-   ``test_mode`` and ``scan_en`` low.
-2. Release both resets. ``ren_stall`` stays high until the core has received
-   the configuration from the register port.
-3. Write CTRL, LOAD_LAT, DIV_LAT, CLASS_LAT0 and CLASS_LAT1 to match your
-   execution cluster and LSU. The register map is in the interface
-   description (section Register port).
-4. Keep rename idle until the core has the new values, which takes about six
-   ``reg_clk`` cycles after the last write.
-
-The latencies must match the cycles in which your execution cluster returns
-its tags on ``wb_``. Change them only while the scheduler is empty.
-
-A core reset alone keeps the configuration in the register domain, and the
-core receives it again before ``ren_stall`` falls. Register accesses wait
-during the core reset and complete after it. A register reset alone returns
-the configuration to its reset values, and the core applies them at the next
-transfer while it keeps running. Reset the register domain alone only while
-the scheduler is empty or the latencies are at their reset values, and write
-the configuration again after it.
-
-To read the counters, write SNAPSHOT and then read addresses 0x10 to 0x1A.
-
-Scan
-----
-
-The flops form sixteen chains in four stagger groups. Chain ``c`` belongs to
-group ``c / 4`` and runs from ``scan_in[c]`` to ``scan_out[c]``. The
-two-bit phase counter and the latches inside the clock gates are the only
-unscanned logic. ``scan_chains.json``
-lists the flops of each chain in shift order and says whether the chain
-inverts.
+Timing exceptions
+-----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - ``clk``
+     - Exception
+     - Reason
+   * - All
+     - SRAM cell delays derated 0.90 early and 1.10 late
+     - The SRAM has a typical view only, so it gets twice the cells' derate
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` held at 0
+     - The system ties off the test controls, which opens the root gates
+       and puts the register domain on ``reg_clk``
+   * - ``func``
+     - Between ``clk`` and ``reg_clk`` both ways, a maximum delay of
+       1,176 ps without clock latency, and no hold check
+     - Every crossing goes through a four-phase handshake with
+       synchronizers, which take any arrival
+   * - ``func``, ``capture``
+     - From ``rst_n`` and ``reg_rst_n``, a maximum delay of 1,176 ps
+       without clock latency, and no hold check
+     - Both resets are asynchronous and enter only through their
+       synchronizers
+   * - ``func``
+     - From ``scan_in``, a maximum delay of 1,176 ps and no hold check
+     - The inputs carry nothing with ``scan_en`` low. The bound keeps the
+       first flop of each chain timed
+   * - ``func``
+     - To ``scan_out`` and ``scan_phase``, cut
+     - The chain ends and the phase counter carry nothing with ``scan_en``
+       low
    * - ``shift``
-     - 1
-     - 1
-     - 1 GHz. Each group shifts on every fourth edge (250 MHz)
+     - ``test_mode`` and ``scan_en`` held at 1, ``reg_clk`` at 0
+     - The tester holds them for the whole shift. The register domain runs
+       on group 3's clock
+   * - ``shift``
+     - To the D pin of every scan flop, cut
+     - The scan flop's Liberty checks D without a condition on SE, so the
+       timer would time and repair functional paths that shifting never
+       uses
+   * - ``shift``
+     - From every functional input and to every functional output, cut
+     - The neighbouring blocks shift at the same time and ignore the
+       functional ports
    * - ``capture``
-     - 1
-     - 0 for capture edges
-     - 4 ns period. All groups take each edge
+     - ``test_mode`` held at 1, ``reg_clk`` at 0. ``scan_en`` is timed as
+       an input
+     - Every register runs on ``clk``, the register domain on group 3's
+       clock
 
-Shift works as follows:
+The cut of the D pins in ``shift`` holds only while ``scan_en`` puts a
+constant 1 on every SE pin. After the final stage, ``flow/scan_case.tcl``
+reads the shift constraints on the final layout and stops the build if any
+scan flop's SE pin is not held at 1. It fails on the copy of the
+constraints without the ``scan_en`` case that ``tests/cases/scan_case_bad``
+keeps. If you time ``shift`` at the top, keep ``scan_en`` tied high there
+too.
 
-1. Give at least one ``clk`` edge with ``scan_en`` low. It clears the phase
-   counter.
-2. Raise ``scan_en``. Group 0 takes the next edge, then groups 1, 2 and 3,
-   and so on. ``scan_phase`` shows the group that takes the next edge.
-3. Present the data of chain ``c`` on ``scan_in[c]`` for its group's edge.
-   Four ``clk`` edges move each chain by one flop, so a chain of ``N`` flops
-   takes ``4N`` edges.
+Power and IR drop
+-----------------
 
-In ``capture`` the register domain runs on group 3's clock, so it is tested
-with the core. The shift edges of the four groups are 1 ns apart, so no
-edge switches more than about a quarter of the flops.
+Sign-off measures power on the final netlist with its parasitics, at the
+kit's typical corner, and the static drop of each rail at that power.
 
-Sign-off state
---------------
+.. list-table::
+   :header-rows: 1
 
-The block is not signed off yet. See the README for the targets, the
-measured figures and the open misses.
+   * - Workload
+     - Bench run
+     - Added per SRAM
+     - Power
+     - Of it, SRAMs
+     - Drop VDD
+     - Drop VSS
+     - Limit
+   * - ``func``
+     - ``test=workload``, the sustained full-rate run
+     - 1.5 mW
+     - {{POWER_FUNC_MW}} mW
+     - {{SRAM_FUNC_MW}} mW
+     - {{IR_FUNC_VDD}}
+     - {{IR_FUNC_VSS}}
+     - 2.4%
+   * - ``shift``
+     - ``test=shift_power``, random chain data, half the flops toggling
+     - 0.2 mW
+     - {{POWER_SHIFT_MW}} mW
+     - {{SRAM_SHIFT_MW}} mW
+     - {{IR_SHIFT_VDD}}
+     - {{IR_SHIFT_VSS}}
+     - 2.4%
+
+The figures are from run {{RUN}}. The limit of 2.4% is 3% at 1.25 times
+the measured power, derived in the floorplan (section Power grid). The drop
+rests on the following:
+
+* the bump feed points of `Bumps`_, with nothing between the bumps and the
+  block's M9 straps,
+* the kit's layer and via resistances,
+* each instance's power from the workload, with each SRAM's typical
+  Liberty power and the stated figure added on top of it (run 004),
+* the mean current of the workload, so the drop is static and leaves out
+  the dynamic drop of single edges.
+
+In ``shift`` the four groups take their edges 1 ns apart, so each edge
+draws the current of one group. The power of each group, from the instance
+power of run {{RUN}}, is:
+
+{{GROUP_POWER_TABLE}}
+
+Scan
+----
+
+The flops form sixteen chains in four stagger groups. Chain ``c`` belongs to
+group ``c / 4`` and runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain
+leaves its group. ``make handoff`` traces the chains in the final layout and
+writes them to ``fps_scan_chains.json``, with each chain's group, ports,
+length and inversion and its flops in shift order. The scan shift check
+(``make check-scan-file``) shifts the hand-off netlist from that file.
+
+The test guide (doc/test.rst) gives the test settings, the shift and
+capture protocol, the scan port timing and the keys of the chain file. The
+specification (section Scan and the shift stagger) says how the SRAM clock
+gates are tested.

@@ -6,7 +6,11 @@ and the flops form sixteen chains in four stagger groups. Chain ``c`` belongs
 to group ``c / 4`` and runs from ``scan_in[c]`` to ``scan_out[c]``. Each group
 takes its clock through a root clock gate, and during shift the gates pass
 the ``clk`` edges to one group at a time, so no edge moves more than about a
-quarter of the flops. The phase counter is the only unscanned logic.
+quarter of the flops. The phase counter and the latches inside the clock
+gates are the only unscanned logic. The two clock gates of each SRAM stay
+closed while ``scan_en`` is high, so shifting neither reads nor writes an
+SRAM, and a fault on their clock outputs is found by a memory test, not by
+scan (see the specification, section Scan and the shift stagger).
 
 ``make handoff`` writes the chain file ``fps_scan_chains.json`` from the final
 layout, by tracing each chain from ``scan_out[c]`` back to ``scan_in[c]``.
