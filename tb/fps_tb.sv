@@ -387,6 +387,10 @@ module fps_tb;
   real reg_rst_lo_ns = 1.0e12;
   real reg_rst_hi_ns = 1.0e12;
   bit  xcheck_reg = 1'b0;
+  int  stall_low_at = NEVER;
+  real reg_release_ns = 1.0e12;
+  int  reg_release_edges = 0;
+  bit  config_due = 1'b0;
 
   // Vector files of the reference model
   bit [63:0] vec_ops [VECTOR_LINES];
@@ -1410,6 +1414,8 @@ module fps_tb;
       fail("an op issued while the core is in reset");
     if (cyc >= stall_from && cyc <= stall_to && ren_stall !== 1'b1)
       fail("ren_stall low while the core is in reset or waiting for its configuration");
+    if (cyc == stall_low_at && ren_stall !== 1'b0)
+      fail("ren_stall still high on the fourth clk edge after the core reset synchronizer released");
     if (track) process_issues();
     if (track) finish_flushes();
     drive_writebacks();
@@ -1610,6 +1616,45 @@ module fps_tb;
     ack_before = (reg_ack === 1'b1);
   end
 
+  // Count reg_clk edges after the register reset, then expect the configuration in the core
+  // The simulator has no metastability, so every synchronizer captures on its first edge and the nominal
+  // bound applies. The request rises on the third edge and ren_stall falls four clk edges later, which at
+  // the func periods is before the fourth.
+  always @(posedge reg_clk) begin
+    if (reg_rst_n && $realtime > reg_release_ns * 1ns && reg_release_edges < 8) begin
+      reg_release_edges++;
+      if (reg_release_edges == 4 && config_due) begin
+        if (ren_stall !== 1'b0)
+          fail("ren_stall still high on the fourth reg_clk edge after the register reset ended");
+        config_due = 1'b0;
+        note("configuration arrived before the fourth reg_clk edge after the register reset");
+      end
+    end
+  end
+
+  // Check that reg_rdata changes only with an ack, or to zero in a register reset
+  logic [31:0] rdata_before = 'x;
+
+  always @(negedge reg_clk) begin
+    if (xcheck_reg && reg_rdata !== rdata_before && reg_ack !== 1'b1) begin
+      if (reg_rst_n && reg_release_edges > 3)
+        fail($sformatf("reg_rdata changed from %h to %h without an ack", rdata_before, reg_rdata));
+      if (reg_rdata !== '0)
+        fail($sformatf("reg_rdata changed from %h to %h without an ack around a register reset", rdata_before,
+                       reg_rdata));
+    end
+    if (xcheck_reg && reg_rst_n && reg_ack === 1'b1 && reg_write && reg_rdata !== '0)
+      fail($sformatf("a write's ack carries reg_rdata %h", reg_rdata));
+    rdata_before = reg_rdata;
+  end
+
+  // Release the register reset and restart the edge count
+  task automatic reg_reset_release();
+    reg_rst_n = 1'b1;
+    reg_release_ns = $realtime / 1ns;
+    reg_release_edges = 0;
+  endtask
+
   task automatic reg_wait_for(int ticket);
     int start = cyc;
     while (rq_finished <= ticket) begin
@@ -1676,7 +1721,8 @@ module fps_tb;
     stall_from = cyc + 1;
     stall_to = cyc + reg_extra + 2;
     idle(reg_extra);
-    reg_rst_n = 1'b1;
+    config_due = 1'b1;
+    reg_reset_release();
     xcheck_core = 1'b1;
     idle(2);
     xcheck_reg = 1'b1;
@@ -1770,11 +1816,14 @@ module fps_tb;
     stall_to = NEVER;
   endtask
 
+  // The synchronizer releases on the second clk edge and the core takes the waiting copy on the fifth,
+  // so ren_stall falls on the sixth.
   task automatic core_reset_end();
     rst_n = 1'b1;
     core_rst_hi_ns = $realtime / 1ns;
     quiet_to = cyc;
-    stall_to = cyc + 2;
+    stall_to = cyc + 5;
+    stall_low_at = cyc + 6;
     track = 1'b1;
   endtask
 
@@ -2471,7 +2520,7 @@ module fps_tb;
       if (live_ops == 0) fail("no traffic in flight during the register reset");
       fail($sformatf("no op issued during the register reset, %0d ops in flight", live_ops));
     end
-    reg_rst_n = 1'b1;
+    reg_reset_release();
     reg_rst_hi_ns = $realtime / 1ns;
     first = reg_post(1'b0, REG_CLASS_LAT1, '0);
     reg_wait_for(first);
