@@ -72,10 +72,50 @@ proc first_stage {inst} {
   string match *sync_stage1_q* [$inst getName]
 }
 
+# Tell flops of the register domain, whose clock comes from reg_clk through the register-domain mux
+proc from_register_clock {net depth} {
+  global register_clock_of_net
+  if {[info exists register_clock_of_net($net)]} {
+    return $register_clock_of_net($net)
+  }
+  set found 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "reg_clk"} {
+      set found 1
+    }
+  }
+  if {!$found && $depth < 32} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set inputs [list [$inst findITerm CLK]]
+      }
+      foreach pin $inputs {
+        if {[$pin getNet] ne "NULL" && [from_register_clock [$pin getNet] [expr {$depth + 1}]]} {
+          set found 1
+        }
+      }
+    }
+  }
+  set register_clock_of_net($net) $found
+  return $found
+}
+
+# Tell a flop that must not end a chain
+# A chain end on the first stage of a synchronizer would feed it from inside, and one on a flop of the register
+# domain would make scan_out, which the functional constraints time on clk, a crossing from reg_clk.
+proc poor_end {inst} {
+  expr {[first_stage $inst] || [from_register_clock [[$inst findITerm CLK] getNet] 0]}
+}
+
 # Order a group into chains by location
 # The group is cut into horizontal bands of equal count. Each chain runs east along the lower half of its band
-# and back west along the upper half, so both ends lie near the scan pins on the west edge. No chain ends on
-# the first stage of a synchronizer, whose input the crossing checks must see come from outside only.
+# and back west along the upper half, so both ends lie near the scan pins on the west edge. The last flop that
+# may end a chain is moved to its end.
 proc order_chains {flops count} {
   set placed [lmap inst $flops { list $inst {*}[$inst getLocation] }]
   set placed [lsort -integer -index 2 [lsort -integer -index 1 $placed]]
@@ -88,7 +128,7 @@ proc order_chains {flops count} {
     set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
     set order [lmap item [concat $east $west] { lindex $item 0 }]
     set last [llength $order]
-    while {$last > 0 && [first_stage [lindex $order $last-1]]} {
+    while {$last > 0 && [poor_end [lindex $order $last-1]]} {
       incr last -1
     }
     if {$last > 0 && $last < [llength $order]} {

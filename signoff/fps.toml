@@ -57,12 +57,6 @@ scheme = "qualified"
 from = ["u_regport.cfg_hold_q*", "u_regport.snapshot_q*"]
 reason = "held configuration copy and counter snapshot, stable from before the request rises until the acknowledge returns"
 
-[[crossing]]
-scheme = "other"
-from = ["u_clock_ctrl.u_reg_reset_sync.sync_stage2_q"]
-to = ["scan_out*"]
-reason = "chain 12 ends on this register-domain flop; scan_out carries nothing with scan_en low and is read only in shift, where the register domain runs on group 3's clock"
-
 # Structure
 
 [[allow]]
