@@ -139,6 +139,7 @@ proc leaf_driver {net} {
   return ""
 }
 set dbu [$block getDbUnitsPerMicron]
+set sram_clock_cells {}
 dict for {sram entry} $sram_groups {
   lassign $entry group gate_pins
   lassign [[$sram findITerm rclk] getAvgXY] found pin_x pin_y
@@ -195,12 +196,20 @@ dict for {sram entry} $sram_groups {
     $pin_buffer setPlacementStatus PLACED
     $gate setLocation [expr {int($buffer_x) + 2 * $outside}] [expr {int($buffer_y)}]
     $gate setPlacementStatus PLACED
+    lappend sram_clock_cells $gate $pin_buffer
   }
   puts [format "cts: %s on group %d, buffer beside leaf %s (%.1f um away)" [$sram getName] $group [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement
+
+# Keep the SRAM clock gates and pin buffers where they stand
+# Timing repair otherwise moves a gate toward the logic that drives its enable, which left a write gate 34 um
+# from its SRAM and clocked the SRAM 98 ps after its group.
+foreach cell $sram_clock_cells {
+  $cell setPlacementStatus FIRM
+}
 
 # Check that no input of any cell was left open
 set open_inputs {}
