@@ -133,7 +133,7 @@ check-views-bad: $(HANDOFF)/fps_scan_chains.json
 power-sources: $(BUILD_DIR)/final/fps.def
 	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
 
-# Drop of each supply by layer, drop maps, and the drop at the least favourable bump offset
+# Drop of each supply by layer, drop maps, the drop at the least favourable bump offset, and power by group
 # Reads the instance power of the two sign-off power runs that make signoff writes.
 IR_DIR = $(BUILD_DIR)/ir
 IR_ANALYSIS = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_THREADS) scripts/ir_layers.tcl
@@ -154,6 +154,11 @@ ir-maps: $(BUILD_DIR)/final/fps.def
 	  done; \
 	done
 	grep -H "Percentage drop" $(IR_DIR)/*.log
+	for workload in func shift; do \
+	  python3 scripts/group_power.py --power $(BUILD_DIR)/signoff/fps-$$workload/power/instances.tsv \
+	    --chains $(HANDOFF)/fps_scan_chains.json --workload $$workload \
+	    --macro-mw $$(sed -n 's/^macro_mw.fakeregfile_32x46 = //p' signoff/power_$$workload.toml) || exit 1; \
+	done 2>&1 | tee $(IR_DIR)/group_power.txt
 
 .PHONY: ir-maps
 
