@@ -17,7 +17,7 @@ module fps_sram_32x46
   logic wr_clk_enable;
   logic rd_clk;
   logic wr_clk;
-  logic clk_enable_observed;
+  (* keep *) logic clk_enable_observed;
 
   // Clock each port only in a cycle that uses it
   // Both gates stay closed while scan_en is high, so shifting leaves the SRAM and its read data unchanged.
@@ -40,6 +40,7 @@ module fps_sram_32x46
 
   // Observe both gate enables in a scan flop
   // The SRAM is a black box to pattern generation, so this flop is what makes the enables testable in capture.
+  // Nothing reads it until the scan chains are stitched, so it is kept by attribute.
   always_ff @(posedge clk) begin
     clk_enable_observed <= rd_clk_enable ^ wr_clk_enable;
   end

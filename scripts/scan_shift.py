@@ -67,7 +67,13 @@ def reference(name, pin):
     return f"scan_shift_tb.dut.\\{name} .{pin}"
 
 
-def write_probe(path, chains, others, flops, windows):
+def read_srams(netlist):
+    """Instance names of the SRAMs in the netlist."""
+    text = Path(netlist).read_text()
+    return sorted(plain(name) for name in re.findall(r"^\s*fakeregfile_32x46\s+(\\\S+|\S+)\s*\(", text, re.M))
+
+
+def write_probe(path, chains, others, flops, windows, srams):
     """The package of sizes and the module that reads every flop of the netlist in chain order."""
     longest = max(len(chain["flops"]) for chain in chains)
     groups = ", ".join(str(chain["group"]) for chain in chains)
@@ -78,6 +84,7 @@ def write_probe(path, chains, others, flops, windows):
         f"  localparam int CHAINS = {len(chains)};",
         f"  localparam int CHAIN_MAX = {longest};",
         f"  localparam int OTHERS = {max(len(others), 1)};",
+        f"  localparam int SRAM_CLOCKS = {max(2 * len(srams), 1)};",
         f"  localparam int WINDOWS = {windows};",
         f"  localparam int SNAPSHOTS = {SNAPSHOTS};",
         f"  localparam int CHAIN_GROUP [CHAINS] = '{{{groups}}};",
@@ -87,7 +94,8 @@ def write_probe(path, chains, others, flops, windows):
         "  import scan_shift_layout::*;",
         "(",
         "  output wire [CHAIN_MAX-1:0] chain_state [CHAINS],",
-        "  output wire [OTHERS-1:0] other_state",
+        "  output wire [OTHERS-1:0] other_state,",
+        "  output wire [SRAM_CLOCKS-1:0] sram_clock",
         ");",
     ]
     for chain in chains:
@@ -101,6 +109,10 @@ def write_probe(path, chains, others, flops, windows):
     lines.append("  assign other_state = {")
     lines.append(",\n".join(f"    {bit}" for bit in bits))
     lines.append("  };")
+    bits = [reference(name, pin) for name in srams for pin in ("rclk", "wclk")] or ["1'b0"]
+    lines.append("  assign sram_clock = {")
+    lines.append(",\n".join(f"    {bit}" for bit in bits))
+    lines.append("  };")
     lines += ["endmodule", ""]
     Path(path).write_text("\n".join(lines))
 
@@ -110,6 +122,7 @@ def parse_run(lines):
     edges = []
     states = {}
     done = False
+    sram_edges = None
     for line in lines:
         words = line.split()
         if not words:
@@ -121,9 +134,11 @@ def parse_run(lines):
                           "other": int(words[10]), "out": words[12]})
         elif words[0] == "state":
             states[(int(words[1]), int(words[2]))] = words[3][::-1]
+        elif words[0] == "sram_edges":
+            sram_edges = int(words[1])
         elif words[0] == "done":
             done = True
-    return start, edges, states, done
+    return start, edges, states, done, sram_edges
 
 
 def out_bit(text, index):
@@ -141,8 +156,17 @@ def expected_stage(pattern, chain, window, position, inverted=None):
     return ((pattern[source] >> chain) & 1) ^ (inverted if inverted is not None else (position + 1) & 1)
 
 
-def check_run(report, kind, chains, total_flops, pattern, start, edges, states, phases):
+def check_run(report, kind, chains, total_flops, pattern, start, edges, states, phases, srams, sram_edges):
     windows = len(pattern)
+
+    # No SRAM clock pin rises while scan_en is high
+    if not srams:
+        faults = ["no SRAM in the netlist, so its clock gates cannot be checked"]
+    elif sram_edges is None:
+        faults = ["the run printed no count of SRAM clock edges"]
+    else:
+        faults = [f"{sram_edges} rising edges on SRAM clock pins while scan_en was high"] if sram_edges else []
+    report.item(f"{kind} SRAM clocks", faults, f"no edge on the {2 * len(srams)} clock pins of {len(srams)} SRAMs")
 
     # Phase after the edge with scan_en low, and on each shift edge
     faults = [] if start == "00" else [f"scan_phase is {start} after an edge with scan_en low, wanted 00"]
@@ -244,6 +268,7 @@ def main():
         unscanned = [plain(item["name"]) for item in definitions["unscanned"]] if "unscanned" in definitions else None
         say(f"reading {arguments.netlist}")
         flops = read_flops(arguments.netlist)
+        srams = read_srams(arguments.netlist)
         models = simulation.cell_models(arguments.platform, work)
     except (OSError, ValueError, KeyError, TypeError) as error:
         report.item("inputs", [str(error)])
@@ -263,7 +288,7 @@ def main():
     # Shift long enough to fill the longest chain and empty it again
     windows = 2 * max(len(chain["flops"]) for chain in chains) + 2
     probe = work / "scan_shift_flops.sv"
-    write_probe(probe, chains, others, flops, windows)
+    write_probe(probe, chains, others, flops, windows, srams)
     files = models + [Path(arguments.netlist), probe, HARNESS]
 
     draw = random.Random(arguments.seed)
@@ -277,12 +302,12 @@ def main():
         status, lines = simulation.run(arguments.simulate, "scan_shift_tb", files, work, f"shift_{kind}", gates=True,
                                        plusargs=[f"+pattern={pattern_file.resolve()}", f"+test_mode={test['test_mode']}",
                                                  f"+reg_clk={test['reg_clk']}"], timeout=arguments.timeout)
-        start, edges, states, done = parse_run(lines)
+        start, edges, states, done, sram_edges = parse_run(lines)
         if status != 0 or not done or len(edges) != 4 * windows:
             report.item(f"{kind} simulation", [f"status {status}, {len(edges)} of {4 * windows} edges, "
                                                 f"see {work / f'shift_{kind}.log'}"])
             continue
-        check_run(report, kind, chains, len(flops), pattern, start, edges, states, phases)
+        check_run(report, kind, chains, len(flops), pattern, start, edges, states, phases, srams, sram_edges)
     return report.close()
 
 

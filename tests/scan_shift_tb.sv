@@ -23,6 +23,9 @@ module scan_shift_tb;
 
   wire [CHAIN_MAX-1:0] chain_state [CHAINS];
   wire [OTHERS-1:0] other_state;
+  wire [SRAM_CLOCKS-1:0] sram_clock;
+  logic [SRAM_CLOCKS-1:0] sram_clock_last = '0;
+  int sram_edges = 0;
   logic [CHAIN_MAX-1:0] chain_last [CHAINS];
   logic [OTHERS-1:0] other_last;
   logic [15:0] pattern [WINDOWS];
@@ -67,8 +70,19 @@ module scan_shift_tb;
 
   scan_shift_probe probe (
     .chain_state (chain_state),
-    .other_state (other_state)
+    .other_state (other_state),
+    .sram_clock  (sram_clock)
   );
+
+  // Count rising edges of the SRAM clock pins while scan_en is high
+  always @(sram_clock) begin
+    for (int pin = 0; pin < SRAM_CLOCKS; pin++) begin
+      if (scan_en && sram_clock[pin] !== 1'b0 && sram_clock_last[pin] !== sram_clock[pin]) begin
+        sram_edges++;
+      end
+    end
+    sram_clock_last = sram_clock;
+  end
 
   // Run clk at 1 GHz
   always #0.5 clk = ~clk;
@@ -136,6 +150,7 @@ module scan_shift_tb;
         end
       end
     end
+    $display("sram_edges %0d", sram_edges);
     $display("done %0d edges", edge_count);
     $finish;
   end
