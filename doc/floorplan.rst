@@ -10,7 +10,7 @@ the clocks, the resets and the scan ports come in from the west.
 .. figure:: floorplan.png
    :width: 100%
 
-   The layout of ``make final`` at commit 11cfa41, drawn by
+   The layout of ``make final`` at commit 9111911 (run 010), drawn by
    ``scripts/unit_picture.py --flow``. Cells are coloured by their
    top-level unit as in the README picture. The arrows follow an op from the
    rename lanes through dispatch into the NRB, and after promotion from the

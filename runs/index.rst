@@ -59,3 +59,53 @@ placement.
      - 0
      - 96,829
      - 13,093
+   * - `005 <005_ir_drop_split.rst>`_
+     - 5b1ca8a (window 12)
+     - power and IR only
+     - +26.4 (run 004)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 96,829
+     - 13,093
+   * - `006 <006_sram_clock_gates.rst>`_
+     - 39bffbd (SRAM clock gates)
+     - GDS, slack only
+     - +12.9
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - (flow)
+     - 13,984
+   * - `007 <007_handoff_views.rst>`_
+     - 5b1ca8a (window 12)
+     - hand-off views
+     - (run 004's layout)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `008 <008_mutants.rst>`_
+     - 39bffbd
+     - mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `009 <009_closure_signoff.rst>`_
+     - 39bffbd, grid of f2e8745
+     - sign-off (stopped in the clock audit)
+     - +18.4 (flow)
+     - 0
+     - +5.9 (FF, flow)
+     - 0
+     - 0
+     - (flow)
+     - 14,008
