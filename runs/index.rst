@@ -71,14 +71,14 @@ placement.
      - 13,093
    * - `006 <006_sram_clock_gates.rst>`_
      - 39bffbd (SRAM clock gates)
-     - GDS, slack only
+     - GDS, then sign-off slack alone
      - +12.9
      - 0
      - +5.3 (FF)
      - 0
      - 0
      - (flow)
-     - 13,984
+     - 14,070
    * - `007 <007_handoff_views.rst>`_
      - 5b1ca8a (window 12)
      - hand-off views
