@@ -279,7 +279,9 @@ while ``scan_en`` was high. The findings below are the faults it showed.
        path or the enable's setup at the gate
      - Medium
      - A strong buffer between each gate and its SRAM pin, placed at the pin
-     - Run 006: sign-off timing, clocks and electrical checks
+     - Runs 006 and 009: sign-off timing and electrical checks pass; run 009
+       found a gate moved 34 um by timing repair, and the gates are fixed in
+       place since (run 010)
    * - G3
      - With the SRAM a black box to pattern generation, stuck-at faults on
        the gate enables and their gating with ``scan_en`` cannot be
@@ -289,8 +291,10 @@ while ``scan_en`` was high. The findings below are the faults it showed.
      - A scan flop in each SRAM wrapper captures the exclusive OR of the two
        gate enables; the specification states that the gates' clock pins and
        outputs are covered by a memory test, not by scan
-     - The equivalence proof and the scan shift simulation of run 006's
-       netlist (the flop sits in its bank's chain)
+     - Run 010: the eight flops sit in their banks' chains (11,078 scan
+       flops) and the scan shift simulation finds no SRAM clock edge in
+       shift; run 009 showed that synthesis had dropped the unread flops,
+       which are now kept by attribute
    * - G4
      - The clock report stops at the gates, so the SRAM pins drop out of the
        group latency report without an error
@@ -311,7 +315,8 @@ while ``scan_en`` was high. The findings below are the faults it showed.
      - Low
      - Expect about 16 mW less in ``func`` and about 11 mW less in
        ``shift``, and measure it
-     - Run 006: the sign-off power of both workloads
+     - Run 009: the sign-off power fell from 84.9 to 66.1 mW in ``func``
+       and from 37.1 to 23.2 mW in ``shift``, with the new grid as well
    * - G7
      - "The phase counter is the only unscanned logic" and the instance list
        go stale
