@@ -100,3 +100,6 @@ foreach layer {M1 M2 M4 M5 M6 M7 M8 M9} {
   gui::set_heatmap IRDrop rebuild
   gui::dump_heatmap IRDrop $out/$net_name.$layer.csv
 }
+
+# End the session, which the graphical mode would keep open
+exit
