@@ -5,9 +5,9 @@ argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
 97,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
 in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
-and the test ports to the west. The block is not signed off yet. The README
-gives its targets and open misses, and the power and drop figures on this
-page come from the whole sign-off run {{RUN}}.
+and the test ports to the west. The block is signed off (run 010). The README
+gives its targets and results, and the power and drop figures on this page
+come from that run.
 
 Views
 -----
@@ -101,9 +101,10 @@ The views also leave out the following.
        over the whole outline
      - Route over the block on M8 and M9 only, between the supply straps
 
-In run 007 a top that holds only the block, timed through each model with
+In run 010 a top that holds only the block, timed through each model with
 these settings, agreed with flat timing of the netlist on its SPEF within
-1.1 ps (slow) and 0.8 ps (fast) at every port, against a 3 ps tolerance.
+1.2 ps (slow) and 0.9 ps (fast) at every port, against a 3 ps tolerance
+(run 007 first showed 1.1 and 0.8 ps on an earlier layout).
 
 Pins and layers
 ---------------
@@ -137,8 +138,9 @@ Pins and layers
      - ``flush_``, ``reg_``, ``clk``, ``rst_n``, ``test_mode``, ``scan_``
      - Flush, Register port, Ports (clock, reset and test)
 
-The pin counts and layers are those of run 007's abstract check. Supply pins
-are the M8 (horizontal) and M9 (vertical) straps, 2 um wide in VDD and VSS
+The pin counts and layers are those of run 010's abstract check, which also
+found 22 VDD and 23 VSS supply pins on M8, and 33 VDD and 34 VSS on M9.
+Supply pins are the M8 (horizontal) and M9 (vertical) straps, 2 um wide in VDD and VSS
 pairs every 6 um (doc/floorplan.rst, section Power grid). You may join
 either layer.
 
@@ -160,9 +162,9 @@ hold only for this position.
 array sits elsewhere over the block, fewer pads can lie over it.
 ``make ir-maps`` moves the array to the least favourable offset, the one
 that leaves the fewest pads on one rail and then the farthest point from
-them. In run {{RUN}} that offset is {{IR_OFFSET_XY}} um with
-{{IR_OFFSET_BUMPS}} pads over the die, and the worse rail drops
-{{IR_OFFSET_FUNC}} in ``func`` and {{IR_OFFSET_SHIFT}} in ``shift``. These
+them. In run 010 that offset is (30, 14) um with
+three VDD and three VSS pads over the die, and the worse rail drops
+2.26% (VSS) in ``func`` and 0.96% (VSS) in ``shift``, under the 2.4% limit. These
 two figures come from the project's layer-by-layer drop analysis, not from
 the sign-off command.
 
@@ -364,21 +366,21 @@ kit's typical corner, and the static drop of each rail at that power.
    * - ``func``
      - ``test=workload``, the sustained full-rate run
      - 1.5 mW
-     - {{POWER_FUNC_MW}} mW
-     - {{SRAM_FUNC_MW}} mW
-     - {{IR_FUNC_VDD}}
-     - {{IR_FUNC_VSS}}
+     - 65.9 mW
+     - 31.7 mW
+     - 1.48%
+     - 1.28%
      - 2.4%
    * - ``shift``
      - ``test=shift_power``, random chain data, half the flops toggling
      - 0.2 mW
-     - {{POWER_SHIFT_MW}} mW
-     - {{SRAM_SHIFT_MW}} mW
-     - {{IR_SHIFT_VDD}}
-     - {{IR_SHIFT_VSS}}
+     - 25.0 mW
+     - 2.7 mW
+     - 0.61%
+     - 0.59%
      - 2.4%
 
-The figures are from run {{RUN}}. The limit of 2.4% is 3% at 1.25 times
+The figures are from run 010. The limit of 2.4% is 3% at 1.25 times
 the measured power, derived in the floorplan (section Power grid). The drop
 rests on the following:
 
@@ -386,15 +388,49 @@ rests on the following:
   block's M9 straps,
 * the kit's layer and via resistances,
 * each instance's power from the workload, with each SRAM's typical
-  Liberty power and the stated figure added on top of it (run 004),
+  Liberty power and the stated figure added on top of it,
 * the mean current of the workload, so the drop is static and leaves out
   the dynamic drop of single edges.
 
 In ``shift`` the four groups take their edges 1 ns apart, so each edge
 draws the current of one group. The power of each group, from the instance
-power of run {{RUN}}, is:
+power of run 010, is:
 
-{{GROUP_POWER_TABLE}}
+.. list-table:: Power of each group's flops and SRAMs in mW (``scripts/group_power.py``)
+   :header-rows: 1
+
+   * - Group
+     - Flops, ``func``
+     - SRAMs, ``func``
+     - Flops, ``shift``
+     - SRAMs, ``shift``
+   * - 0
+     - 4.04
+     - 7.95
+     - 2.42
+     - 0.66
+   * - 1
+     - 2.94
+     - 7.92
+     - 2.23
+     - 0.67
+   * - 2
+     - 3.27
+     - 7.90
+     - 2.19
+     - 0.67
+   * - 3
+     - 3.02
+     - 7.93
+     - 2.10
+     - 0.66
+   * - Logic, clock trees and ports, not split by group
+     - 20.95
+     -
+     - 13.41
+     -
+
+Each SRAM counts with its bank's group and includes the stated figure.
 
 Scan
 ----

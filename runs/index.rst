@@ -109,3 +109,13 @@ placement.
      - 0
      - (flow)
      - 14,008
+   * - `010 <010_release_signoff.rst>`_
+     - 9111911 (release)
+     - sign-off, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 96,622
+     - 13,017
