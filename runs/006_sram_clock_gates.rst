@@ -19,7 +19,7 @@ no difference in read data and no SRAM edge in shift. The clock-tree stage
 hangs both gates of an SRAM on a buffer two levels above the nearest leaf
 and drives each SRAM pin from a BUFx24 behind its gate.
 
-.. list-table:: Flow results, SS in func, ps, and cell area after routing
+.. list-table:: Flow results, SS in func, ps, and cell area after routing (SRAM pins from each layout's group latency report, both corners)
    :header-rows: 1
 
    * - Layout
@@ -30,29 +30,29 @@ and drives each SRAM pin from a BUFx24 behind its gate.
    * - Run 004's layout, no gates
      - +25.2
      - +6.0
-     - -3 to +1
+     - -4 to +7
      - 14,009
    * - Gates, SRAM buffer one level above the leaf's parent
      - -17.4 (finish stage)
      - +5.5
-     - +25 to +50
+     - +1 to +53
      - 14,070
    * - Gates, buffer two levels above, shift cut of the D checks
      - +25.3
      - +7.1
-     - -3 to +24
+     - -3 to +38
      - 13,984
    * - The same with the new power grid (run 009's layout)
      - +18.4
      - +5.9
-     - -3 to +24
+     - +15 to +98 (a gate moved by repair, run 009)
      - 14,008
 
 The -17.4 ps of the second layout came from the finish stage's own timing,
 whose reference pin for the port budgets was picked before the parasitics
 were read; the sign-off timing of that layout gave +12.9 ps setup and
-+5.3 ps hold (``signoff run --only slack``). Its SRAM clock pins arrived 25 to
-50 ps after their group's registers, so the buffer was hung one level higher.
++5.3 ps hold (``signoff run --only slack``). Its SRAM clock pins arrived up to
+53 ps after their group's mean, so the buffer was hung one level higher.
 
 Bench, RTL check and mutants on the gated RTL: the bench passes 16 of 16
 items and the RTL check 7 of 7; the mutant runs of run 008 were made on it.

@@ -155,5 +155,21 @@ the same results. The command was run a second time on the same layout with
   SIGNOFF PASS fps-func: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   PASS  record       21 of 21 items passed
 
+Two earlier starts of this run were stopped before their sign-off ended.
+The first, at commit 84458c6, was stopped when run 009 showed the
+SRAM clock gates moved by timing repair. The second, at commit b09a638, was
+stopped when its scan shift simulation counted 11,072 flops, the same as
+before the gates, which showed that synthesis had dropped the eight enable
+observe flops (kept since 9111911; run 010 counts 11,080). The same check run
+on run 004's ungated netlist failed as it must: 23,520 rising SRAM clock
+edges during shift.
+
+CI with PyPI refused. ``.ci/run`` ran once in a clean clone of commit c66318d
+with ``HOME`` empty and pip pointed at an address that serves nothing: pip
+failed, the script installed python3-pytest from the system's packages, and
+``make ci`` passed (41 tests and 1 expected failure, the function checks,
+placement, the floorplan check, equivalence in 65 s, the early check) in
+32 minutes on a machine busy with two sign-off runs.
+
 Not checked here: the capture protocol is not simulated, and
 ``fps_physical.v`` of the hand-off is written but read by no check.
