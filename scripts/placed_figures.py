@@ -8,8 +8,9 @@ import sys
 import tomllib
 from pathlib import Path
 
-from check_floorplan import LEFS, area, core_box, is_block, is_tap, plain, read_def, read_lef
+from check_floorplan import BANK, LEFS, area, core_box, is_block, is_tap, plain, read_def, read_lef
 from simulation import Report, say
+from units import design_units
 
 START_UTILIZATION = 0.48
 PLACEMENT_DENSITY = 0.60
@@ -17,6 +18,8 @@ GROUP_SHARE = (0.22, 0.27)
 MAX_SLVT_SHARE = 0.35
 FLOP = re.compile(r"^S?DFF|^SDF")
 PHASE_COUNTER = re.compile(r"^u_clock_ctrl\.scan_phase_q")
+BANK_DISTANCE = 20.0
+SRAM_SIGNALS = re.compile(r"^(raddr_in|ren_in|rdata_out|waddr_in|wdata_in|wen_in|wmask_in)(\[\d+\])?$")
 
 
 def is_fill(masters, component):
@@ -60,6 +63,65 @@ def clock_groups(masters, design, roots):
             if FLOP.match(item["master"])}
 
 
+def sram_pins(path):
+    """Centre of each SRAM pin's first rectangle, from the SRAM's LEF."""
+    pins = {}
+    pin = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "PIN":
+            pin = words[1]
+        elif pin and words and words[0] == "RECT":
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+            pin = None
+    return pins
+
+
+def bank_places(masters, design, pins):
+    """Each bank's distance from the centre of its cells to its SRAM's centre, and its SRAM's mean signal net."""
+    units = design_units(design)
+    centre = {}
+    for name, item in design["components"].items():
+        if item["place"] is not None:
+            width, height = masters[item["master"]]["size"]
+            centre[name] = (item["place"][0] + width / 2, item["place"][1] + height / 2)
+    for name, pin in design["pins"].items():
+        if pin["place"] is not None:
+            centre[("PIN", name)] = pin["place"]
+    places = {}
+    for sram, item in design["components"].items():
+        match = BANK.match(sram)
+        if not match or not is_block(masters, item) or item["place"] is None:
+            continue
+        bank = f"u_bank{match.group(1)}"
+        cells = [centre[name] for name, unit in units.items() if unit == bank and name in centre and
+                 not is_block(masters, design["components"][name])]
+        if not cells:
+            raise ValueError(f"no placed cells of {bank}")
+        x = sum(point[0] for point in cells) / len(cells)
+        y = sum(point[1] for point in cells) / len(cells)
+        distance = ((x - centre[sram][0]) ** 2 + (y - centre[sram][1]) ** 2) ** 0.5
+
+        # Pin places of the SRAM, which stands at R0 or mirrored about its vertical axis (MY)
+        left, bottom, orientation = item["place"]
+        width, _height = masters[item["master"]]["size"]
+        lengths = []
+        for net, members in design["nets"].items():
+            ends = [plain(pin) for instance, pin in members if instance == sram and SRAM_SIGNALS.match(plain(pin))]
+            if not ends:
+                continue
+            pin_x, pin_y = pins[ends[0]]
+            points = [(left + (width - pin_x if orientation == "MY" else pin_x), bottom + pin_y)]
+            points += [centre[("PIN", pin) if instance == "PIN" else instance] for instance, pin in members
+                       if instance != sram]
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            lengths.append(max(xs) - min(xs) + max(ys) - min(ys))
+        places[bank] = (distance, len(cells), len(lengths), sum(lengths) / max(len(lengths), 1), (x, y))
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
@@ -83,6 +145,21 @@ def main():
         report.item("inputs", [str(error)])
         return report.close()
     components = [item for item in design["components"].values() if not is_fill(masters, item)]
+
+    # Each bank's logic around its own SRAM
+    try:
+        places = bank_places(masters, design, sram_pins(Path(arguments.platform) / LEFS[-1]))
+    except (KeyError, ValueError) as error:
+        report.item("bank places", [str(error)])
+        places = None
+    if places is not None and len(places) != 8:
+        report.item("bank places", [f"{len(places)} SRAMs named u_bankN.u_sram.u_macro, wanted 8"])
+    for bank, (distance, cells, nets, mean, (x, y)) in sorted((places or {}).items()):
+        faults = [] if distance <= BANK_DISTANCE else [
+            f"centre of its {cells:,} cells at ({x:.1f}, {y:.1f}) is {distance:.1f} um from its SRAM's, "
+            f"at most {BANK_DISTANCE:.0f} um; SRAM signal nets {mean:.1f} um on average"]
+        report.item(f"{bank} place", faults, f"{distance:.1f} um from its SRAM's centre ({cells:,} cells at "
+                    f"({x:.1f}, {y:.1f})), SRAM signal nets {mean:.1f} um on average ({nets} nets, half-perimeter)")
 
     # Utilization of the core by cells, taps and SRAMs
     left, bottom, right, top = core_box(design)

@@ -9,6 +9,8 @@ import sys
 import klayout.db as kdb
 import klayout.lay as klay
 
+from units import assign_units as units_of
+
 UNIT_COLOURS = {
     "u_dispatch": 0xD62728,
     "u_ready_table": 0xF2C200,
@@ -39,7 +41,6 @@ INK = 0x202020
 GRID_COLOUR = 0x303030
 SRAM_MASTER = re.compile(r"fakeregfile_")
 FILLER_MASTER = re.compile(r"FILLER|DECAP")
-NET_LIMIT = 40
 
 
 # Read cell sizes from LEF
@@ -112,31 +113,11 @@ def read_def(path):
     return design
 
 
-# Name each cell's unit by the first component of its name
-# Synthesis flattened the logic, so only flops and SRAMs keep the hierarchy in their names. Every other cell
-# takes the unit of the named cells nearest to it through the netlist, by majority at each step.
+# Name each cell's unit as units.py does, through the netlist for the cells that synthesis left unnamed
 def assign_units(design):
-    units = {}
-    for name, _master, _x, _y in design["components"]:
-        if "." in name:
-            units[name] = name.split(".", 1)[0]
-    named = len(units)
-    members = collections.defaultdict(list)
-    for index, net in enumerate(design["nets"]):
-        if len(net) <= NET_LIMIT:
-            for instance in net:
-                members[instance].append(index)
-    frontier = list(units)
-    while frontier:
-        votes = collections.defaultdict(collections.Counter)
-        for instance in frontier:
-            for index in members[instance]:
-                for other in design["nets"][index]:
-                    if other not in units:
-                        votes[other][units[instance]] += 1
-        for instance, count in votes.items():
-            units[instance] = count.most_common(1)[0][0]
-        frontier = list(votes)
+    names = [name for name, _master, _x, _y in design["components"]]
+    units = units_of(names, design["nets"])
+    named = sum("." in name for name in units)
     print(f"unit_picture: {named} cells named by unit, {len(units) - named} assigned through the netlist")
     return units
 

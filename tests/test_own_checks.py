@@ -63,7 +63,19 @@ def test_placed_figures_finds_crowding_skew_and_slvt():
         "group 3 share": "PASS",
         "SLVT share": "FAIL",
         "placed cells": "PASS",
+        "bank places": "FAIL",
     }
+
+
+def test_placed_figures_finds_a_bank_away_from_its_sram():
+    case = CASES / "banks_bad"
+    status, lines = run_check("placed_figures.py", "--platform", PLATFORM, "--def", case / "placed.def",
+                              "--chains", case / "scan_chains.json", "--limits", ROOT / "signoff" / "fps.limits.toml")
+    found = verdicts(lines)
+    assert status == 1
+    assert {name: verdict for name, verdict in found.items() if name.startswith("u_bank")} == {
+        f"u_bank{bank} place": "FAIL" if bank == 3 else "PASS" for bank in range(8)}
+    assert "bank places" not in found
 
 
 def test_scan_shift_finds_swapped_flops_in_the_handoff_chain_file(tmp_path):
