@@ -27,7 +27,8 @@ synth_inputs = $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl
 floorplan_inputs = $(BUILD_DIR)/synth/fps.v flow/floorplan.tcl flow/libraries.tcl
 scan_swap_inputs = $(BUILD_DIR)/floorplan/fps.odb flow/scan_swap.tcl flow/libraries.tcl
 pdn_inputs = $(BUILD_DIR)/scan_swap/fps.odb flow/pdn.tcl flow/libraries.tcl
-place_inputs = $(BUILD_DIR)/pdn/fps.odb flow/place.tcl flow/constraints.tcl flow/libraries.tcl $(SDC_FILES)
+place_inputs = $(BUILD_DIR)/pdn/fps.odb flow/place.tcl flow/regions.tcl scripts/units.py scripts/check_floorplan.py \
+  flow/constraints.tcl flow/libraries.tcl $(SDC_FILES)
 scan_stitch_inputs = $(BUILD_DIR)/place/fps.odb flow/scan_stitch.tcl flow/libraries.tcl
 detail_place_inputs = $(BUILD_DIR)/scan_stitch/fps.odb flow/detail_place.tcl flow/constraints.tcl flow/libraries.tcl \
   flow/threshold_mix.tcl $(SDC_FILES)

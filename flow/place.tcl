@@ -10,14 +10,27 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Bar cells that the router or scan can't use
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
-
-# Spread cells, timing driven
 set_thread_count $::env(NUM_THREADS)
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Target density of global placement
+# At 0.60 the placer spread the logic over the whole core at about 52% utilization, and the bank regions below
+# cost 8% more wire at that density (runs/011). At 0.78 the logic packs closer and its wires shorten; global
+# routing still has most of its tracks free (run 011).
+set density 0.78
+
+# Place with each bank held beside its SRAM, as the floorplan plans
+file mkdir $build/place
+source flow/regions.tcl
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# Take the regions off and place again from there
+# The regions are fences to the placer: no other cell may enter them. Without them the placer lets other units
+# share the room that the banks leave, and the banks' logic settles toward its nets, while the arrangement stays.
+drop_regions
+global_placement -incremental -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # Report
 report_design_area
 
 # Save
-file mkdir $build/place
 write_db $build/place/fps.odb

@@ -13,7 +13,7 @@ from simulation import Report, say
 from units import design_units
 
 START_UTILIZATION = 0.48
-PLACEMENT_DENSITY = 0.60
+MAX_UTILIZATION = 0.60
 GROUP_SHARE = (0.22, 0.27)
 MAX_SLVT_SHARE = 0.35
 FLOP = re.compile(r"^S?DFF|^SDF")
@@ -165,10 +165,10 @@ def main():
     left, bottom, right, top = core_box(design)
     core = (right - left) * (top - bottom)
     share = sum(area(masters, item) for item in components) / core
-    faults = [] if share <= PLACEMENT_DENSITY else [
-        f"utilization {share:.1%} is above the global placement density of {PLACEMENT_DENSITY:.0%}"]
+    faults = [] if share <= MAX_UTILIZATION else [
+        f"utilization {share:.1%} is above {MAX_UTILIZATION:.0%}"]
     report.item("utilization", faults, f"{share:.1%} of the {core:,.0f} um2 core, "
-                f"{START_UTILIZATION:.0%} at the start, at most {PLACEMENT_DENSITY:.0%}")
+                f"{START_UTILIZATION:.0%} at the start, at most {MAX_UTILIZATION:.0%}")
 
     # Stagger groups by the root gate that clocks each flop
     found = clock_groups(masters, design, roots)
