@@ -40,21 +40,34 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $final/fps.v
 
-# Write each mode's constraints as timed on the tree
-# The port budgets then carry the reference pin that stands for the mean clock arrival.
+# Time each mode on the tree
 set ::clock_tree_built 1
 foreach mode {func shift capture} {
   add_mode $mode
 }
 set_propagated_clock [all_clocks]
+
+# Extract the routed wires, then read each mode's constraints again
+# The port budgets count from the mean clock arrival, whose reference pin the constraints pick as they are read.
+# Read before the parasitics, they pick it on estimated clock wires, and the port slacks then differ from
+# sign-off's by tens of ps. The output loads that the constraints set are timed only once the SPEF is read after
+# them, so it is read again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/fps.spef
+read_spef $final/fps.spef
+foreach mode {func shift capture} {
+  read_sdc -mode $mode constraints/$mode.sdc
+}
+set_propagated_clock [all_clocks]
+read_spef $final/fps.spef
+
+# Write each mode's constraints as timed on the extracted tree
+# The port budgets then carry the reference pin that stands for the mean clock arrival.
 foreach mode {func shift capture} {
   write_sdc -mode $mode $final/fps_$mode.sdc
 }
 
 # Report the routed design on extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/fps.spef
-read_spef $final/fps.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
