@@ -63,3 +63,13 @@ reason = "held configuration copy and counter snapshot, stable from before the r
 what = "unread_input"
 names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register of the map has a field in these bits, so writes drop them"
+
+# Goals of release 1.1: functional power and routed wire below release 1.0's (run 010: 65.92 mW, 810,441 um)
+
+[[goal]]
+figure = "power_mw"
+max = 65.92
+
+[[goal]]
+figure = "wire_length_um"
+max = 810441
