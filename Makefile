@@ -185,8 +185,13 @@ function:
 pytest:
 	$(PYTEST_PYTHON) -m pytest -q tests
 
-# Continuous integration, in order of cost
-ci: pytest function place check-place equivalence early
+# Continuous integration: the model and script tests first, then the sign-off command's function checks beside
+# the layout flow through placement and the three checks of the placed design
+# The early check's constraint audit is the longest step (13 minutes of a 20-minute run one after the other), so
+# it starts as soon as placement ends, while the bench and mutants still run.
+CI_JOBS ?= 3
+ci: pytest
+	$(MAKE) -j $(CI_JOBS) --output-sync=target function check-place equivalence early
 
 .PHONY: function pytest ci cts route final handoff power-sources
 
