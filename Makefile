@@ -87,6 +87,15 @@ $(BUILD_DIR)/final/layout.png: $(BUILD_DIR)/final/fps.def scripts/unit_picture.p
 	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(PLATFORM_LEF) --width 800 --out $@ 2>&1 | tee $(@D)/picture.log
 	test -s $@
 
+# The flow's timing of the final layout, one mode at one corner a session, as the sign-off command times it
+mode-timing: $(BUILD_DIR)/final/fps.def
+	set -e; for mode in func shift capture; do for corner in slow fast; do \
+	  MODE=$$mode CORNERS=$$corner $(LAYOUT) flow/mode_timing.tcl 2>&1 | tee $(BUILD_DIR)/final/mode_timing_$${mode}_$$corner.log; \
+	done; done
+	cat $(BUILD_DIR)/final/mode_timing_*.txt
+
+.PHONY: mode-timing
+
 # Hand-off views: each corner's timing model and parasitics in a session of its own, then the GDS, the abstract,
 # both netlists, each mode's SDC without library names, and the scan chains traced in the final layout
 HANDOFF = $(BUILD_DIR)/handoff
