@@ -119,3 +119,23 @@ placement.
      - 0
      - 96,622
      - 13,017
+   * - `011 <011_bank_regions.rst>`_
+     - 9111911 (as release 1.0)
+     - placement plans; seven routed; sign-off power, routing and slack on two
+     - +24.3 (try D78)
+     - 0
+     - +7.0 (FF, try D78)
+     - 0
+     - 0
+     - (as 012)
+     - (as 012)
+   * - `012 <012_release_1_1.rst>`_
+     - 2745cc9 (release 1.1)
+     - sign-off, SIGNOFF OPEN (two goals)
+     - +24.3
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 96,622
+     - 13,024
