@@ -10,15 +10,14 @@ the clocks, the resets and the scan ports come in from the west.
 .. figure:: floorplan.png
    :width: 100%
 
-   The layout of ``make final`` at commit 9111911 (run 010), drawn by
-   ``scripts/unit_picture.py --flow``. Cells are coloured by their
+   The layout of ``make final`` at commit 2745cc9 (run 012, release 1.1),
+   drawn by ``scripts/unit_picture.py --flow``. Cells are coloured by their
    top-level unit as in the README picture. The arrows follow an op from the
    rename lanes through dispatch into the NRB, and after promotion from the
    window out to the FP execution cluster, with the LSU ports on the east
-   edge. They join the centres of the units and are not wires. In this
-   layout placement put the logic of all eight banks in the west half, so
-   SRAM pairs 4/5 and 6/7 sit among the dispatch unit and the ready-time
-   table, away from their own entry flops.
+   edge. They join the centres of the units and are not wires. Each bank's
+   logic stands beside its SRAM, held there by the placement regions below;
+   in release 1.0 all eight banks stood in the west half.
 
 Outline
 -------
@@ -79,14 +78,16 @@ Bands
 
 The scoreboard sits in the south band, because its twelve P2 lookups and its
 ``wb_`` and LSU sets start there, while the D4 clears from the north are
-registered.
+registered. With the banks held by their SRAMs (release 1.1) the placer put
+it in the middle band between banks 5 and 6, 26 um west
+of its place in release 1.0, and the LSU wakeup path into it is the worst
+setup path (run 011).
 
 The middle band is split into four columns, each a quarter of the core
 width (50 um) and one for each rename lane. Column ``g`` holds SRAM pair
-``g`` (banks ``2g`` and ``2g + 1``). The plan also put each pair's entry
-flops (2 banks x 32 entries x 19 bits, about 1,220 flops) and pick logic in
-its column, but placement does not keep the bank logic there (see the
-picture above).
+``g`` (banks ``2g`` and ``2g + 1``) and each pair's entry flops (2 banks x
+32 entries x 19 bits, about 1,220 flops) and pick logic, held there by the
+placement regions below.
 
 SRAMs
 -----
@@ -98,6 +99,64 @@ is 12.2 um wide and 16.8 um tall, which leaves channels of about 38 um
 between pairs against the required 14 um. Keep rows free beside each pin
 edge for the hold buffers that the SRAM inputs need at the fast corner
 (about 50 ps, which is about five buffers an input).
+
+Placement regions
+-----------------
+
+In release 1.0 (run 010) the placer had only its density target, and it put
+the logic of all eight banks in the west half, 31.8 to 161.1 um from the
+centres of their SRAMs. ``scripts/unit_nets.py`` counts the nets between
+units on that layout (run 011 holds its tables). A bank's logic shares far
+more nets with the other banks (up to 430 with one of them: the promotion's
+pick and read crossbar and dispatch's bank choice join them) and with
+dispatch, promotion and recovery than with its own SRAM (about 100). Of an
+SRAM's 150 signal pins, 52 take write data, address and enable from
+dispatch, 46 give read data to the promotion crossbar and 46 mask pins are
+tied high; only the read address and enable come from the bank's logic. So the
+eight banks pull together into one cluster. The units with pins take the
+edges (dispatch and the ready-time table under the rename pins, the window
+over the issue pins, the scoreboard at the LSU pins), and leave the cluster
+the west half, which has few pins. Placed with its SRAMs free, the placer
+draws them toward the middle, between dispatch and promotion.
+
+Synthesis flattens the units, so most of a bank's cells carry no bank name.
+The placement stage writes the netlist and ``scripts/units.py`` assigns
+each cell its unit: flops, SRAMs and clock gates by their names, every other
+cell through the netlist, by the unit that most of its named neighbours
+have. The layout pictures and the placed-figures check use the same
+assignment. Keeping the hierarchy in synthesis would have changed the
+netlist, its size and its timing, so it was not used.
+
+``flow/regions.tcl``, sourced by ``flow/place.tcl``, makes one region for
+each bank against its SRAM's pin edge: bank ``2g`` west of pair ``g`` and
+bank ``2g + 1`` east of it. Each is 18.9 um wide, half of what a column
+leaves beside a pair, and as tall as the bank's cell area (with the site of
+padding on either side that the placer gives each cell) at the placement
+density over that width, centred on the SRAM. A bank of 3,500 to 4,200
+cells takes 620 to 740 um2 so counted, which at 0.78 is 42 to 50 um. The
+placer keeps every other cell out of a region. The stage places once with
+the regions, takes them off and places again from there, so that the other
+units use the room that the banks leave and the banks' logic settles toward
+its nets while the arrangement stays. Every bank then ends within 20 um of
+its SRAM (run 011).
+
+The placement density is 0.78. At 0.60 the placer spread the logic over the
+whole core, and with the bank regions the placed wire was 7% above release
+1.0's. At 0.78 it was 1% below, and global routing used 26% of its tracks
+(35% on M4, the fullest layer) with no overflow. The routed wire still came
+out 1.7% above release 1.0's and the functional power 0.18 mW above; both
+are listed as open.
+
+Tried and not kept (run 011): regions for the ready-time table in the north
+band and for the window, select and calendars in the south band as the
+bands plan them (36% more placed wire, with dispatch and the table flattened
+against the north edge); the bank regions kept through the whole placement
+(17% more); regions that hold only the banks' flops (26% more, since the
+room they leave is closed to the others); the SRAM pairs moved into a block
+of two by two in the west half or in the middle (14% and 7.5% more, and the
+middle block lost 30 ps of setup); and a region for the scoreboard at the
+east edge beside the LSU wakeup pins (4% more routed wire for 7 ps of
+setup, and banks 4 to 7 then ended 22 to 25 um from their SRAMs).
 
 Pins
 ----

@@ -5,9 +5,29 @@ argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
 97,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
 in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
-and the test ports to the west. The block is signed off (run 010). The README
-gives its targets and results, and the power and drop figures on this page
-come from that run.
+and the test ports to the west. Release 1.0 is signed off (run 010);
+release 1.1 (run 012) passes every sign-off check but two goals of its own,
+functional power and routed wire below release 1.0's. The README gives the
+targets and results, and the power and drop figures on this page come from
+run 012.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes only the placement inside the block: each NRB bank's
+logic now stands beside its own SRAM, at a higher placement density. For the
+integrator:
+
+* Pins, outline and layers are unchanged. The final layout's 615 pins
+  (613 signal pins and the two supply nets) have the same names, layers and
+  places as in release 1.0, and the abstract check finds the same counts by
+  edge and layer.
+* The bump array and the supply straps are unchanged, and so is the bump
+  position that this page states as an integration constraint.
+* Port timing: the worst setup slack inside the block at SS is +24.3 ps
+  (release 1.0: +30.7 ps), on an LSU wakeup tag into the scoreboard; the
+  port budgets are unchanged. Re-read the release 1.1 timing models.
+* Functional power is 66.1 mW (release 1.0: 65.9 mW).
 
 Views
 -----
@@ -101,10 +121,11 @@ The views also leave out the following.
        over the whole outline
      - Route over the block on M8 and M9 only, between the supply straps
 
-In run 010 a top that holds only the block, timed through each model with
+In run 012 a top that holds only the block, timed through each model with
 these settings, agreed with flat timing of the netlist on its SPEF within
-1.2 ps (slow) and 0.9 ps (fast) at every port, against a 3 ps tolerance
-(run 007 first showed 1.1 and 0.8 ps on an earlier layout).
+1.0 ps (slow) and 0.6 ps (fast) at every port, against a 3 ps tolerance
+(run 010: 1.2 and 0.9 ps; run 007 first showed 1.1 and 0.8 ps on an earlier
+layout).
 
 Pins and layers
 ---------------
@@ -138,7 +159,7 @@ Pins and layers
      - ``flush_``, ``reg_``, ``clk``, ``rst_n``, ``test_mode``, ``scan_``
      - Flush, Register port, Ports (clock, reset and test)
 
-The pin counts and layers are those of run 010's abstract check, which also
+The pin counts and layers are those of run 012's abstract check, which also
 found 22 VDD and 23 VSS supply pins on M8, and 33 VDD and 34 VSS on M9.
 Supply pins are the M8 (horizontal) and M9 (vertical) straps, 2 um wide in VDD and VSS
 pairs every 6 um (doc/floorplan.rst, section Power grid). You may join
@@ -162,9 +183,9 @@ hold only for this position.
 array sits elsewhere over the block, fewer pads can lie over it.
 ``make ir-maps`` moves the array to the least favourable offset, the one
 that leaves the fewest pads on one rail and then the farthest point from
-them. In run 010 that offset is (30, 14) um with
+them. In run 012 that offset is (30, 14) um with
 three VDD and three VSS pads over the die, and the worse rail drops
-2.26% (VSS) in ``func`` and 0.96% (VSS) in ``shift``, under the 2.4% limit. These
+2.11% (VSS) in ``func`` and 0.90% (VSS) in ``shift``, under the 2.4% limit. These
 two figures come from the project's layer-by-layer drop analysis, not from
 the sign-off command.
 
@@ -366,21 +387,21 @@ kit's typical corner, and the static drop of each rail at that power.
    * - ``func``
      - ``test=workload``, the sustained full-rate run
      - 1.5 mW
-     - 65.9 mW
+     - 66.1 mW
      - 31.7 mW
-     - 1.48%
      - 1.28%
+     - 1.37%
      - 2.4%
    * - ``shift``
      - ``test=shift_power``, random chain data, half the flops toggling
      - 0.2 mW
-     - 25.0 mW
+     - 25.8 mW
      - 2.7 mW
+     - 0.60%
      - 0.61%
-     - 0.59%
      - 2.4%
 
-The figures are from run 010. The limit of 2.4% is 3% at 1.25 times
+The figures are from run 012. The limit of 2.4% is 3% at 1.25 times
 the measured power, derived in the floorplan (section Power grid). The drop
 rests on the following:
 
@@ -394,7 +415,7 @@ rests on the following:
 
 In ``shift`` the four groups take their edges 1 ns apart, so each edge
 draws the current of one group. The power of each group, from the instance
-power of run 010, is:
+power of run 012, is:
 
 .. list-table:: Power of each group's flops and SRAMs in mW (``scripts/group_power.py``)
    :header-rows: 1
@@ -406,28 +427,28 @@ power of run 010, is:
      - SRAMs, ``shift``
    * - 0
      - 4.04
-     - 7.95
-     - 2.42
-     - 0.66
+     - 7.97
+     - 2.44
+     - 0.67
    * - 1
-     - 2.94
-     - 7.92
-     - 2.23
+     - 2.95
+     - 7.93
+     - 2.32
      - 0.67
    * - 2
      - 3.27
-     - 7.90
-     - 2.19
+     - 7.91
+     - 2.20
      - 0.67
    * - 3
      - 3.02
-     - 7.93
-     - 2.10
-     - 0.66
+     - 7.94
+     - 2.08
+     - 0.67
    * - Logic, clock trees and ports, not split by group
-     - 20.95
+     - 21.07
      -
-     - 13.41
+     - 14.05
      -
 
 Each SRAM counts with its bank's group and includes the stated figure.
