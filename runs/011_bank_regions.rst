@@ -125,15 +125,15 @@ R78    D78 with routability-driven placement                                    
 K78    D78, the second placement without its own repair               722,564   +47.0                    1.1-20.2
 =====  =============================================================  ========  =====  ========  ======  ==========
 
-A control with each region as large as the core stopped with GPL-0303: the
-placer closes every region that holds cells to all other cells, whatever
-its type. That explains A, B, B2, E2 and G2: a fence's free room is lost to
+A control with each region as large as the core stopped at once, with no
+room left for the other cells: the placer closes every region that holds
+cells to all other cells, whatever its type. That explains A, B, B2, E2 and G2: a fence's free room is lost to
 every other unit. A reads dispatch and the table flattened against the north
 edge (their own wire up by 29,000 and 49,000 um); B2, E2 and G2 leave most
 of each fence empty.
 
 One more try gave the spare setup slack to power after the global-route
-repair (``repair_timing`` with its power recovery, margin 40 ps); the
+repair (the timing repair's power recovery, with a 40 ps margin); the
 repair took itself back as it cost slack, and then 678 hold buffers were
 needed, so it was stopped.
 
