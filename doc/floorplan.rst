@@ -132,7 +132,7 @@ each bank against its SRAM's pin edge: bank ``2g`` west of pair ``g`` and
 bank ``2g + 1`` east of it. Each is 18.9 um wide, half of what a column
 leaves beside a pair, and as tall as the bank's cell area (with the site of
 padding on either side that the placer gives each cell) at the placement
-density over that width, centred on the SRAM. A bank of 3,500 to 4,200
+density over that width, centred on the SRAM. A bank of 3,400 to 4,200
 cells takes 620 to 740 um2 so counted, which at 0.78 is 42 to 50 um. The
 placer keeps every other cell out of a region. The stage places once with
 the regions, takes them off and places again from there, so that the other
@@ -153,10 +153,12 @@ bands plan them (36% more placed wire, with dispatch and the table flattened
 against the north edge); the bank regions kept through the whole placement
 (17% more); regions that hold only the banks' flops (26% more, since the
 room they leave is closed to the others); the SRAM pairs moved into a block
-of two by two in the west half or in the middle (14% and 7.5% more, and the
-middle block lost 30 ps of setup); and a region for the scoreboard at the
-east edge beside the LSU wakeup pins (4% more routed wire for 7 ps of
-setup, and banks 4 to 7 then ended 22 to 25 um from their SRAMs).
+of two by two in the west half or in the middle (placed wire 14% and 6%
+more even after placing again; the middle block, routed, 7.5% more wire and
+30 ps less setup in the flow's timing); and a region for the scoreboard at
+the east edge beside the LSU wakeup pins (4% more routed wire for 7 ps of
+the flow's setup, and banks 4 to 7 then ended 22 to 25 um from their
+SRAMs).
 
 Pins
 ----

@@ -5,7 +5,10 @@ Release 1.0 (run 010) put the logic of all eight NRB banks in the west half,
 away from SRAM pairs 4/5 and 6/7. This record holds the cause found on that
 layout, the placement plans tried at global placement and, for the best,
 through routing and the sign-off command's power, routing and slack checks,
-and the timing of CI on a quiet machine. Every try used four threads.
+and the timing of CI on a quiet machine. Every try ran on four threads,
+but the placement stages of D70, D78 and B78 ran on three; the release run
+(run 012), all on four, gave D78's layout exactly (same placed and routed
+wire and flow slacks).
 
 Release 1.0 rebuilt
 -------------------
@@ -97,8 +100,11 @@ Tries
 Each try changed only the placement stage (and the SRAM places in E, G and
 their variants). Placed wire is the half-perimeter after detailed
 placement; slack is the flow's setup at SS with estimated wires after
-placement and, where routed, after extraction. Banks give the nearest and
-farthest bank's distance from its SRAM.
+placement and, where routed, after extraction. The routed slacks of 1.0, S1,
+S3 and S6 come from the final stage as it was before it read the
+constraints again after the parasitics; those of D78, V1 and V2 from the
+new one. Banks give the nearest and farthest bank's distance from its SRAM,
+after detailed placement.
 
 =====  =============================================================  ========  =====  ========  ======  ==========
 Try    Plan                                                           Placed    Slack  Routed    Slack   Banks (um)
@@ -132,6 +138,10 @@ every other unit. A reads dispatch and the table flattened against the north
 edge (their own wire up by 29,000 and 49,000 um); B2, E2 and G2 leave most
 of each fence empty.
 
+A sign-off run of S3's checks was started before S3's final layout was
+written, and failed on the missing DEF; it was not repeated, since S3's
+flow timing (+1.2 ps) had already ruled it out.
+
 One more try gave the spare setup slack to power after the global-route
 repair (the timing repair's power recovery, with a 40 ps margin); the
 repair took itself back as it cost slack, and then 678 hold buffers were
@@ -163,9 +173,10 @@ its power 0.18 mW over, and both stand in ``signoff/pending``. Its worst
 setup path is ``lsu_wake_tag[1]`` into ``u_scoreboard.ready[108]``, +24.3 ps
 against release 1.0's +30.7 ps on the same kind of path: bank 7's fence
 takes the east edge of the middle band, and the scoreboard settled at
-x = 147 instead of 173. A scoreboard fence by the wakeup pins (V1) took
-the path back to +27.5 ps but cost 4% more routed wire and pushed banks 4
-to 7 past 20 um, so it was not kept.
+x = 147 instead of 173. A scoreboard fence by the wakeup pins (V1) raised
+the flow's worst setup from +20.3 to +27.5 ps (V1 was not run through the
+sign-off command) but cost 4% more routed wire and pushed banks 4 to 7 past
+20 um, so it was not kept.
 
 The flow's final stage now reads the mode constraints again after the
 parasitics. On D78 the flow read +20.3 ps on the path that the sign-off

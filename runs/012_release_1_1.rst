@@ -116,9 +116,9 @@ The worst setup path. The scoreboard's ready bits take the LSU wakeup tags
 from the east edge with 35% of the cycle left by the port budget. Bank 7's
 region now takes the east edge of the middle band, and the scoreboard
 settled 26 um west of its release 1.0 place. A scoreboard region by the
-wakeup pins gained 3 ps back but cost 4% more routed wire and pushed banks
-4 to 7 past the 20 um limit (run 011, try V1), so the path stays at
-+24.3 ps.
+wakeup pins raised the flow's worst setup by 7 ps (not run through the
+sign-off command) but cost 4% more routed wire and pushed banks 4 to 7 past
+the 20 um limit (run 011, try V1), so the path stays at +24.3 ps.
 
 Flow and sign-off timing
 ------------------------
