@@ -27,7 +27,8 @@ synth_inputs = $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl
 floorplan_inputs = $(BUILD_DIR)/synth/fps.v flow/floorplan.tcl flow/libraries.tcl
 scan_swap_inputs = $(BUILD_DIR)/floorplan/fps.odb flow/scan_swap.tcl flow/libraries.tcl
 pdn_inputs = $(BUILD_DIR)/scan_swap/fps.odb flow/pdn.tcl flow/libraries.tcl
-place_inputs = $(BUILD_DIR)/pdn/fps.odb flow/place.tcl flow/regions.tcl scripts/units.py scripts/check_floorplan.py \
+spares_inputs = $(BUILD_DIR)/pdn/fps.odb flow/spares.tcl flow/libraries.tcl
+place_inputs = $(BUILD_DIR)/spares/fps.odb flow/place.tcl flow/regions.tcl scripts/units.py scripts/check_floorplan.py \
   flow/constraints.tcl flow/libraries.tcl $(SDC_FILES)
 scan_stitch_inputs = $(BUILD_DIR)/place/fps.odb flow/scan_stitch.tcl flow/libraries.tcl
 detail_place_inputs = $(BUILD_DIR)/scan_stitch/fps.odb flow/detail_place.tcl flow/constraints.tcl flow/libraries.tcl \
@@ -51,9 +52,9 @@ $(BUILD_DIR)/synth/fps.v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	SYNTH_DIR=$(@D) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC) $(SYNTH) 2>&1 | tee $(@D)/synth.log
 
-# Floorplan, scan flops and power grid
-floorplan: $(BUILD_DIR)/pdn/fps.odb
-$(BUILD_DIR)/floorplan/fps.odb $(BUILD_DIR)/scan_swap/fps.odb $(BUILD_DIR)/pdn/fps.odb \
+# Floorplan, scan flops, power grid and spare-cell islands
+floorplan: $(BUILD_DIR)/spares/fps.odb
+$(BUILD_DIR)/floorplan/fps.odb $(BUILD_DIR)/scan_swap/fps.odb $(BUILD_DIR)/pdn/fps.odb $(BUILD_DIR)/spares/fps.odb \
 $(BUILD_DIR)/place/fps.odb $(BUILD_DIR)/scan_stitch/fps.odb: $(BUILD_DIR)/%/fps.odb: $(STAMPS)/%.sha
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl 2>&1 | tee $(@D)/$*.log

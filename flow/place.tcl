@@ -3,7 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 source flow/libraries.tcl
-read_db $build/pdn/fps.odb
+read_db $build/spares/fps.odb
 source flow/constraints.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

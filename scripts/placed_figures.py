@@ -19,6 +19,8 @@ MAX_SLVT_SHARE = 0.35
 FLOP = re.compile(r"^S?DFF|^SDF")
 PHASE_COUNTER = re.compile(r"^u_clock_ctrl\.scan_phase_q")
 BANK_DISTANCE = 20.0
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9]+?)(?:_\d+)?$")
+SPARE_DISTANCE = 25.0
 SRAM_SIGNALS = re.compile(r"^(raddr_in|ren_in|rdata_out|waddr_in|wdata_in|wen_in|wmask_in)(\[\d+\])?$")
 
 
@@ -122,6 +124,29 @@ def bank_places(masters, design, pins):
     return places
 
 
+def spare_islands(masters, design):
+    """Centre and cells by type of each spare island, and every other standard cell's centre."""
+    islands = {}
+    others = []
+    for name, item in design["components"].items():
+        if item["place"] is None or is_block(masters, item) or is_fill(masters, item):
+            continue
+        width, height = masters[item["master"]]["size"]
+        centre = (item["place"][0] + width / 2, item["place"][1] + height / 2)
+        match = SPARE.match(name)
+        if match:
+            island = islands.setdefault((int(match.group(1)), int(match.group(2))), {"points": [], "kinds": {}})
+            island["points"].append(centre)
+            island["kinds"][match.group(3)] = island["kinds"].get(match.group(3), 0) + 1
+        else:
+            others.append(centre)
+    for island in islands.values():
+        xs = [point[0] for point in island["points"]]
+        ys = [point[1] for point in island["points"]]
+        island["centre"] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    return islands, others
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
@@ -160,6 +185,32 @@ def main():
             f"at most {BANK_DISTANCE:.0f} um; SRAM signal nets {mean:.1f} um on average"]
         report.item(f"{bank} place", faults, f"{distance:.1f} um from its SRAM's centre ({cells:,} cells at "
                     f"({x:.1f}, {y:.1f})), SRAM signal nets {mean:.1f} um on average ({nets} nets, half-perimeter)")
+
+    # Spare islands within reach of every standard cell
+    islands, others = spare_islands(masters, design)
+    kinds = {}
+    for island in islands.values():
+        for kind, count in island["kinds"].items():
+            kinds[kind] = kinds.get(kind, 0) + count
+    spares = sum(kinds.values())
+    faults = [] if islands else ["no spare cells named spare_COLUMN_ROW_TYPE"]
+    report.item("spare islands", faults, f"{len(islands)} islands, {spares} spare cells: "
+                + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    centres = [island["centre"] for island in islands.values()]
+    farthest, where = 0.0, None
+    for x, y in others:
+        nearest = min(((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres), default=float("inf")) ** 0.5
+        if nearest > farthest:
+            farthest, where = nearest, (x, y)
+    if not centres:
+        faults = [f"no island within reach of the {len(others):,} standard cells"]
+        report.item("spare reach", faults, "no islands")
+    else:
+        faults = [] if farthest <= SPARE_DISTANCE else [
+            f"cell at ({where[0]:.1f}, {where[1]:.1f}) is {farthest:.1f} um from the nearest island centre, "
+            f"at most {SPARE_DISTANCE:.0f} um"]
+        report.item("spare reach", faults, f"every one of {len(others):,} standard cells within {farthest:.1f} um "
+                    f"of an island centre, at most {SPARE_DISTANCE:.0f} um")
 
     # Utilization of the core by cells, taps and SRAMs
     left, bottom, right, top = core_box(design)

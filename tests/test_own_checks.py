@@ -64,6 +64,8 @@ def test_placed_figures_finds_crowding_skew_and_slvt():
         "SLVT share": "FAIL",
         "placed cells": "PASS",
         "bank places": "FAIL",
+        "spare islands": "FAIL",
+        "spare reach": "FAIL",
     }
 
 
@@ -76,6 +78,17 @@ def test_placed_figures_finds_a_bank_away_from_its_sram():
     assert {name: verdict for name, verdict in found.items() if name.startswith("u_bank")} == {
         f"u_bank{bank} place": "FAIL" if bank == 3 else "PASS" for bank in range(8)}
     assert "bank places" not in found
+
+
+def test_placed_figures_finds_a_cell_out_of_spare_reach():
+    case = CASES / "spares_bad"
+    status, lines = run_check("placed_figures.py", "--platform", PLATFORM, "--def", case / "placed.def",
+                              "--chains", case / "scan_chains.json", "--limits", ROOT / "signoff" / "fps.limits.toml")
+    found = verdicts(lines)
+    assert status == 1
+    assert found["spare islands"] == "PASS"
+    assert found["spare reach"] == "FAIL"
+    assert any("(60.1, 55.1) is 53.1 um" in line for line in lines)
 
 
 def test_scan_shift_finds_swapped_flops_in_the_handoff_chain_file(tmp_path):
