@@ -195,13 +195,14 @@ function:
 pytest:
 	$(PYTEST_PYTHON) -m pytest -q tests
 
-# Continuous integration: the model and script tests first, then the sign-off command's function checks beside
-# the layout flow through placement and the three checks of the placed design
+# Continuous integration: the model and script tests first, then the sign-off command's function checks on the
+# base and on ECO 1's patched copy, beside the layout flow through placement and the three checks of the placed
+# design
 # The early check's constraint audit is the longest step (13 minutes of a 20-minute run one after the other), so
-# it starts as soon as placement ends, while the bench and mutants still run.
-CI_JOBS ?= 3
+# it starts as soon as placement ends, while the benches and mutants still run.
+CI_JOBS ?= 4
 ci: pytest
-	$(MAKE) -j $(CI_JOBS) --output-sync=target function check-place equivalence early
+	$(MAKE) -j $(CI_JOBS) --output-sync=target function eco-function check-place equivalence early
 
 .PHONY: function pytest ci cts route final handoff power-sources
 
@@ -220,9 +221,10 @@ scan-shift: $(CHECKS_DIR)/fps.v
 	python3 scripts/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) \
 	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_HOOK)"
 
+DESIGN_JSON ?= design.json
 reset-x: $(CHECKS_DIR)/fps.v
-	python3 scripts/reset_x.py --rtl --netlist $< --platform $(PLATFORM_DIR) --work $(CHECKS_DIR)/reset_x \
-	  --simulate "$(SIMULATE_HOOK)"
+	python3 scripts/reset_x.py --rtl --design $(DESIGN_JSON) --netlist $< --platform $(PLATFORM_DIR) \
+	  --work $(CHECKS_DIR)/reset_x --simulate "$(SIMULATE_HOOK)"
 
 figures: $(CHECK_DEF)
 	python3 scripts/placed_figures.py --platform $(PLATFORM_DIR) --def $< --chains $(SCAN_CHAINS) \
@@ -234,16 +236,83 @@ own-checks:
 
 .PHONY: scan-shift reset-x figures own-checks
 
-# Whole sign-off: every stage to GDS and the hand-off views, the command on both power workloads, the drop
-# analysis, and the project's own checks
-# The command's verdict is OPEN while misses stand in signoff/pending, so both runs go on to the own checks.
+# ECO 1 on the routed base: a patched copy of the sources and its synthesis, the change on spare cells with the
+# nets that it routed again, then the final views, hand-off views and own checks of its layout
+ECO_DIR = $(BUILD_DIR)/eco1
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_COPIED = rtl tb model doc constraints tests design.json
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL_SOURCES))
+ECO_MAX_NETS = 100
+ECO_CONFIG = signoff/fps_eco1.toml
+eco_source_inputs = eco/eco1.patch scripts/eco_source.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')
+eco_synth_inputs = $(ECO_SOURCE)/design.json $(ECO_RTL) tools/synth.tcl constraints/ports.sdc
+eco_route_inputs = $(BUILD_DIR)/final/fps.def $(ECO_DIR)/synth/fps.v eco/eco1.tcl flow/libraries.tcl \
+  scripts/route_changes.py
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < eco/eco1.patch
+	python3 scripts/eco_source.py --copy $(ECO_SOURCE)
+$(ECO_RTL): $(ECO_SOURCE)/design.json ;
+
+$(ECO_DIR)/synth/fps.v: $(STAMPS)/eco_synth.sha
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(ECO_SOURCE)/constraints/func.sdc $(SYNTH) 2>&1 \
+	  | tee $(@D)/synth.log
+
+$(ECO_DIR)/route/fps.odb: $(STAMPS)/eco_route.sha
+	@mkdir -p $(@D)
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/eco1.tcl 2>&1 | tee $(@D)/eco1.log
+	python3 scripts/route_changes.py --base $(BUILD_DIR)/final/fps.def --changed $(ECO_DIR)/route/fps.def \
+	  --max-nets $(ECO_MAX_NETS) --out $(@D)/rerouted_nets.txt
+
+# Trial mappings on a routed layout and its slow-corner extraction, before the spares are chosen
+TRIAL_SPEF ?= $(BUILD_DIR)/signoff/fps-func/parasitics/SS.spef
+eco-trial: $(BUILD_DIR)/final/fps.def
+	mkdir -p $(ECO_DIR)/trial
+	set -e; for variant in plain repeated registered; do \
+	  TRIAL_DB=$(BUILD_DIR)/final/fps.odb TRIAL_SPEF=$(TRIAL_SPEF) TRIAL_OUT=$(ECO_DIR)/trial/$$variant \
+	    TRIAL_VARIANT=$$variant $(LAYOUT) eco/eco1_trial.tcl 2>&1 | tee $(ECO_DIR)/trial/$$variant.log; \
+	done
+
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/route/fps.odb
+eco: $(ECO_DIR)/route/fps.odb
+	$(ECO_MAKE) final
+eco-handoff: eco
+	$(ECO_MAKE) -o $(ECO_DIR)/final/fps.def handoff
+eco-own-checks: eco-handoff
+	$(ECO_MAKE) -o $(ECO_DIR)/final/fps.def -k scan-shift reset-x figures check-views RTL_SOURCES="$(ECO_RTL)" \
+	  DESIGN_JSON=$(ECO_SOURCE)/design.json SCAN_CHAINS=$(SCAN_CHAINS)
+
+# Function checks of the sign-off command on the patched copy
+eco-function: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) --only $(SIGNOFF_FUNCTION) \
+	  --out $(BUILD_DIR)/signoff-eco1-function
+
+.PHONY: eco eco-trial eco-handoff eco-own-checks eco-function
+
+# Whole sign-off: the base and ECO 1, each through every stage to GDS and its hand-off views, the command on both
+# power workloads, and the project's own checks; the drop analysis of the base
+# The command's verdict is OPEN while misses stand in signoff/pending, which exits 0. Every step runs even when an
+# earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 signoff: final handoff
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record --out $(BUILD_DIR)/signoff/fps-func
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record \
+	  --out $(BUILD_DIR)/signoff/fps-func || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD_DIR)/signoff/fps-shift
-	$(MAKE) ir-maps
-	$(MAKE) own-checks
+	  --out $(BUILD_DIR)/signoff/fps-shift || status=1; \
+	$(MAKE) ir-maps || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) --record \
+	  --out $(BUILD_DIR)/signoff/fps_eco1-func || status=1; \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -D workload=shift --only power,ir \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fps_eco1-shift || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
 
 .PHONY: signoff
 

@@ -64,6 +64,7 @@ def check_run(report, kind, cycles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json")
+    parser.add_argument("--design", help="another design description, such as a patched copy's")
     parser.add_argument("--replace", action="append", default=[],
                         help="a source that stands in for the RTL file of the same name")
     parser.add_argument("--netlist", help="simulate this netlist with the kit's cell models")
@@ -81,7 +82,7 @@ def main():
     # Gather the sources of each run
     try:
         if arguments.rtl:
-            files = simulation.rtl_files()
+            files = simulation.rtl_files(arguments.design)
             for path in map(Path, arguments.replace):
                 matches = [index for index, source in enumerate(files) if source.name == path.name]
                 if len(matches) != 1 or not path.is_file():

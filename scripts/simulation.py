@@ -54,9 +54,9 @@ def cell_models(platform, work):
     return files
 
 
-def rtl_files():
+def rtl_files(description=None):
     """The design's sources in compile order, with the project's cell and macro models."""
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(Path(description or ROOT / "design.json").read_text())
     return [ROOT / name for name in design["files"]] + sorted(MODELS.glob("*.sv"))
 
 
