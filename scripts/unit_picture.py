@@ -44,6 +44,9 @@ FILLER_MASTER = re.compile(r"FILLER|DECAP")
 
 
 # Read cell sizes from LEF
+SPARE_CELL = re.compile(r"^(spare_\d+_\d+)_")
+
+
 def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -245,6 +248,7 @@ def main():
             print(f"unit_picture: {unit} has no colour of its own, drawn in #{colour:06x}")
         picture.layer(unit, colour)
     picture.layer("sram", 0xFFFFFF, frame=INK, width=2)
+    picture.layer("spare", INK)
     picture.layer("grid", GRID_COLOUR, dither=2, width=0)
     picture.layer("pin", INK)
     picture.layer("die", 0xFFFFFF, frame=INK, dither=1)
@@ -263,6 +267,7 @@ def main():
     # Draw every cell in its unit's colour
     srams = []
     cells = []
+    islands = {}
     for name, master, x, y in design["components"]:
         if FILLER_MASTER.search(master) or master not in sizes:
             continue
@@ -270,6 +275,11 @@ def main():
         x, y = x / dbu, y / dbu
         if SRAM_MASTER.search(master):
             srams.append((name.split(".", 1)[0], x, y, x + width, y + height))
+            continue
+        island = SPARE_CELL.match(name)
+        if island:
+            x1, y1, x2, y2 = islands.get(island.group(1), (x, y, x + width, y + height))
+            islands[island.group(1)] = (min(x1, x), min(y1, y), max(x2, x + width), max(y2, y + height))
             continue
         unit = units.get(name, "unnamed")
         picture.box(unit, x, y, x + width, y + height)
@@ -282,6 +292,10 @@ def main():
     for unit, x1, y1, x2, y2 in srams:
         picture.box("sram", x1, y1, x2, y2)
         picture.text(unit.replace("u_bank", ""), (x1 + x2) / 2, (y1 + y2) / 2, align="centre")
+
+    # Mark each spare island, two pixels taller than its row so that it shows
+    for x1, y1, x2, y2 in islands.values():
+        picture.box("spare", x1, y1 - 2 * scale, x2, y2 + 2 * scale)
 
     # Draw the M8 and M9 straps as thin lines
     half = 0.75 * scale
@@ -367,7 +381,7 @@ def main():
 
     # Write the legend
     x = die.right + right * scale
-    step = min(die.height() / (len(found) + 2), 1.45 * font * scale)
+    step = min(die.height() / (len(found) + 3), 1.45 * font * scale)
     swatch = 0.75 * step
     y = die.top - step / 2
     for unit in found:
@@ -377,6 +391,10 @@ def main():
     picture.box("sram", x, y - swatch / 2, x + swatch, y + swatch / 2)
     picture.text("SRAM, bank", x + swatch + 0.6 * font * scale, y)
     y -= step
+    if islands:
+        picture.box("spare", x, y - 2 * scale, x + swatch, y + 2 * scale)
+        picture.text("Spare island", x + swatch + 0.6 * font * scale, y)
+        y -= step
     picture.box("grid", x, y - scale, x + swatch, y + scale)
     picture.box("grid", x + swatch / 2 - scale, y - swatch / 2, x + swatch / 2 + scale, y + swatch / 2)
     picture.text("M8, M9 straps", x + swatch + 0.6 * font * scale, y)
