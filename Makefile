@@ -130,15 +130,17 @@ check-parasitics: $(HANDOFF)/fps_scan_chains.json
 check-scan-file: $(HANDOFF)/fps_scan_chains.json
 	python3 scripts/scan_shift.py --netlist $(HANDOFF)/fps.v --chains $< --platform $(PLATFORM_DIR) \
 	  --work $(VIEWS_CHECKS)/scan_shift --simulate "$(SIMULATE_HOOK)"
+check-pins: $(HANDOFF)/fps_scan_chains.json
+	python3 scripts/compare_pins.py --lef $(HANDOFF)/fps.lef --reference signoff/pins_release_1_0.txt
 check-views:
-	$(MAKE) -k check-abstract check-models check-netlist check-parasitics check-scan-file
+	$(MAKE) -k check-abstract check-models check-netlist check-parasitics check-scan-file check-pins
 
 # The same checks on spoiled copies of the views, each of which must fail
 check-views-bad: $(HANDOFF)/fps_scan_chains.json
 	HANDOFF=$(HANDOFF) WORK=$(BUILD_DIR)/checks/views_bad LAYOUT_COMMAND="$(LAYOUT)" SIMULATE_COMMAND="$(SIMULATE_HOOK)" \
 	  EQUIVALENCE_COMMAND="$(EQUIVALENCE)" SOURCES="$(RTL_SOURCES)" bash tests/cases/views_bad/run.sh
 
-.PHONY: check-abstract check-models check-netlist check-parasitics check-scan-file check-views check-views-bad
+.PHONY: check-abstract check-models check-netlist check-parasitics check-scan-file check-pins check-views check-views-bad
 
 # Bump feed points for the IR-drop check
 power-sources: $(BUILD_DIR)/final/fps.def
@@ -293,12 +295,17 @@ eco-function: $(ECO_SOURCE)/design.json
 
 .PHONY: eco eco-trial eco-handoff eco-own-checks eco-function
 
-# Whole sign-off: the base and ECO 1, each through every stage to GDS and its hand-off views, the command on both
-# power workloads, and the project's own checks; the drop analysis of the base
+# Whole sign-off: the base and ECO 1, each through every stage to GDS and its hand-off views, then the command on
+# both power workloads and the project's own checks of each, the two layouts side by side; the drop analysis of
+# the base
 # The command's verdict is OPEN while misses stand in signoff/pending, which exits 0. Every step runs even when an
-# earlier one fails, and the target fails if any did.
-SIGNOFF_JOBS ?= 4
-signoff: final handoff
+# earlier one fails, and the target fails if any did. Two runs of the command side by side fit in memory at three
+# jobs each.
+SIGNOFF_JOBS ?= 3
+signoff: final handoff eco-handoff
+	$(MAKE) -k -j 2 signoff-base signoff-eco
+
+signoff-base:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record \
 	  --out $(BUILD_DIR)/signoff/fps-func || status=1; \
@@ -306,7 +313,10 @@ signoff: final handoff
 	  --out $(BUILD_DIR)/signoff/fps-shift || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-handoff || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
 	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) --record \
 	  --out $(BUILD_DIR)/signoff/fps_eco1-func || status=1; \
 	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -D workload=shift --only power,ir \
@@ -314,6 +324,6 @@ signoff: final handoff
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco
 
 include model/model.mk

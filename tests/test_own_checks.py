@@ -105,3 +105,12 @@ def test_scan_shift_finds_swapped_flops_in_the_handoff_chain_file(tmp_path):
         assert found[f"{kind} chain outputs"] == "PASS"
         assert found[f"{kind} chain order"] == "FAIL"
     assert any("chain 5 position 0 (chain5_stage1)" in line for line in lines)
+
+
+def test_compare_pins_finds_a_moved_and_a_renamed_pin():
+    case = CASES / "pins_bad"
+    status, lines = run_check("compare_pins.py", "--lef", case / "moved.lef", "--reference", case / "reference.lef")
+    found = verdicts(lines)
+    assert status == 1
+    assert found == {"pin names": "FAIL", "pin shapes": "FAIL"}
+    assert any("ren_stall: shapes" in line for line in lines)
