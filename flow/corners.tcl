@@ -26,11 +26,30 @@ foreach {corner tag} {slow SS fast FF} {
 }
 read_liberty $lib_dir/fakeregfile_32x46.lib
 
-# Read a mode's constraints and give it a scene at each corner
-proc add_mode {mode} {
+# Give each mode a scene at each corner
+# A scene made after the parasitics were read or estimated has none until they are read or estimated again.
+proc add_scenes {modes} {
   global corner_libraries
-  read_sdc -mode $mode constraints/$mode.sdc
-  foreach corner [dict keys $corner_libraries] {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+  set scenes [lmap scene [get_scenes] {get_name $scene}]
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner [dict keys $corner_libraries] {
+      if {"${mode}_$corner" ni $scenes} {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+      }
+    }
+  }
+  set_scene [get_name [lindex [get_scenes] 0]]
+}
+
+# Read the modes' constraints, shift's first
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are
+# read, from the arrivals in every scene then loaded. So all scenes and their parasitics come first, and shift is
+# read before func and capture, since in shift clk reaches only the phase counter. Read before its scenes existed,
+# shift counted its scan budgets from the clock edge; read after func, it counted those of scan_phase from a
+# register that clk does not reach in shift.
+proc read_modes {modes} {
+  foreach mode [concat [lsearch -all -inline $modes shift] [lsearch -all -inline -not $modes shift]] {
+    read_sdc -mode $mode constraints/$mode.sdc
   }
 }

@@ -6,7 +6,16 @@ set reports $build/cts
 file mkdir $reports
 source flow/corners.tcl
 read_db $build/detail_place/fps.odb
-add_mode func
+
+# Time the placed design at both corners in the session's first mode
+# Naming func once the tree stands drops these constraints but keeps the scenes. Read on top of them instead, each
+# output held for a moment a maximum counted from the tree and a minimum counted from the clock edge, and the timer
+# warned that its minimum lay above its maximum.
+foreach corner [dict keys $corner_libraries] {
+  define_scene func_$corner -liberty [dict get $corner_libraries $corner]
+}
+read_sdc constraints/func.sdc
+
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -224,12 +233,13 @@ if {[llength $open_inputs] > 0} {
   error "cts: [llength $open_inputs] open inputs, first [lrange $open_inputs 0 9]"
 }
 
-# Read the constraints again so that port budgets count from the tree's mean arrival
-# Shift and capture join here, on the same tree, so that paths between the stagger groups are repaired too.
+# Read the constraints afresh so that port budgets count from the tree's mean arrival
+# Shift and capture join here, on the same tree, so that paths between the stagger groups are repaired too. Their
+# scenes have no wires until they are estimated, so the estimate comes before the constraints pick the register.
 set ::clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
-add_mode shift
-add_mode capture
+add_scenes {func shift capture}
+estimate_parasitics -placement
+read_modes {func shift capture}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports/skew_before_repair.rpt

@@ -40,24 +40,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $final/fps.v
 
-# Time each mode on the tree
-set ::clock_tree_built 1
-foreach mode {func shift capture} {
-  add_mode $mode
-}
-set_propagated_clock [all_clocks]
-
-# Extract the routed wires, then read each mode's constraints again
+# Extract the routed wires, then time each mode on the tree
 # The port budgets count from the mean clock arrival, whose reference pin the constraints pick as they are read.
 # Read before the parasitics, they pick it on estimated clock wires, and the port slacks then differ from
-# sign-off's by tens of ps. The output loads that the constraints set are timed only once the SPEF is read after
-# them, so it is read again.
+# sign-off's by tens of ps. The SPEF reaches only the scenes that stand when it is read, and the output loads that
+# the constraints set are timed only once the SPEF is read after them, so it is read again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/fps.spef
+set ::clock_tree_built 1
+add_scenes {func shift capture}
 read_spef $final/fps.spef
-foreach mode {func shift capture} {
-  read_sdc -mode $mode constraints/$mode.sdc
-}
+read_modes {func shift capture}
 set_propagated_clock [all_clocks]
 read_spef $final/fps.spef
 

@@ -27,7 +27,8 @@ if {$view_corner ne "typical"} {
   rename set_driving_cell ::driving_cell_ignored
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  add_mode func
+  add_scenes func
+  read_modes func
   rename set_driving_cell {}
   rename ::driving_cell_ignored set_driving_cell
   set_propagated_clock [all_clocks]

@@ -10,7 +10,8 @@ set final $build/final
 source flow/corners.tcl
 read_db $final/fps.odb
 set ::clock_tree_built 1
-add_mode $mode
+add_scenes $mode
+read_modes $mode
 set_propagated_clock [all_clocks]
 read_spef $final/fps.spef
 read_sdc -mode $mode constraints/$mode.sdc

@@ -7,9 +7,8 @@ file mkdir $reports
 source flow/corners.tcl
 read_db $build/cts/fps.odb
 set ::clock_tree_built 1
-foreach mode {func shift capture} {
-  add_mode $mode
-}
+add_scenes {func shift capture}
+read_modes {func shift capture}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
