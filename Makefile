@@ -41,10 +41,11 @@ final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/scan_case.tcl flo
 handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(MODE_SDC_FILES)
 
 # Renew a stage's stamp only when the content of its inputs changed
+# Each make writes its own scratch file, since the base's and the ECO's sign-off chains can check one stamp at once.
 $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 
 # Synthesis
 synth: $(BUILD_DIR)/synth/fps.v
