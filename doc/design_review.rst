@@ -323,3 +323,68 @@ while ``scan_en`` was high. The findings below are the faults it showed.
      - Low
      - The specification names the gates and their latches
      - None (documentation)
+
+Review of ECO 1 and the spare islands
+-------------------------------------
+
+ECO 1 changes the definition of the stall-cycle counter (register 0x19) on
+the routed layout, in metal only, on spare cells that release 1.2 adds to
+the base. Its plan was read for faults before the islands' contents were
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The released bench prints register 0x19 and never checks it, so a
+       wrong stall count, before or after the change, passes every run
+     - High
+     - The patched bench checks 0x19 exactly against its own count in
+       every snapshot of the random and workload runs
+     - Run 013: the patched bench fails on release 1.1's RTL on 0x19 alone
+       and passes on the patched RTL and on the ECO's netlist
+   * - E2
+     - The four ``ren_valid`` pins lie along the north edge over 110 um and
+       the counters' stall flop in the south-west, so the new path crosses
+       the die. Mapped into that flop, it becomes a port register, held to
+       the 45% input budget and to the clock check's bar on port registers,
+       and the wires decide which spare cells the islands must hold
+     - High
+     - A trial mapping at SS chose the combinational mapping with
+       repeaters (+192 ps, its clock 20 ps from the port registers' mean
+       against 58.8 ps), and each island holds two buffers for such wires
+     - ``make eco-trial`` (run 013), then the ECO's sign-off timing and
+       port-skew items
+   * - E3
+     - A stall counted when ``ren_valid`` is high one cycle before or after
+       the stall cycle passes tests that hold ``ren_valid`` steady across
+       a stall
+     - Medium
+     - Directed tests raise ``ren_valid`` only in the cycle in which the
+       stall falls, only in the cycle before it rises, only in a stall's
+       first cycle, and in the middle of a stall
+     - ``test=directed`` of the patched bench (run 013)
+   * - E4
+     - An incremental detailed route on the routed base also reroutes
+       neighbours of the changed nets and the clock trunks, which a
+       metal-only change must not move without a count
+     - Medium
+     - The ECO stage compares every net's routing with the base's, lists
+       the changed nets and stops above 100; the sign-off configuration
+       holds ``nets_rerouted`` to 100 and keeps the clock tree
+     - Run 013: the stage's list of rerouted nets and the ``frozen`` check
+   * - E5
+     - A spare flop with its clock pin tied is an unclocked register to the
+       timer, which the flow's constraint check and the sign-off command's
+       constraint audit both reject
+     - Medium
+     - The islands hold no flop; a later change that needs state is an
+       all-layer ECO
+     - Run 013: the first placement with a flop in each island stopped on
+       32 unclocked register pins

@@ -160,6 +160,54 @@ the east edge beside the LSU wakeup pins (4% more routed wire for 7 ps of
 the flow's setup, and banks 4 to 7 then ended 22 to 25 um from their
 SRAMs).
 
+Spare cells
+-----------
+
+Spare cells let a late functional change be made on the routed layout in
+the metal and via masks alone. They stand in 32 islands, placed by
+``flow/spares.tcl`` after the power grid and before global placement as
+fixed cells, so that the placer and the router work round them.
+
+Each island holds 15 cells in one row, 5.18 um long. The types are those
+that synthesis uses most, in the forms that a change needs: two
+``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``,
+``AOI22x1``, ``OAI21x1``, ``OAI22x1`` and ``XOR2x1``, a ``BUFx2`` and a
+``BUFx4``, and a ``TIELOx1`` and ``TIEHIx1``. Every input is tied to the
+island's ``TIELOx1`` and every output is left open. The ``TIEHIx1`` gives a
+change a constant one. The gates are in LVT, because a metal-only change
+can't later swap a cell to a faster flavour, and the changes that spares
+serve cross long distances on the slow corner. The ties are RVT, as the
+design's own. The cells and their tie nets are kept from timing repair,
+which would otherwise take the unloaded cells for dead logic.
+
+The islands hold no flop. A spare flop with its clock pin tied is an
+unclocked register to the timer, and the flow's constraint check stopped on
+32 of them at the first placement with a flop in each island (run 013). A
+change that needs state is made as an all-layer ECO.
+
+The islands stand on a grid of eight columns 25.0 um apart and four rows
+33.3 um apart, one island at the centre of each cell of the grid. Every
+point of the core then lies within sqrt(12.5^2 + 16.7^2) = 20.8 um of an
+island's centre, against the 25 um that a change may need to reach. The
+columns fall 12 to 13 um from the bump columns, so no island meets a 16 um
+bump pad, and 6 um or more from each SRAM pair, outside the keep-outs.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Islands
+     - 32 (8 columns x 4 rows), pitch 25.0 x 33.3 um
+   * - Cells
+     - 480 (15 an island), 44.8 um2, 0.34% of the cell area
+   * - Names
+     - ``spare_COLUMN_ROW_TYPE``, with ``_0`` or ``_1`` where an island
+       has two of a type; tie nets ``spare_COLUMN_ROW_low``
+   * - Farthest cell from an island centre
+     - 20.9 um on the first placement with islands (placed-figures check,
+       limit 25 um)
+
 Pins
 ----
 

@@ -136,3 +136,20 @@ inverted, and for each chain whether ``scan_out`` gives it inverted.
 
 Flop names are instance names of the hand-off netlist ``fps.v``, without
 the escape of the Verilog identifier.
+
+Spare cells
+-----------
+
+The block holds 480 spare cells in 32 islands, named
+``spare_COLUMN_ROW_TYPE`` (the floorplan, section Spare cells, gives the
+contents). None of them is a flop, so none is in a scan chain, and the chain
+file is the same as without them. Their inputs are tied low by the island's
+``TIELOx1`` and their outputs are open, so they hold no fault that a scan
+pattern can observe until a change uses them. Test them as logic once an
+ECO has wired them in.
+
+ECO 1 uses eight of them: ``spare_2_3_nor2_0``, ``spare_4_3_nor2_0``,
+``spare_2_2_buf4``, ``spare_1_1_buf4``, ``spare_3_2_buf4``,
+``spare_2_1_buf4``, ``spare_1_0_inv_0`` and ``spare_1_0_aoi21``. They feed
+the stall event flop ``u_counters.stalled_q``, which is in a chain, so
+capture observes them through it; the chain file is unchanged by the ECO.
