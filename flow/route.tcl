@@ -32,7 +32,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 5
+
+# Repair hold with 8 ps to spare on the global routes
+# Detailed routing and extraction took up to 2 ps of hold from the paths repaired here, and with 5 ps the final
+# layout kept 3.8 ps at FF on scan paths in dispatch (run 015); with 8 ps it kept 7.2 ps.
+repair_timing -hold -hold_margin 8
 
 # Legalize the repairs and route them
 global_route -start_incremental
