@@ -69,9 +69,16 @@ $(BUILD_DIR)/detail_place/fps.def: $(STAMPS)/detail_place.sha
 # Clock trees, then routing, each with its timing repair
 cts: $(BUILD_DIR)/cts/fps.odb
 route: $(BUILD_DIR)/route/fps.odb
+# A layout routed by another stage, such as an ECO's, is taken as it stands (ROUTED=1, which reaches every make
+# below this one, where -o would not)
+ifdef ROUTED
+$(BUILD_DIR)/route/fps.odb:
+	test -s $@
+else
 $(BUILD_DIR)/cts/fps.odb $(BUILD_DIR)/route/fps.odb: $(BUILD_DIR)/%/fps.odb: $(STAMPS)/%.sha
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl 2>&1 | tee $(@D)/$*.log
+endif
 
 # Final DEF, netlist and constraints, the merged GDS and a picture
 PLATFORM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -280,13 +287,14 @@ eco-trial: $(BUILD_DIR)/final/fps.def
 	    TRIAL_VARIANT=$$variant $(LAYOUT) eco/eco1_trial.tcl 2>&1 | tee $(ECO_DIR)/trial/$$variant.log; \
 	done
 
-ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/route/fps.odb
+# The ECO's layout through the base's final, hand-off and check targets, its routed database taken as it stands
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) ROUTED=1
 eco: $(ECO_DIR)/route/fps.odb
 	$(ECO_MAKE) final
 eco-handoff: eco
-	$(ECO_MAKE) -o $(ECO_DIR)/final/fps.def handoff
+	$(ECO_MAKE) handoff
 eco-own-checks: eco-handoff
-	$(ECO_MAKE) -o $(ECO_DIR)/final/fps.def -k scan-shift reset-x figures check-views RTL_SOURCES="$(ECO_RTL)" \
+	$(ECO_MAKE) -k scan-shift reset-x figures check-views RTL_SOURCES="$(ECO_RTL)" \
 	  DESIGN_JSON=$(ECO_SOURCE)/design.json SCAN_CHAINS=$(SCAN_CHAINS)
 
 # Function checks of the sign-off command on the patched copy
