@@ -7,9 +7,40 @@ in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
 and the test ports to the west. Release 1.0 is signed off (run 010);
 release 1.1 (run 012) passes every sign-off check but two goals of its own,
-functional power and routed wire below release 1.0's. The README gives the
-targets and results, and the power and drop figures on this page come from
-run 012.
+functional power and routed wire below release 1.0's. Release 1.2, with
+spare cells and ECO 1, is a candidate (run 016) that still fails the
+electrical check on five slew pins. The README gives the targets and
+results; the power and drop figures on this page come from run 012 unless
+they name another run.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1's design with 32 islands of spare cells in the
+layout, and ECO 1 made on them in metal only. The layout that you take is
+the ECO's (``build/eco1/`` after ``make signoff``, hand-off views in
+``build/eco1/handoff/``). For the integrator:
+
+* Register 0x19, the stall-cycle counter, counts a core cycle only when
+  ``ren_stall`` is high and some ``ren_valid`` bit is high in the same
+  cycle. Release 1.1 counted every cycle with ``ren_stall`` high, also the
+  cycles after a core reset until the configuration was valid and every
+  cycle in which rename offered nothing. Software that reads 0x19 as lost
+  dispatch cycles needs no change; software that derived the configuration
+  wait from it must not.
+* ``ren_valid`` now also reaches the counters' stall event register in the
+  south-west, so its setup arcs in the timing models grew. At the smallest
+  input slew, in the slow model, ``ren_valid[0]`` to ``ren_valid[3]`` rose
+  from -100.8, -66.4, -61.0 and -48.6 ps to +24.2, +73.2, +131.7 and
+  +163.1 ps, and in the fast model from -74.9, -64.1, -61.6 and -54.7 ps to
+  -8.4, +8.9, +39.8 and +55.6 ps; their hold arcs fell by 3 to 9 ps. The
+  port budget of 45% is unchanged, and the block meets it (run 016).
+  Every other arc moved by 4.7 ps at most. Re-read the release 1.2 models.
+* Pins, outline, layers, bumps and straps are unchanged. The abstract's 615
+  pins have the same names, directions, layers and rectangles as release
+  1.0's (``make check-pins``, run 016).
+* The spare cells and the change are described in ``eco/eco1.rst`` and in
+  the test guide; none of them is a flop, so the chains are unchanged.
 
 Changes in release 1.1
 ----------------------

@@ -139,3 +139,43 @@ placement.
      - 0
      - 96,622
      - 13,024
+   * - `013 <013_spares_and_eco1.rst>`_
+     - 2745cc9 (release 1.1 RTL), islands of 1a8e4a6
+     - sign-off slack, clocks, electrical, structure; ECO 1's frozen, equiv and rtl
+     - +25.6
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 98,835
+     - (flow)
+   * - `014 <014_port_budgets_in_the_flow.rst>`_
+     - (release 1.1's databases)
+     - constraint reading in the flow's sessions
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `015 <015_release_candidate.rst>`_
+     - cc9984c
+     - hand-off views of base and ECO; stopped in sign-off
+     - +28.5 (flow)
+     - 0
+     - +3.8 (FF, flow)
+     - 0
+     - 0 (router)
+     - (flow)
+     - (flow)
+   * - `016 <016_release_1_2_candidate.rst>`_
+     - 0a0b188 (release 1.2 candidate)
+     - sign-off of base and ECO 1, SIGNOFF FAIL (electrical) in both
+     - +32.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - (flow)
+     - 13,204
