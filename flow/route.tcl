@@ -26,11 +26,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair setup and hold on the global routes, in every mode at both corners
+# Repair slew and load, then setup and hold, on the global routes, in every mode at both corners
+# Placement was the last stage to repair slew. Two root clock gates' enable nets from the phase counter then
+# reached 377 and 332 ps at SS in sign-off, against 320, once timing repair no longer sized that path (run 016).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 
 # Repair hold with 8 ps to spare on the global routes
