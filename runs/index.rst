@@ -179,3 +179,13 @@ placement.
      - 0
      - (flow)
      - 13,204
+   * - `017 <017_slew_repair_on_global_routes.rst>`_
+     - 6e0bb2e (route stage on run 016's tree)
+     - sign-off slack and electrical
+     - +29.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router)
+     - (flow)
+     - (flow)
