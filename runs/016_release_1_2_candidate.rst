@@ -98,8 +98,8 @@ ps at SS and 67 to 110 ps at FF, and their hold arcs fell by 3 to 9 ps
 (``scripts/port_arcs.py`` on the two sets of hand-off models); every other
 arc moved by 4.7 ps at most.
 
-Scan shift and own checks
--------------------------
+Scan shift, drop analysis and own checks
+----------------------------------------
 
 The scan-shift workload passed power and IR on both layouts: 25.60 mW for
 the base and 25.61 mW for ECO 1, with 0.57% (VDD) and 0.61% (VSS) of drop
@@ -114,5 +114,10 @@ Every own check passed on ECO 1's layout::
   views: abstract 4, models 2, netlist against the patched RTL (equivalent), parasitics 9,
     scan file 12, pins against release 1.0's 2 (615 pins, same names, layers and rectangles)
 
-The base's drop maps and own checks were still running when this record
-was written, and their results are not recorded here.
+The same own checks passed on the base's layout (scan shift 12, reset
+from X 10, placed figures 18, abstract 4, models 2, netlist equivalent to
+the RTL, parasitics 9, pins 2). The project's drop analysis of the base
+gave 1.29% (VDD) and 1.57% (VSS) in ``func`` and 0.57% and 0.61% in
+``shift``; at the least favourable bump offset 1.81% and 2.17% in ``func``
+(release 1.1: 2.11%) and 0.81% and 0.90% in ``shift``. The whole run took
+11,436 s and exited 2, from the two electrical failures alone.
