@@ -190,7 +190,9 @@ The islands stand on a grid of eight columns 25.0 um apart and four rows
 point of the core then lies within sqrt(12.5^2 + 16.7^2) = 20.8 um of an
 island's centre, against the 25 um that a change may need to reach. The
 columns fall 12 to 13 um from the bump columns, so no island meets a 16 um
-bump pad, and 6 um or more from each SRAM pair, outside the keep-outs.
+bump pad, and no island row crosses the SRAM band, so every island stays
+outside the SRAM keep-outs. The stage places an island only where it
+meets neither, searching the rows nearby, and stops if it finds no room.
 
 .. list-table:: Spare cells
    :header-rows: 1

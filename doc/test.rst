@@ -152,4 +152,5 @@ ECO 1 uses eight of them: ``spare_2_3_nor2_0``, ``spare_4_3_nor2_0``,
 ``spare_2_2_buf4``, ``spare_1_1_buf4``, ``spare_3_2_buf4``,
 ``spare_2_1_buf4``, ``spare_1_0_inv_0`` and ``spare_1_0_aoi21``. They feed
 the stall event flop ``u_counters.stalled_q``, which is in a chain, so
-capture observes them through it; the chain file is unchanged by the ECO.
+capture observes them through it. ECO 1 changes no scan connection, so its
+chains are the base's.

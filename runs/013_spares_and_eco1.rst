@@ -64,6 +64,10 @@ doing so::
   eco1: 0 violations after routing
   PASS  rerouted nets: 8 new and 22 rerouted of 100,089 nets, 0 removed
 
+``scripts/route_changes.py`` was first seen to fail on two unrelated
+layouts (release 1.0's and 1.1's final DEFs: 98,000 nets routed anew, bound
+100). Its supply-net item has not been seen to fail.
+
 To hold those ten, a second try set ``dont_touch`` on every net but the 20
 before routing; the router moved the same ten (the lists are equal). The
 router has no setting that holds a net's wires short of making them special
