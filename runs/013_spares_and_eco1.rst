@@ -66,7 +66,9 @@ doing so::
 
 ``scripts/route_changes.py`` was first seen to fail on two unrelated
 layouts (release 1.0's and 1.1's final DEFs: 98,000 nets routed anew, bound
-100). Its supply-net item has not been seen to fail.
+100). Its supply-net item was first seen to fail later, on
+``tests/cases/route_changes_bad`` (a stripe of ``VDD`` made shorter), where
+the supply net also counts toward the bound of rerouted nets.
 
 To hold those ten, a second try set ``dont_touch`` on every net but the 20
 before routing; the router moved the same ten (the lists are equal). The

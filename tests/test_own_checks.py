@@ -114,3 +114,18 @@ def test_compare_pins_finds_a_moved_and_a_renamed_pin():
     assert status == 1
     assert found == {"pin names": "FAIL", "pin shapes": "FAIL"}
     assert any("ren_stall: shapes" in line for line in lines)
+
+
+def test_route_changes_counts_rerouted_nets_and_finds_a_supply_net(tmp_path):
+    case = CASES / "route_changes_bad"
+    found = {}
+    for bound in (2, 3):
+        out = tmp_path / f"changes_{bound}.txt"
+        status, lines = run_check("route_changes.py", "--base", case / "base.def", "--changed", case / "changed.def",
+                                  "--max-nets", bound, "--out", out)
+        assert status == 1
+        found[bound] = verdicts(lines)
+        assert out.read_text().split("\n")[:-1] == ["added NETS added", "rerouted NETS moved",
+                                                     "rerouted SPECIALNETS VDD"]
+    assert found[2] == {"rerouted nets": "FAIL", "supply nets": "FAIL"}
+    assert found[3] == {"rerouted nets": "PASS", "supply nets": "FAIL"}
