@@ -348,8 +348,8 @@ fixed.
      - The patched bench checks 0x19 exactly against its own count in
        every snapshot of the random and workload runs
      - Run 013: the patched bench fails on release 1.1's RTL on 0x19 alone
-       and passes on the patched RTL; run 016: it passes on the ECO's
-       netlists (gatesim 24 of 24)
+       and passes on the patched RTL; runs 016 and 018: it passes on the
+       ECO's netlists (gatesim 24 of 24)
    * - E2
      - The four ``ren_valid`` pins lie along the north edge over 110 um and
        the counters' stall flop in the south-west, so the new path crosses
@@ -379,8 +379,9 @@ fixed.
      - The ECO stage compares every net's routing with the base's, lists
        the changed nets and stops above 100; the sign-off configuration
        holds ``nets_rerouted`` to 100 and keeps the clock tree
-     - Runs 013 and 016: the stage's list of rerouted nets (30, then 21)
-       and the ``frozen`` check (run 016: every item passed)
+     - Runs 013, 016 and 018: the stage's list of rerouted nets (30, 21,
+       then 23) and the ``frozen`` check (runs 016 and 018: every item
+       passed)
    * - E5
      - A spare flop with its clock pin tied is an unclocked register to the
        timer, which the flow's constraint check and the sign-off command's

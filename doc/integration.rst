@@ -7,11 +7,11 @@ in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
 and the test ports to the west. Release 1.0 is signed off (run 010);
 release 1.1 (run 012) passes every sign-off check but two goals of its own,
-functional power and routed wire below release 1.0's. Release 1.2, with
-spare cells and ECO 1, is a candidate (run 016) that still fails the
-electrical check on five slew pins. The README gives the targets and
-results; the power and drop figures on this page come from run 012 unless
-they name another run.
+functional power and routed wire below release 1.0's. Release 1.2 adds spare
+cells and ECO 1: ECO 1's configuration is signed off (SIGNOFF PASS, run
+018), and its base passes every check with four goals of its own open. The
+README gives the targets and results; the power and drop figures on this
+page come from run 012 unless they name another run.
 
 Changes in release 1.2
 ----------------------
@@ -31,14 +31,16 @@ the ECO's (``build/eco1/`` after ``make signoff``, hand-off views in
 * ``ren_valid`` now also reaches the counters' stall event register in the
   south-west, so its setup arcs in the timing models grew. At the smallest
   input slew, in the slow model, ``ren_valid[0]`` to ``ren_valid[3]`` rose
-  from -100.8, -66.4, -61.0 and -48.6 ps to +24.2, +73.2, +131.7 and
-  +163.1 ps, and in the fast model from -74.9, -64.1, -61.6 and -54.7 ps to
-  -8.4, +8.9, +39.8 and +55.6 ps; their hold arcs fell by 3 to 9 ps. The
-  port budget of 45% is unchanged, and the block meets it (run 016).
-  Every other arc moved by 4.7 ps at most. Re-read the release 1.2 models.
+  from -102.2, -67.6, -64.7 and -58.0 ps to +20.5, +67.8, +153.8 and
+  +166.2 ps, and in the fast model from -75.6, -64.2, -63.1 and -58.3 ps to
+  -10.7, +5.9, +51.4 and +59.7 ps; their hold arcs fell by 3 to 23 ps
+  (``scripts/port_arcs.py`` on the base's and the ECO's hand-off models of
+  run 018). The port budget of 45% is unchanged, and the block meets it
+  (run 018). Every other arc moved by 3.1 ps at most. Re-read the release
+  1.2 models.
 * Pins, outline, layers, bumps and straps are unchanged. The abstract's 615
   pins have the same names, directions, layers and rectangles as release
-  1.0's (``make check-pins``, run 016).
+  1.0's (``make check-pins``, run 018).
 * The spare cells and the change are described in ``eco/eco1.rst`` and in
   the test guide; none of them is a flop, so the chains are unchanged.
 

@@ -118,15 +118,17 @@ changed, and stops above 100.
 Result
 ------
 
-On the release 1.2 candidate (run 016) ECO 1 added, removed, resized and
-moved no cell, and routed 21 nets again: the 8 new nets, the 12 whose pins
-changed (four ``ren_valid`` nets after their buffers, the stall flop's old
-input and seven island ties), and one neighbour that the router moved while
-it cleared the new wires' spacing. Setting ``dont_touch`` on every other
-net held none of the neighbours on run 013's base, where the router moved
-ten. The clock tree, base layers, pins, outline and the M8 and M9 mesh are
-unchanged. Against its base the ECO's worst setup in ``func`` at SS moved
-from +32.4 to +32.3 ps and in ``capture`` from +809.4 to +808.6 ps, hold at
-SS in ``capture`` from +23.1 to +22.6 ps, and hold at FF stayed at +6.9 ps.
-The ``ren_valid`` setup arcs of the timing models rose by 125 to 212 ps at
-SS.
+In release 1.2 (run 018) ECO 1 added, removed, resized and moved no cell,
+and routed 23 nets again: the 8 new nets, the 12 whose pins changed (four
+``ren_valid`` nets after their buffers, the stall flop's old input and
+seven island ties), and three neighbours that the router moved while it
+cleared the new wires' spacing (on the release 1.2 candidate of run 016 it
+moved one). Setting ``dont_touch`` on every other net held none of the
+neighbours on run 013's base, where the router moved ten. The clock tree,
+base layers, pins, outline and the M8 and M9 mesh are unchanged, and the
+configuration ended in SIGNOFF PASS. Against its base the ECO's worst setup
+in ``func`` at SS moved from +29.9 to +28.9 ps, on the same input paths,
+whose budget's reference register moved 1.0 ps later; ``capture`` moved
+from +773.2 to +773.5 ps, hold at SS in ``capture`` from +22.2 to +22.6 ps,
+and hold at FF stayed at +7.0 ps. The ``ren_valid`` setup arcs of the
+timing models rose by 123 to 224 ps at SS.

@@ -189,3 +189,23 @@ placement.
      - 0 (router)
      - (flow)
      - (flow)
+   * - `018 <018_release_1_2.rst>`_
+     - 21562b6 (release 1.2)
+     - sign-off of base and ECO 1 from a clean checkout
+     - +29.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - (flow)
+     - (see record)
+   * - `019 <019_scan_enable_tree.rst>`_
+     - f31f22b (branch, scan_en tree)
+     - sign-off slack and electrical
+     - +32.3
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 (router)
+     - (flow)
+     - (flow)

@@ -5,35 +5,35 @@ fps-func,bench_promote_latency_max,3
 fps-func,bench_promote_per_kcycle,4000
 fps-func,bench_workload_end_ns,3305
 fps-func,bench_workload_start_ns,481
-fps-func,cell_area_um2,13204.5
+fps-func,cell_area_um2,13188.2
 fps-func,core_area_um2,26685.3
 fps-func,die_area_um2,28144.5
 fps-func,excepted_endpoints,12520
 fps-func,exceptions,21
-fps-func,hold_slack_ns,0.006936
+fps-func,hold_slack_ns,0.006954
 fps-func,max_delays_ns,1.176
 fps-func,period_ns,1.176
-fps-func,power_mw,66.323
-fps-func,setup_slack_ns,0.032418
+fps-func,power_mw,66.2283
+fps-func,setup_slack_ns,0.029889
 fps-func,synth_cells,85406
 fps-func,timed_endpoints,67944
-fps-func,wire_length_um,832720
+fps-func,wire_length_um,833606
 fps_eco1-func,bench_dispatch_per_kcycle,4000
 fps_eco1-func,bench_issue_per_kcycle,4000
 fps_eco1-func,bench_promote_latency_max,3
 fps_eco1-func,bench_promote_per_kcycle,4000
 fps_eco1-func,bench_workload_end_ns,3305
 fps_eco1-func,bench_workload_start_ns,481
-fps_eco1-func,cell_area_um2,13204.5
+fps_eco1-func,cell_area_um2,13188.2
 fps_eco1-func,core_area_um2,26685.3
 fps_eco1-func,die_area_um2,28144.5
 fps_eco1-func,excepted_endpoints,12521
 fps_eco1-func,exceptions,21
-fps_eco1-func,hold_slack_ns,0.006936
+fps_eco1-func,hold_slack_ns,0.006951
 fps_eco1-func,max_delays_ns,1.176
 fps_eco1-func,period_ns,1.176
-fps_eco1-func,power_mw,66.345
-fps_eco1-func,setup_slack_ns,0.032282
+fps_eco1-func,power_mw,66.2501
+fps_eco1-func,setup_slack_ns,0.028855
 fps_eco1-func,synth_cells,83797
 fps_eco1-func,timed_endpoints,67944
-fps_eco1-func,wire_length_um,833101
+fps_eco1-func,wire_length_um,833989
