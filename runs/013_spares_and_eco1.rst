@@ -1,5 +1,5 @@
 013: spare islands, ECO 1's trial mapping and its first layout
-=============================================================
+==============================================================
 
 Release 1.2 adds spare-cell islands to the base layout and makes ECO 1
 (register 0x19 counts a stall cycle only while rename offers an op) on them

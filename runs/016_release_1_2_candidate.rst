@@ -46,22 +46,22 @@ Base, before and after
 
 Run 012 is release 1.1. Timing is the sign-off command's, ps.
 
-==============================  ===========  ===========
-Figure                          Run 012      Run 016
-==============================  ===========  ===========
-Spare islands, cells, area      none         32, 480, 44.8 um2
-Farthest cell from an island    (none)       20.9 um
-Placed wire (um)                713,495      724,842
-Routed wire (um)                823,991      832,720
-Cell area (um2)                 13,024       13,204
-Functional power (mW)           66.10        66.32
-Setup func / shift / capture SS +24.3 / +347.0 / +793.3  +32.4 / +326.2 / +809.4
-TNS in every mode (ns)          0            0
-Hold at FF, every mode          +7.0         +6.9
-Global-route overflow           0            0
-IR func VDD / VSS (%)           1.28 / 1.37  1.29 / 1.56
-DRC judged markers              0            0 (48,298 in unjudged stock rules)
-==============================  ===========  ===========
+===============================  =======================  ==================================
+Figure                           Run 012                  Run 016
+===============================  =======================  ==================================
+Spare islands, cells, area       none                     32, 480, 44.8 um2
+Farthest cell from an island     (none)                   20.9 um
+Placed wire (um)                 713,495                  724,842
+Routed wire (um)                 823,991                  832,720
+Cell area (um2)                  13,024                   13,204
+Functional power (mW)            66.10                    66.32
+Setup func / shift / capture SS  +24.3 / +347.0 / +793.3  +32.4 / +326.2 / +809.4
+TNS in every mode (ns)           0                        0
+Hold at FF, every mode           +7.0                     +6.9
+Global-route overflow            0                        0
+IR func VDD / VSS (%)            1.28 / 1.37              1.29 / 1.56
+DRC judged markers               0                        0 (48,298 in unjudged stock rules)
+===============================  =======================  ==================================
 
 Setup in ``shift`` moved 20.8 ps, more than the target's 3 ps. The path is
 ``scan_phase[1]``'s output from the phase counter, which release 1.1 had
@@ -73,19 +73,19 @@ lists the goal with that cause. Hold at FF and setup in ``func`` and
 ECO 1 against its base
 ----------------------
 
-==============================  ===========  ===========
-Figure                          Base         ECO 1
-==============================  ===========  ===========
-Cells added, removed, resized   -            0, 0, 0
-Cells moved                     -            0
-Nets rerouted                   -            21 (8 new, 13 rerouted)
-Setup func / shift / capture SS +32.4 / +326.2 / +809.4  +32.3 / +326.2 / +808.6
-Hold at FF, every mode          +6.9         +6.9
-Hold capture SS                 +23.1        +22.6
-Functional power (mW)           66.32        66.35
-Routed wire (um)                832,720      833,101
-IR func VDD / VSS (%)           1.29 / 1.56  1.29 / 1.57
-==============================  ===========  ===========
+===============================  =======================  =======================
+Figure                           Base                     ECO 1
+===============================  =======================  =======================
+Cells added, removed, resized    -                        0, 0, 0
+Cells moved                      -                        0
+Nets rerouted                    -                        21 (8 new, 13 rerouted)
+Setup func / shift / capture SS  +32.4 / +326.2 / +809.4  +32.3 / +326.2 / +808.6
+Hold at FF, every mode           +6.9                     +6.9
+Hold capture SS                  +23.1                    +22.6
+Functional power (mW)            66.32                    66.35
+Routed wire (um)                 832,720                  833,101
+IR func VDD / VSS (%)            1.29 / 1.56              1.29 / 1.57
+===============================  =======================  =======================
 
 The router moved one neighbour beyond the 20 nets whose pins changed
 (``_024416_``). The frozen check passed every item (ports, clock tree, base
