@@ -136,3 +136,7 @@ The project's drop analysis of the base gave 1.29% (VDD) and 1.57% (VSS)
 in ``func`` and 0.57% and 0.61% in ``shift``; at the least favourable bump
 offset 1.81% and 2.16% in ``func`` (release 1.1: 2.11%) and 0.80% and
 0.90% in ``shift``. ``make signoff`` exited 0 after 12,045 s.
+
+The flow's own final timing read ``capture`` at SS as +752.4 ps, 20.8 ps
+worse than sign-off. After the records were committed (67b9a4d),
+``.ci/run`` in a clean clone with an empty ``HOME`` exited 0 after 701 s.

@@ -20,11 +20,16 @@ one by location, with the loads halved along the longer side until each
 group is small enough: 512 BUFx4f over at most 24 scan enables each, 64
 BUFx8, 8 BUFx12f and one BUFx12f that the port buffer drives. The 17 loads
 that read scan_en's inverse (clock-gate enable logic among them) get an
-INVx2 for each four near by. The first try left the new cells free, and
-the setup repair of ``func``, where scan_en is constant and the tree
-untimed, took 2,908 buffers out and resized the top buffer down to a
-BUFx4 (174 ps); the tree's nets and then its cells are now held from later
-repair once the slew repair has checked it.
+INVx2 for each four near by. It took three tries. The first left the new
+cells free and gave the 17 inverse loads one inverter: the setup repair of
+``func``, where scan_en is constant and the tree untimed, took 2,908
+buffers out at detailed placement (against none in run 018) and reshaped
+the tree. The second held the tree's nets: the repair then sized the top
+buffer down to a BUFx4 (174 ps at the tree stage), and the worst
+``capture`` path ran through the single inverse inverter, placed at the
+centre of loads spread over the die. The third, the one measured here,
+gives the inverse loads an inverter for each four and holds the tree's
+nets and, once the slew repair has checked it, its cells.
 
 The stages up to scan stitching were taken from run 018's build, and the
 detailed placement, clock tree, route and final stages of the branch were
