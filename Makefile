@@ -11,6 +11,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR ?= build
 export NUM_THREADS ?= 4
 export SDC = constraints/func.sdc
+# Core clock period in ps, which every mode's constraints read: 1176 for the 850 MHz part, 1052 for the 950 MHz grade
+export CORE_PERIOD_PS ?= 1176
 
 RTL_SOURCES ?= rtl/fps_pkg.sv $(filter-out rtl/fps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = constraints/func.sdc constraints/ports.sdc
@@ -40,11 +42,13 @@ final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/scan_case.tcl flo
   flow/threshold_mix.tcl $(MODE_SDC_FILES)
 handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(MODE_SDC_FILES)
 
-# Renew a stage's stamp only when the content of its inputs changed
+# Renew a stage's stamp only when the content of its inputs or the build's settings changed
 # Each make writes its own scratch file, since the base's and the ECO's sign-off chains can check one stamp at once.
+# The settings are the core period and the flow's FPS_* variables, which a speed grade sets.
 $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) | sha256sum > $$new; \
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo CORE_PERIOD_PS=$(CORE_PERIOD_PS); env | grep '^FPS_' | sort; } \
+	  | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 
 # Synthesis
@@ -157,13 +161,15 @@ power-sources: $(BUILD_DIR)/final/fps.def
 # Drop of each supply by layer, drop maps, the drop at the least favourable bump offset, and power by group
 # Reads the instance power of the two sign-off power runs that make signoff writes.
 IR_DIR = $(BUILD_DIR)/ir
+SIGNOFF_NAME ?= fps
+POWER_FILES ?= signoff/power_
 IR_ANALYSIS = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_THREADS) scripts/ir_layers.tcl
 ir-maps: $(BUILD_DIR)/final/fps.def
 	@mkdir -p $(IR_DIR)
 	python3 scripts/power_sources.py --def $< --out $(IR_DIR)/offset_sources.toml --least-favourable
 	set -e; for workload in func shift; do \
-	  macro_mw=$$(sed -n 's/^macro_mw.fakeregfile_32x46 = //p' signoff/power_$$workload.toml); \
-	  run=$(BUILD_DIR)/signoff/fps-$$workload; \
+	  macro_mw=$$(sed -n 's/^macro_mw.fakeregfile_32x46 = //p' $(POWER_FILES)$$workload.toml); \
+	  run=$(BUILD_DIR)/signoff/$(SIGNOFF_NAME)-$$workload; \
 	  for net in VDD VSS; do \
 	    IR_DB=$$run/layout/final.odb IR_POWER=$$run/power/instances.tsv IR_NET=$$net IR_MACRO_MW=$$macro_mw \
 	      IR_OUT=$(IR_DIR)/$$workload $(IR_ANALYSIS) 2>&1 | tee $(IR_DIR)/$$workload.$$net.log; \
@@ -176,9 +182,9 @@ ir-maps: $(BUILD_DIR)/final/fps.def
 	done
 	grep -H "Percentage drop" $(IR_DIR)/*.log
 	for workload in func shift; do \
-	  python3 scripts/group_power.py --power $(BUILD_DIR)/signoff/fps-$$workload/power/instances.tsv \
+	  python3 scripts/group_power.py --power $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)-$$workload/power/instances.tsv \
 	    --chains $(HANDOFF)/fps_scan_chains.json --workload $$workload \
-	    --macro-mw $$(sed -n 's/^macro_mw.fakeregfile_32x46 = //p' signoff/power_$$workload.toml) || exit 1; \
+	    --macro-mw $$(sed -n 's/^macro_mw.fakeregfile_32x46 = //p' $(POWER_FILES)$$workload.toml) || exit 1; \
 	done 2>&1 | tee $(IR_DIR)/group_power.txt
 
 .PHONY: ir-maps
@@ -236,9 +242,11 @@ reset-x: $(CHECKS_DIR)/fps.v
 	python3 scripts/reset_x.py --rtl --design $(DESIGN_JSON) --netlist $< --platform $(PLATFORM_DIR) \
 	  --work $(CHECKS_DIR)/reset_x --simulate "$(SIMULATE_HOOK)"
 
+FIGURES_LIMITS ?= signoff/fps.limits.toml
+FIGURES_OPTIONS ?=
 figures: $(CHECK_DEF)
 	python3 scripts/placed_figures.py --platform $(PLATFORM_DIR) --def $< --chains $(SCAN_CHAINS) \
-	  --limits signoff/fps.limits.toml
+	  --limits $(FIGURES_LIMITS) $(FIGURES_OPTIONS)
 
 # Run them all, so that one failure does not hide another
 own-checks:
@@ -304,15 +312,69 @@ eco-function: $(ECO_SOURCE)/design.json
 
 .PHONY: eco eco-trial eco-handoff eco-own-checks eco-function
 
-# Whole sign-off: the base and ECO 1, each through every stage to GDS and its hand-off views, then the command on
-# both power workloads and the project's own checks of each, the two layouts side by side; the drop analysis of
-# the base
+# The 950 MHz grade: ECO 1's patched sources, with a design description and bench runs at the grade's period, built
+# on every layer under its own folder by the same flow and constraints, with the core period and the grade's flow
+# settings passed as variables. The placed-figures check reports its placed cells without the part's bar.
+GRADE_DIR = $(BUILD_DIR)/grade950
+GRADE_SOURCE = $(GRADE_DIR)/source
+GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
+GRADE_PERIOD_PS = 1052
+GRADE_CONFIG = signoff/fps950.toml
+GRADE_SETTINGS =
+GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
+  DESIGN_JSON=$(GRADE_SOURCE)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_NAME=fps950 POWER_FILES=signoff/power950_ \
+  FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar $(GRADE_SETTINGS)
+
+$(GRADE_SOURCE)/design.json: $(ECO_SOURCE)/design.json scripts/grade_source.py
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_DIR)
+	cp -r $(ECO_SOURCE) $(GRADE_SOURCE)
+	python3 scripts/grade_source.py --source $(ECO_SOURCE) --copy $(GRADE_SOURCE) --period-ns 1.052
+grade-source: $(GRADE_SOURCE)/design.json
+grade-place: grade-source
+	$(GRADE_MAKE) place
+grade: grade-source
+	$(GRADE_MAKE) final
+grade-handoff: grade-source
+	$(GRADE_MAKE) handoff
+grade-mode-timing: grade-source
+	$(GRADE_MAKE) mode-timing
+grade-own-checks: grade-handoff
+	$(GRADE_MAKE) own-checks
+grade-equivalence grade-early grade-check-place: grade-%: grade-source
+	$(GRADE_MAKE) $*
+grade-function: grade-source
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD_DIR) -D grade=$(GRADE_DIR) --only $(SIGNOFF_FUNCTION) \
+	  --out $(BUILD_DIR)/signoff-grade950-function
+
+.PHONY: grade-source grade-place grade grade-handoff grade-mode-timing grade-own-checks grade-equivalence grade-early \
+  grade-check-place grade-function
+
+# Whole sign-off: the three layouts (the base, ECO 1 and the grade) each through every stage to GDS and its hand-off
+# views, the base's and ECO 1's chain beside the grade's; then the two layouts that ship, ECO 1 and the grade, side
+# by side: the command on both power workloads and the project's own checks of each, and the grade's drop analysis.
+# The base's final DEF is compared with the digest of release 1.2's, and the base is signed off as well only when
+# they differ, after the other two, since a third chain beside them does not fit in memory (run 016).
 # The command's verdict is OPEN while misses stand in signoff/pending, which exits 0. Every step runs even when an
 # earlier one fails, and the target fails if any did. Two runs of the command side by side fit in memory at three
 # jobs each.
 SIGNOFF_JOBS ?= 3
-signoff: final handoff eco-handoff
-	$(MAKE) -k -j 2 signoff-base signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) -k -j 2 layouts-850 grade-handoff || status=1; \
+	$(MAKE) -k -j 2 signoff-eco signoff-grade || status=1; \
+	$(MAKE) base-digest || $(MAKE) signoff-base || status=1; \
+	exit $$status
+
+layouts-850:
+	$(MAKE) final handoff eco-handoff
+
+# The base's and ECO 1's final DEFs against release 1.2's digests (signoff/release_1_2.sha256, written by
+# make release-digests from a build of release 1.2's commit)
+base-digest:
+	sha256sum -c signoff/release_1_2.sha256
+release-digests:
+	sha256sum $(BUILD_DIR)/final/fps.def $(ECO_DIR)/final/fps.def | sed 's|$(BUILD_DIR)/|build/|' > signoff/release_1_2.sha256
 
 signoff-base:
 	status=0; \
@@ -333,6 +395,16 @@ signoff-eco:
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-base signoff-eco
+signoff-grade:
+	status=0; \
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD_DIR) -D grade=$(GRADE_DIR) -j $(SIGNOFF_JOBS) --record \
+	  --out $(GRADE_DIR)/signoff/fps950-func || status=1; \
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD_DIR) -D grade=$(GRADE_DIR) -D workload=shift --only power,ir \
+	  -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff/fps950-shift || status=1; \
+	$(GRADE_MAKE) ir-maps || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff layouts-850 base-digest release-digests signoff-base signoff-eco signoff-grade
 
 include model/model.mk

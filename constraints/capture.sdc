@@ -20,8 +20,9 @@ functional_budgets clk $clk_period clk $clk_period
 port_budget clk $clk_period in 0.50 [get_ports {scan_en scan_in*}]
 port_budget clk $clk_period out 0.50 [get_ports {scan_out* scan_phase*}]
 
-# Asynchronous resets, bounded by the functional core period
-set reset_bound 1176
+# Asynchronous resets, bounded by the functional core period: 1176 ps in the 850 MHz part, or the grade's
+# CORE_PERIOD_PS
+set reset_bound [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1176}]
 set_input_delay -clock clk 0 [get_ports {rst_n reg_rst_n}]
 # Both resets are asynchronous at the port and enter only through their synchronizers, so they are bounded to
 # one core period instead of timed against a clock edge.

@@ -1,7 +1,9 @@
 # Functional mode
 
 # Core clock
-set clk_period 1176
+# The 850 MHz part runs at 1176 ps. A speed grade sets CORE_PERIOD_PS in the environment (the 950 MHz grade: 1052),
+# and every bound below that equals one core period follows it.
+set clk_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1176}]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Register port clock

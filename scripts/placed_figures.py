@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or final DEF")
     parser.add_argument("--chains", required=True, help="chain and stagger-group definitions, for the root gates")
     parser.add_argument("--limits", required=True, help="the locked limits, for the cell ceiling")
+    parser.add_argument("--cells-without-bar", action="store_true",
+                        help="report the placed cells against the planned figure without judging them (a speed grade)")
     arguments = parser.parse_args()
 
     report = Report()
@@ -248,9 +250,15 @@ def main():
     macros = sum(is_block(masters, item) for item in components)
     taps = sum(is_tap(masters, item) for item in components)
     placed = len(cells) + macros
-    faults = [] if placed <= ceiling else [f"{placed:,} cells, above the ceiling of {ceiling:,}"]
-    report.item("placed cells", faults, f"{placed:,} ({len(cells):,} cells and {macros} SRAMs) besides {taps:,} taps, "
-                f"ceiling {ceiling:,}")
+    counted = f"{placed:,} ({len(cells):,} cells and {macros} SRAMs) besides {taps:,} taps"
+    if arguments.cells_without_bar:
+        # A speed grade synthesizes at a shorter period and repairs more setup and hold than the planned figure
+        # foresaw; the specification's rule on cells is the sign-off command's, with buffers and ties aside.
+        say(f"FIGURE placed cells: {counted}, {placed / ceiling:.1%} of the planned {ceiling:,}; not judged here "
+            f"(--cells-without-bar), the sign-off command's cells check judges the specification's rule")
+    else:
+        faults = [] if placed <= ceiling else [f"{placed:,} cells, above the ceiling of {ceiling:,}"]
+        report.item("placed cells", faults, f"{counted}, ceiling {ceiling:,}")
     return report.close()
 
 

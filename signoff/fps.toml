@@ -14,19 +14,22 @@ synth = "$build/synth/fps.v"
 def = "$build/final/fps.def"
 gds = "$build/final/fps.gds"
 
-# Modes
+# Modes: the project's constraints with the 850 MHz core period, 1176 ps
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # Goals of release 1.1: functional power and routed wire below release 1.0's (run 010: 65.92 mW, 810,441 um)
 

@@ -17,19 +17,22 @@ synth = "$eco/synth/fps.v"
 def = "$eco/final/fps.def"
 gds = "$eco/final/fps.gds"
 
-# Modes
+# Modes: the project's constraints with the 850 MHz core period, 1176 ps
 
 [[mode]]
 name = "func"
 sdc = ["$eco/source/constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["$eco/source/constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "capture"
 sdc = ["$eco/source/constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # Metal-only change on the routed base
 

@@ -69,6 +69,21 @@ def test_placed_figures_finds_crowding_skew_and_slvt():
     }
 
 
+def test_placed_figures_bars_placed_cells_unless_told_not_to(tmp_path):
+    # A planned figure of ten cells: the 850 MHz part's bar fails, and a speed grade's run reports the figure only
+    case = CASES / "figures_bad"
+    limits = tmp_path / "limits.toml"
+    limits.write_text("cells = 10\n")
+    common = ("--platform", PLATFORM, "--def", case / "placed.def", "--chains", case / "scan_chains.json",
+              "--limits", limits)
+    status, lines = run_check("placed_figures.py", *common)
+    assert status == 1
+    assert verdicts(lines)["placed cells"] == "FAIL"
+    status, lines = run_check("placed_figures.py", *common, "--cells-without-bar")
+    assert "placed cells" not in verdicts(lines)
+    assert any(line.startswith("FIGURE placed cells: ") and "not judged here" in line for line in lines)
+
+
 def test_placed_figures_finds_a_bank_away_from_its_sram():
     case = CASES / "banks_bad"
     status, lines = run_check("placed_figures.py", "--platform", PLATFORM, "--def", case / "placed.def",
