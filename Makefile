@@ -35,8 +35,8 @@ place_inputs = $(BUILD_DIR)/spares/fps.odb flow/place.tcl flow/regions.tcl scrip
 scan_stitch_inputs = $(BUILD_DIR)/place/fps.odb flow/scan_stitch.tcl flow/libraries.tcl
 detail_place_inputs = $(BUILD_DIR)/scan_stitch/fps.odb flow/detail_place.tcl flow/constraints.tcl flow/libraries.tcl \
   flow/threshold_mix.tcl $(SDC_FILES)
-cts_inputs = $(BUILD_DIR)/detail_place/fps.def flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/threshold_mix.tcl \
-  $(MODE_SDC_FILES)
+cts_inputs = $(BUILD_DIR)/detail_place/fps.def flow/cts.tcl flow/input_skew.tcl flow/corners.tcl flow/clock_report.tcl \
+  flow/threshold_mix.tcl $(MODE_SDC_FILES)
 route_inputs = $(BUILD_DIR)/cts/fps.odb flow/route.tcl flow/corners.tcl $(MODE_SDC_FILES)
 final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/scan_case.tcl flow/corners.tcl flow/clock_report.tcl \
   flow/threshold_mix.tcl $(MODE_SDC_FILES)
@@ -213,12 +213,13 @@ pytest:
 
 # Continuous integration: the model and script tests first, then the sign-off command's function checks on the
 # base and on ECO 1's patched copy, beside the layout flow through placement and the three checks of the placed
-# design
+# design, and the 950 MHz grade's synthesis and flow through placement with its early check and equivalence proof
 # The early check's constraint audit is the longest step (13 minutes of a 20-minute run one after the other), so
 # it starts as soon as placement ends, while the benches and mutants still run.
-CI_JOBS ?= 4
+CI_JOBS ?= 6
 ci: pytest
-	$(MAKE) -j $(CI_JOBS) --output-sync=target function eco-function check-place equivalence early
+	$(MAKE) -j $(CI_JOBS) --output-sync=target function eco-function check-place equivalence early \
+	  grade-equivalence grade-early
 
 .PHONY: function pytest ci cts route final handoff power-sources
 
@@ -315,12 +316,14 @@ eco-function: $(ECO_SOURCE)/design.json
 # The 950 MHz grade: ECO 1's patched sources, with a design description and bench runs at the grade's period, built
 # on every layer under its own folder by the same flow and constraints, with the core period and the grade's flow
 # settings passed as variables. The placed-figures check reports its placed cells without the part's bar.
+# Settings: two buffers in front of the clock pins of the registers whose paths from the LSU wakeup and writeback
+# inputs have less than 10 ps once the tree stands (flow/input_skew.tcl; runs/021 and 022).
 GRADE_DIR = $(BUILD_DIR)/grade950
 GRADE_SOURCE = $(GRADE_DIR)/source
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
 GRADE_PERIOD_PS = 1052
 GRADE_CONFIG = signoff/fps950.toml
-GRADE_SETTINGS =
+GRADE_SETTINGS = FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DESIGN_JSON=$(GRADE_SOURCE)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_NAME=fps950 POWER_FILES=signoff/power950_ \
   FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar $(GRADE_SETTINGS)
@@ -341,7 +344,7 @@ grade-mode-timing: grade-source
 	$(GRADE_MAKE) mode-timing
 grade-own-checks: grade-handoff
 	$(GRADE_MAKE) own-checks
-grade-equivalence grade-early grade-check-place: grade-%: grade-source
+grade-equivalence grade-early grade-check-place: grade-%: grade-place
 	$(GRADE_MAKE) $*
 grade-function: grade-source
 	signoff run $(GRADE_CONFIG) -D build=$(BUILD_DIR) -D grade=$(GRADE_DIR) --only $(SIGNOFF_FUNCTION) \
@@ -366,15 +369,18 @@ signoff:
 	$(MAKE) base-digest || $(MAKE) signoff-base || status=1; \
 	exit $$status
 
-layouts-850:
+# ECO 1's patched copy is made first, since the grade's copy is taken from it while the part's chain runs
+layouts-850: $(ECO_SOURCE)/design.json
 	$(MAKE) final handoff eco-handoff
 
 # The base's and ECO 1's final DEFs against release 1.2's digests (signoff/release_1_2.sha256, written by
-# make release-digests from a build of release 1.2's commit)
+# make release-digests RELEASE_RUN=N in a build of release 1.2's commit)
 base-digest:
-	sha256sum -c signoff/release_1_2.sha256
+	cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/signoff/release_1_2.sha256
 release-digests:
-	sha256sum $(BUILD_DIR)/final/fps.def $(ECO_DIR)/final/fps.def | sed 's|$(BUILD_DIR)/|build/|' > signoff/release_1_2.sha256
+	{ echo "# Final DEFs of release 1.2 (commit 21562b6) built from a clean checkout in run $(RELEASE_RUN), relative to the"; \
+	  echo "# build folder; written by make release-digests, read by make base-digest"; \
+	  cd $(BUILD_DIR) && sha256sum final/fps.def eco1/final/fps.def; } > signoff/release_1_2.sha256
 
 signoff-base:
 	status=0; \

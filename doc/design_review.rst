@@ -391,3 +391,70 @@ fixed.
        all-layer ECO
      - Run 013: the first placement with a flop in each island stopped on
        32 unclocked register pins
+
+Review of the 950 MHz grade
+---------------------------
+
+The plan of the 950 MHz grade (release 1.3) was read against the
+specification before work on it began. Each case below is written into the
+plan, and each row names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The placed-figures check holds every placed cell (repair, clock,
+       hold and spare cells included) to the planned figure. A grade that
+       synthesizes at a 10.5% shorter period and repairs more setup and
+       hold trips that bar while it meets the specification's rule, which
+       is the sign-off command's cells check with buffers and ties aside
+     - Medium
+     - For the grade the check reports the placed cells against the
+       planned figure without judging them, and says so; the bar stays for
+       the 850 MHz part
+     - ``tests/test_own_checks.py``: the bar fails on a case with a planned
+       figure of ten cells, and the grade's option reports the figure only;
+       the grade's own checks (GRADE_RUN)
+   * - G2
+     - ``capture.sdc`` bounds the asynchronous resets by the literal 1176,
+       the 850 MHz period, which fails the grade's crossing bound of
+       1.052 ns in ``capture``
+     - High
+     - One variable, ``CORE_PERIOD_PS``, sets the ``func`` clock, the
+       crossing bounds and capture's reset bound; each configuration passes
+       it to every mode
+     - The grade's sign-off ``sdc`` and ``constrained`` items in every mode
+       (GRADE_RUN); the 850 MHz part rebuilt to release 1.2's final DEFs
+       with the variable (DIGEST_RUN)
+   * - G3
+     - The LSU wakeup inputs arrive at 65% of the period, so the compare
+       keeps 35%: 368.2 ps at 1,052 ps against 411.6 ps at 1,176 ps. Release
+       1.2's worst path, already largely SLVT, had +29.9 ps, so the grade
+       starts about 13 ps short, and its capture flops are port registers,
+       whose clocks the clock check holds near the mean
+     - High
+     - Synthesis and repair at the grade's period; the LSU paths are
+       classified first in the trial, and each fix is judged on them
+     - Trial (TRIAL_RUN) and the grade's sign-off slack items (GRADE_RUN)
+   * - G4
+     - At the least favourable bump offset the 850 MHz base drops 2.16%
+       at 66.23 mW; the same netlist at 950 MHz gives about 2.36%, so the
+       grade's extra cells and leakage leave about 1 mW before 2.4%
+     - High
+     - The drop analysis at the bump offsets runs on the grade; the grid
+       below the M8 and M9 straps may change, the straps may not
+     - ``make ir-maps`` on the grade (GRADE_RUN)
+   * - G5
+     - Three layouts signed off side by side do not fit in memory: a third
+       chain beside two did not (run 016)
+     - Medium
+     - ``make signoff`` signs off the two layouts that ship, ECO 1 and the
+       grade, side by side, and the base only when its final DEF differs
+       from release 1.2's
+     - The release run's time and peak memory (RELEASE_RUN)

@@ -20,6 +20,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set_thread_count $::env(NUM_THREADS)
+# A speed grade's repair settings
+if {[info exists ::env(FPS_OPT_CONFIG)]} {
+  set_opt_config {*}$::env(FPS_OPT_CONFIG)
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -246,6 +250,15 @@ report_clock_skew > $reports/skew_before_repair.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# A speed grade's useful skew at the registers of late inputs (flow/input_skew.tcl)
+if {[info exists ::env(FPS_INPUT_SKEW)]} {
+  source flow/input_skew.tcl
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 # Repair setup and hold in every mode at both corners
 # In shift, functional paths from one group into the next have only the 1 ns between their edges.

@@ -36,8 +36,9 @@ sdc = ["constraints/capture.sdc"]
 vars = { CORE_PERIOD_PS = "1052" }
 
 # Target of the grade: the functional workload's energy at most 5% above ECO 1's, so that the speed costs
-# little energy per operation. ECO 1's figure: ECO1_ENERGY_NJ (run RUN_ENERGY)
+# little energy per operation. ECO 1's figure is 187.09 nJ (66.25 mW over 2,824 ns; the sign-off command's power
+# check on run 020's rebuild of release 1.2's ECO 1 layout), and 1.05 times it is 196.44 nJ.
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 0.0
+max = 196.44

@@ -1,0 +1,33 @@
+020: release 1.2 rebuilt, and the 850 MHz part with the period variable
+=======================================================================
+
+Two flows from clean clones, side by side on this machine, each with an
+empty build folder and ``make eco NUM_THREADS=4`` (the base through its
+final stage, then ECO 1's patched copy, its synthesis, the change on the
+routed base and ECO 1's final stage):
+
+* commit 21562b6, release 1.2 as released;
+* commit 6f3eb04, which reads the core period from one variable,
+  ``CORE_PERIOD_PS`` (1176 unless set), in ``func.sdc`` and in
+  ``capture.sdc``'s reset bound, hashes the period into every stage stamp,
+  and adds the 950 MHz grade's targets.
+
+Every stage wrote the same files in both. The final DEFs::
+
+  ad255262eb153a0372acbd440fd613a57e05f0f4b26421dd16b2444da4a7a122  final/fps.def
+  9de76e6261006fc9643972b3850b88f35e1073089d765b3583ad885f9114d11a  eco1/final/fps.def
+
+The synthesized netlists and the placed DEFs were equal too (compared
+with ``sha256sum`` while the runs went on). The digests of run 018's own
+files were not recorded, and its build folder is gone with the machine it
+ran on, so these two are taken as release 1.2's reference from here on
+(``signoff/release_1_2.sha256``, written by ``make release-digests
+RELEASE_RUN=020`` in the 21562b6 build). That the rebuild is run 018's
+layout rests on what the two share, not on a digest: ECO 1's list of
+rerouted nets has the same 23 nets as run 018's (8 new, 15 routed again,
+among them the same three neighbours ``_010436_``, ``_049776_`` and
+``_051077_``).
+
+``make base-digest`` passes on the 6f3eb04 build and fails on a build
+folder whose two DEFs were replaced by one-line files (both ``FAILED``,
+exit 2).
