@@ -38,7 +38,7 @@ detail_place_inputs = $(BUILD_DIR)/scan_stitch/fps.odb flow/detail_place.tcl flo
 cts_inputs = $(BUILD_DIR)/detail_place/fps.def flow/cts.tcl flow/input_skew.tcl flow/corners.tcl flow/clock_report.tcl \
   flow/threshold_mix.tcl $(MODE_SDC_FILES)
 route_inputs = $(BUILD_DIR)/cts/fps.odb flow/route.tcl flow/corners.tcl $(MODE_SDC_FILES)
-final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/scan_case.tcl flow/corners.tcl flow/clock_report.tcl \
+final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/vt_eco.tcl flow/scan_case.tcl flow/corners.tcl flow/clock_report.tcl \
   flow/threshold_mix.tcl $(MODE_SDC_FILES)
 handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(MODE_SDC_FILES)
 
@@ -91,6 +91,13 @@ PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 final: $(BUILD_DIR)/final/fps.gds $(BUILD_DIR)/final/layout.png
 $(BUILD_DIR)/final/fps.def: $(STAMPS)/final.sha
 	@mkdir -p $(@D)
+	rm -f $(@D)/vt_swaps.txt
+	if [ -n "$${FPS_VT_ECO:-}" ]; then \
+	  VT_ECO_STEP=pick CORNERS=slow MODE=func $(LAYOUT) flow/vt_eco.tcl 2>&1 | tee $(@D)/vt_eco_pick.log || exit 1; \
+	  for mode in func capture; do \
+	    VT_ECO_STEP=hold CORNERS=fast MODE=$$mode $(LAYOUT) flow/vt_eco.tcl 2>&1 | tee $(@D)/vt_eco_hold_$$mode.log || exit 1; \
+	  done; \
+	fi
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 	$(LAYOUT) flow/scan_case.tcl 2>&1 | tee $(@D)/scan_case.log
 $(BUILD_DIR)/final/fps.gds: $(BUILD_DIR)/final/fps.def scripts/merge_gds.py
@@ -317,13 +324,14 @@ eco-function: $(ECO_SOURCE)/design.json
 # on every layer under its own folder by the same flow and constraints, with the core period and the grade's flow
 # settings passed as variables. The placed-figures check reports its placed cells without the part's bar.
 # Settings: two buffers in front of the clock pins of the registers whose paths from the LSU wakeup and writeback
-# inputs have less than 10 ps once the tree stands (flow/input_skew.tcl; runs/021 and 022).
+# inputs have less than 10 ps once the tree stands (flow/input_skew.tcl), and SLVT twins on the routed layout for
+# the paths under 5 ps at SS, each kept only if hold at FF keeps 5 ps (flow/vt_eco.tcl; runs/021 and 022).
 GRADE_DIR = $(BUILD_DIR)/grade950
 GRADE_SOURCE = $(GRADE_DIR)/source
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
 GRADE_PERIOD_PS = 1052
 GRADE_CONFIG = signoff/fps950.toml
-GRADE_SETTINGS = FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10"
+GRADE_SETTINGS = FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DESIGN_JSON=$(GRADE_SOURCE)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_NAME=fps950 POWER_FILES=signoff/power950_ \
   FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar $(GRADE_SETTINGS)

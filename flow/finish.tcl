@@ -7,6 +7,27 @@ file mkdir $final
 source flow/corners.tcl
 read_db $build/route/fps.odb
 
+# Apply a speed grade's threshold swaps (flow/vt_eco.tcl), each to a twin of the same footprint and pins
+if {[file exists $final/vt_swaps.txt]} {
+  set block [ord::get_db_block]
+  set count 0
+  set file [open $final/vt_swaps.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      error "finish: threshold swap $line does not match the routed layout"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr count
+  }
+  close $file
+  puts "finish: $count threshold swaps applied"
+}
+
 # Check that every port meets only buffers and inverters
 set bare_ports {}
 foreach bterm [[ord::get_db_block] getBTerms] {
