@@ -42,13 +42,17 @@ final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/vt_eco.tcl flow/s
   flow/threshold_mix.tcl $(MODE_SDC_FILES)
 handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(MODE_SDC_FILES)
 
-# Renew a stage's stamp only when the content of its inputs or the build's settings changed
+# Renew a stage's stamp only when the content of its inputs or its settings changed
 # Each make writes its own scratch file, since the base's and the ECO's sign-off chains can check one stamp at once.
-# The settings are the core period and the flow's FPS_* variables, which a speed grade sets.
+# The settings are the core period and the flow's FPS_* variables that the stage reads, which a speed grade sets.
+flow_vars = FPS_INPUT_SKEW FPS_OPT_CONFIG
+final_vars = $(flow_vars) FPS_VT_ECO
+empty =
+space = $(empty) $(empty)
 $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo CORE_PERIOD_PS=$(CORE_PERIOD_PS); env | grep '^FPS_' | sort; } \
-	  | sha256sum > $$new; \
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo CORE_PERIOD_PS=$(CORE_PERIOD_PS); \
+	  env | grep -E '^($(subst $(space),|,$(strip $(or $($*_vars),$(flow_vars)))))=' | sort; } | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 
 # Synthesis
