@@ -2,5 +2,5 @@
 # (random chain data, half of the flops toggle on each shift)
 [power]
 mode = "shift"
-workload = "test=shift_power,seed=9"
+workload = "test=shift_power,seed=9,period_ns=1.052"
 macro_mw.fakeregfile_32x46 = 0.2
