@@ -26,7 +26,7 @@ STAMPS = $(BUILD_DIR)/stamps
 
 # Stage inputs, by content
 synth_inputs = $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl
-floorplan_inputs = $(BUILD_DIR)/synth/fps.v flow/floorplan.tcl flow/libraries.tcl
+floorplan_inputs = $(BUILD_DIR)/synth/fps.v flow/floorplan.tcl flow/libraries.tcl signoff/pins_release_1_0.txt
 scan_swap_inputs = $(BUILD_DIR)/floorplan/fps.odb flow/scan_swap.tcl flow/libraries.tcl
 pdn_inputs = $(BUILD_DIR)/scan_swap/fps.odb flow/pdn.tcl flow/libraries.tcl
 spares_inputs = $(BUILD_DIR)/pdn/fps.odb flow/spares.tcl flow/libraries.tcl
@@ -45,7 +45,7 @@ handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(
 # Renew a stage's stamp only when the content of its inputs or its settings changed
 # Each make writes its own scratch file, since the base's and the ECO's sign-off chains can check one stamp at once.
 # The settings are the core period and the flow's FPS_* variables that the stage reads, which a speed grade sets.
-flow_vars = FPS_INPUT_SKEW FPS_OPT_CONFIG
+flow_vars = FPS_PINS FPS_INPUT_SKEW FPS_OPT_CONFIG
 final_vars = $(flow_vars) FPS_VT_ECO
 empty =
 space = $(empty) $(empty)
@@ -335,7 +335,7 @@ GRADE_SOURCE = $(GRADE_DIR)/source
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
 GRADE_PERIOD_PS = 1052
 GRADE_CONFIG = signoff/fps950.toml
-GRADE_SETTINGS = FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5"
+GRADE_SETTINGS = FPS_PINS=signoff/pins_release_1_0.txt FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DESIGN_JSON=$(GRADE_SOURCE)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_NAME=fps950 POWER_FILES=signoff/power950_ \
   FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar $(GRADE_SETTINGS)

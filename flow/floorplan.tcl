@@ -118,6 +118,39 @@ set_io_pin_constraint -pin_names [get_ports lsu_*] -region right:*
 set_io_pin_constraint -pin_names [get_ports {flush_* reg_* clk rst_n test_mode scan_*}] -region left:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
+# A speed grade keeps release 1.0's pins
+# The pin placer above orders pins by the netlist, so another netlist gets other places. A grade's hand-off
+# abstract must keep every pin's layer and rectangle, so FPS_PINS names the file of release 1.0's pin shapes
+# (signoff/pins_release_1_0.txt) and each signal pin is put back on its shape.
+if {[info exists ::env(FPS_PINS)]} {
+  set block [ord::get_db_block]
+  set moved 0
+  set file [open $::env(FPS_PINS)]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [llength $line] != 8 || [lindex $line 2] ne "SIGNAL"} {
+      continue
+    }
+    lassign $line name direction use layer x1 y1 x2 y2
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: pin $name of $::env(FPS_PINS) is not a port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr moved
+  }
+  close $file
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$moved != $signals} {
+    error "floorplan: $moved pins of $::env(FPS_PINS) placed, for $signals signal ports"
+  }
+  puts "floorplan: $moved signal pins put on release 1.0's shapes"
+}
+
 # Save
 global_connect
 file mkdir $build/floorplan
