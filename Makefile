@@ -45,7 +45,7 @@ handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(
 # Renew a stage's stamp only when the content of its inputs or its settings changed
 # Each make writes its own scratch file, since the base's and the ECO's sign-off chains can check one stamp at once.
 # The settings are the core period and the flow's FPS_* variables that the stage reads, which a speed grade sets.
-flow_vars = FPS_PINS FPS_INPUT_SKEW FPS_OPT_CONFIG
+flow_vars = FPS_PINS FPS_KEEP_REGIONS FPS_INPUT_SKEW FPS_OPT_CONFIG
 final_vars = $(flow_vars) FPS_VT_ECO
 empty =
 space = $(empty) $(empty)
@@ -327,15 +327,17 @@ eco-function: $(ECO_SOURCE)/design.json
 # The 950 MHz grade: ECO 1's patched sources, with a design description and bench runs at the grade's period, built
 # on every layer under its own folder by the same flow and constraints, with the core period and the grade's flow
 # settings passed as variables. The placed-figures check reports its placed cells without the part's bar.
-# Settings: two buffers in front of the clock pins of the registers whose paths from the LSU wakeup and writeback
-# inputs have less than 10 ps once the tree stands (flow/input_skew.tcl), and SLVT twins on the routed layout for
-# the paths under 5 ps at SS, each kept only if hold at FF keeps 5 ps (flow/vt_eco.tcl; runs/021 and 022).
+# Settings: release 1.0's pin shapes (flow/floorplan.tcl); bank 3's region kept through the second global
+# placement, since the grade's timing drew its logic 21.6 um from its SRAM (flow/place.tcl); two buffers in front
+# of the clock pins of the registers whose paths from the LSU wakeup and writeback inputs have less than 10 ps once
+# the tree stands (flow/input_skew.tcl); and SLVT twins on the routed layout for the paths under 5 ps at SS, each
+# kept only if hold at FF keeps 5 ps (flow/vt_eco.tcl). Runs 021 to 023.
 GRADE_DIR = $(BUILD_DIR)/grade950
 GRADE_SOURCE = $(GRADE_DIR)/source
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
 GRADE_PERIOD_PS = 1052
 GRADE_CONFIG = signoff/fps950.toml
-GRADE_SETTINGS = FPS_PINS=signoff/pins_release_1_0.txt FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5"
+GRADE_SETTINGS = FPS_PINS=signoff/pins_release_1_0.txt FPS_KEEP_REGIONS=bank3 FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DESIGN_JSON=$(GRADE_SOURCE)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_NAME=fps950 POWER_FILES=signoff/power950_ \
   FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar $(GRADE_SETTINGS)

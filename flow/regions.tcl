@@ -108,10 +108,15 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # Take the regions off once the cells stand in them
-proc drop_regions {} {
+proc drop_regions {{keep {}}} {
+  set kept {}
   foreach {region group} $::regions {
+    if {[$region getName] in $keep} {
+      lappend kept $region $group
+      continue
+    }
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
-  set ::regions {}
+  set ::regions $kept
 }
