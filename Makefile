@@ -45,7 +45,7 @@ handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(
 # Renew a stage's stamp only when the content of its inputs or its settings changed
 # Each make writes its own scratch file, since the base's and the ECO's sign-off chains can check one stamp at once.
 # The settings are the core period and the flow's FPS_* variables that the stage reads, which a speed grade sets.
-flow_vars = FPS_PINS FPS_KEEP_REGIONS FPS_INPUT_SKEW FPS_OPT_CONFIG
+flow_vars = FPS_PINS FPS_PDN_M5_PITCH FPS_KEEP_REGIONS FPS_INPUT_SKEW FPS_OPT_CONFIG
 final_vars = $(flow_vars) FPS_VT_ECO
 empty =
 space = $(empty) $(empty)
@@ -327,7 +327,9 @@ eco-function: $(ECO_SOURCE)/design.json
 # The 950 MHz grade: ECO 1's patched sources, with a design description and bench runs at the grade's period, built
 # on every layer under its own folder by the same flow and constraints, with the core period and the grade's flow
 # settings passed as variables. The placed-figures check reports its placed cells without the part's bar.
-# Settings: release 1.0's pin shapes (flow/floorplan.tcl); bank 3's region kept through the second global
+# Settings: release 1.0's pin shapes (flow/floorplan.tcl); M5 supply straps at half the pitch, since at the least
+# favourable bump offset the grade dropped 2.45% on VSS, 1.6 mV of it between M5 and the rails (flow/pdn.tcl);
+# bank 3's region kept through the second global
 # placement, since the grade's timing drew its logic 21.6 um from its SRAM (flow/place.tcl); two buffers in front
 # of the clock pins of the registers whose paths from the LSU wakeup and writeback inputs have less than 10 ps once
 # the tree stands (flow/input_skew.tcl); and SLVT twins on the routed layout for the paths under 5 ps at SS, each
@@ -337,7 +339,7 @@ GRADE_SOURCE = $(GRADE_DIR)/source
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
 GRADE_PERIOD_PS = 1052
 GRADE_CONFIG = signoff/fps950.toml
-GRADE_SETTINGS = FPS_PINS=signoff/pins_release_1_0.txt FPS_KEEP_REGIONS=bank3 FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5"
+GRADE_SETTINGS = FPS_PINS=signoff/pins_release_1_0.txt FPS_PDN_M5_PITCH=2.7 FPS_KEEP_REGIONS=bank3 FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DESIGN_JSON=$(GRADE_SOURCE)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_NAME=fps950 POWER_FILES=signoff/power950_ \
   FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar $(GRADE_SETTINGS)
@@ -356,6 +358,8 @@ grade-handoff: grade-source
 	$(GRADE_MAKE) handoff
 grade-mode-timing: grade-source
 	$(GRADE_MAKE) mode-timing
+grade-ir-maps: grade-source
+	$(GRADE_MAKE) ir-maps
 grade-own-checks: grade-handoff
 	$(GRADE_MAKE) own-checks
 grade-equivalence grade-early grade-check-place: grade-%: grade-place
@@ -364,8 +368,8 @@ grade-function: grade-source
 	signoff run $(GRADE_CONFIG) -D build=$(BUILD_DIR) -D grade=$(GRADE_DIR) --only $(SIGNOFF_FUNCTION) \
 	  --out $(BUILD_DIR)/signoff-grade950-function
 
-.PHONY: grade-source grade-place grade grade-handoff grade-mode-timing grade-own-checks grade-equivalence grade-early \
-  grade-check-place grade-function
+.PHONY: grade-source grade-place grade grade-handoff grade-mode-timing grade-ir-maps grade-own-checks grade-equivalence \
+  grade-early grade-check-place grade-function
 
 # Whole sign-off: the three layouts (the base, ECO 1 and the grade) each through every stage to GDS and its hand-off
 # views, the base's and ECO 1's chain beside the grade's; then the two layouts that ship, ECO 1 and the grade, side
@@ -421,7 +425,7 @@ signoff-grade:
 	  --out $(GRADE_DIR)/signoff/fps950-func || status=1; \
 	signoff run $(GRADE_CONFIG) -D build=$(BUILD_DIR) -D grade=$(GRADE_DIR) -D workload=shift --only power,ir \
 	  -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff/fps950-shift || status=1; \
-	$(GRADE_MAKE) ir-maps || status=1; \
+	$(MAKE) grade-ir-maps || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
