@@ -420,7 +420,8 @@ plan, and each row names the run or test that covers it.
        the 850 MHz part
      - ``tests/test_own_checks.py``: the bar fails on a case with a planned
        figure of ten cells, and the grade's option reports the figure only;
-       the grade's own checks (GRADE_RUN)
+       the grade's own checks report 98,895 and 98,492 placed cells without
+       a bar (runs 022 and 023)
    * - G2
      - ``capture.sdc`` bounds the asynchronous resets by the literal 1176,
        the 850 MHz period, which fails the grade's crossing bound of
@@ -430,8 +431,9 @@ plan, and each row names the run or test that covers it.
        crossing bounds and capture's reset bound; each configuration passes
        it to every mode
      - The grade's sign-off ``sdc`` and ``constrained`` items in every mode
-       (GRADE_RUN); the 850 MHz part rebuilt to release 1.2's final DEFs
-       with the variable (DIGEST_RUN)
+       (SDC_RUNS); the 850 MHz part rebuilt to release 1.2's final DEFs
+       with the variable (run 020), and ECO 1 signed off under it (run 020's
+       build)
    * - G3
      - The LSU wakeup inputs arrive at 65% of the period, so the compare
        keeps 35%: 368.2 ps at 1,052 ps against 411.6 ps at 1,176 ps. Release
@@ -441,7 +443,9 @@ plan, and each row names the run or test that covers it.
      - High
      - Synthesis and repair at the grade's period; the LSU paths are
        classified first in the trial, and each fix is judged on them
-     - Trial (TRIAL_RUN) and the grade's sign-off slack items (GRADE_RUN)
+     - Trial (run 021: the LSU and writeback paths are all 246 failing
+       endpoints once the tree stands), the input skew and threshold swaps
+       of run 022, and the grade's sign-off slack items (SLACK_RUNS)
    * - G4
      - At the least favourable bump offset the 850 MHz base drops 2.16%
        at 66.23 mW; the same netlist at 950 MHz gives about 2.36%, so the
@@ -449,7 +453,9 @@ plan, and each row names the run or test that covers it.
      - High
      - The drop analysis at the bump offsets runs on the grade; the grid
        below the M8 and M9 straps may change, the straps may not
-     - ``make ir-maps`` on the grade (GRADE_RUN)
+     - ``make ir-maps`` on the grade: 2.45% on VSS at the least favourable
+       offset in run 022, over the limit, then M5 straps at half the pitch
+       (IR_RUN)
    * - G5
      - Three layouts signed off side by side do not fit in memory: a third
        chain beside two did not (run 016)
@@ -457,4 +463,5 @@ plan, and each row names the run or test that covers it.
      - ``make signoff`` signs off the two layouts that ship, ECO 1 and the
        grade, side by side, and the base only when its final DEF differs
        from release 1.2's
-     - The release run's time and peak memory (RELEASE_RUN)
+     - The release run's time and peak memory, not measured yet: release
+       1.3's run from a clean checkout is still to be made

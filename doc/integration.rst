@@ -13,6 +13,224 @@ cells and ECO 1: ECO 1's configuration is signed off (SIGNOFF PASS, run
 README gives the targets and results; the power and drop figures on this
 page come from run 012 unless they name another run.
 
+The 950 MHz grade (release 1.3)
+-------------------------------
+
+Release 1.3 adds a second part for the processor's top bin: the same
+function as ECO 1 (release 1.2's RTL with ``eco/eco1.patch``), in the same
+outline, pins, bumps, straps, SRAMs, modes and scan, built on every layer at
+a core clock of 1,052 ps (950.6 MHz) in ``func``. The 850 MHz part stays
+as released: its base and ECO 1 rebuild to release 1.2's final DEFs (run
+020, ``make base-digest``), and the core team keeps taking ECO 1's layout
+for the 850 MHz bin.
+
+For the 950 MHz bin, take the grade's layout and views: ``build/grade950/``
+after ``make signoff`` (or ``make grade-handoff``), hand-off views in
+``build/grade950/handoff/``, with the same files as the 850 MHz part's
+(`Views`_). The grade's constraints are the project's own, read with
+``CORE_PERIOD_PS=1052``; its hand-off SDCs carry the grade's period.
+
+* Pins and abstract: the grade's floorplan puts every signal pin on its
+  release 1.0 shape, and the abstract's 615 pins have the same names,
+  directions, layers and rectangles as release 1.0's (``make check-pins``
+  on the grade's abstract, runs 022 and 023).
+* The M8 and M9 straps are the same as the 850 MHz part's. Below them the
+  grade's M5 straps stand at 2.7 um instead of 5.4 um.
+* Scan: the same 16 chains and stagger groups; the grade's chain file is
+  its own, since its netlist is (``build/grade950/handoff/``).
+* Clock: the grade delays the clocks of some 290 registers that capture
+  the LSU wakeup and writeback inputs by two buffers (about 20 to 50 ps at
+  SS). The port budgets still count from the mean clock arrival, and the
+  delayed registers stay within the clock check's bar on port registers.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the specification's shares of the period, so every
+functional interface gets less time at 950 MHz. An input budget is the
+latest arrival after the clock edge (counted from the mean clock arrival
+inside the block) that your logic may take; an output budget is the share
+that your logic may use after the block's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Share
+     - 850 MHz (ps)
+     - 950 MHz (ps)
+     - Earlier by (ps)
+   * - ``ren_valid``, ``ren_uop``
+     - in
+     - 45%
+     - 529.2
+     - 473.4
+     - 55.8
+   * - ``ren_stall``
+     - out
+     - 45%
+     - 529.2
+     - 473.4
+     - 55.8
+   * - ``iss_valid``, ``iss_uop``
+     - out
+     - 40%
+     - 470.4
+     - 420.8
+     - 49.6
+   * - ``wb_valid``, ``wb_tag``
+     - in
+     - 40%
+     - 470.4
+     - 420.8
+     - 49.6
+   * - ``lsu_wake_valid``, ``lsu_wake_tag``, ``lsu_cancel``
+     - in
+     - 65%
+     - 764.4
+     - 683.8
+     - 80.6
+   * - ``lsu_std_valid``, ``lsu_std_tag``, ``lsu_std_age``
+     - out
+     - 65%
+     - 764.4
+     - 683.8
+     - 80.6
+   * - ``flush_valid``, ``flush_age``
+     - in
+     - 50%
+     - 588.0
+     - 526.0
+     - 62.0
+   * - ``reg_*`` (on ``reg_clk``, 5 ns in both)
+     - in and out
+     - 50%
+     - 2,500
+     - 2,500
+     - 0
+
+A neighbour that keeps its 850 MHz arrival breaks the grade: an LSU wakeup
+that arrives at 764 ps leaves the block's compare 288 ps of the 1,052 ps
+cycle, against the 368.2 ps that the grade was closed for. The block itself
+meets every budget of the table at SS (GRADE_SLACK_RUN).
+
+Timing models against ECO 1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a new implementation, so every arc of its models may differ
+from ECO 1's. ``scripts/port_arcs.py`` on ECO 1's and the grade's hand-off
+models (run 023: the grade's layout of commit 395f182 against run 020's
+rebuild of ECO 1), by interface, at the smallest input slew of each
+table (setup arcs: a positive move asks the input to arrive earlier):
+
+.. list-table:: Moves of the grade's input arcs against ECO 1's, in ps
+   :header-rows: 1
+
+   * - Inputs
+     - Pins
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - ``ren_valid``
+     - 4
+     - -145.8 to +53.9
+     - -76.8 to +19.3
+     - -139.9 to -22.2
+     - -46.6 to -7.2
+   * - ``ren_uop``
+     - 220
+     - -46.2 to +233.9
+     - -22.4 to +101.2
+     - -211.2 to +38.8
+     - -90.9 to +19.5
+   * - ``wb_valid``, ``wb_tag``
+     - 32
+     - -85.5 to -20.8
+     - -36.3 to -4.7
+     - -10.6 to +57.1
+     - -10.1 to +27.2
+   * - ``lsu_wake_valid``, ``lsu_wake_tag``, ``lsu_cancel``
+     - 18
+     - -30.4 to +2.7
+     - -20.2 to +8.5
+     - -11.6 to +30.8
+     - -17.8 to +3.1
+   * - ``flush_valid``, ``flush_age``
+     - 10
+     - -81.4 to +205.3
+     - -29.5 to +99.1
+     - -182.7 to +68.3
+     - -87.9 to +26.4
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 31
+     - -37.0 to +0.3
+     - -15.4 to -1.3
+     - -2.1 to +31.8
+     - -0.2 to +12.7
+   * - ``rst_n``, ``reg_rst_n``
+     - 2
+     - +14.6 to +19.1
+     - +2.0 to +6.8
+     - no arc
+     - no arc
+   * - ``scan_in``
+     - 16
+     - -15.8 to +149.4
+     - -10.0 to +92.0
+     - no arc
+     - no arc
+
+The outputs' clock-to-output arcs are not compared by the script. The large
+moves on ``ren_uop``, ``flush_age`` and ``scan_in`` come from where the
+grade's placement and repair put their first registers and buffers, with
+their budgets far from binding: at 1,052 ps a ``ren_uop`` bit still has
+578.6 ps between its budget and the next edge, against a setup arc of at
+most 138 ps in the grade's slow model. The hold arcs of the LSU and writeback inputs rose by up to
+31 ps at SS and 27 ps at FF, since their capture registers are clocked
+later: the block meets hold at FF with the budgets' minimum delay of zero
+from the mean clock arrival, and a top that times the models sees the
+larger hold need at the pins.
+
+Re-read the grade's models; do not reuse ECO 1's for the 950 MHz bin.
+
+Drop at the bump offsets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade draws 75.0 mW in ``func`` (its sign-off power check; 1.68 mW
+per SRAM, the 850 MHz part's 1.5 mW scaled with the access rate) and 25.8
+mW in ``shift``. The project's layer-by-layer drop analysis (``make
+grade-ir-maps``, run 023) gives, against the 2.4% limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump position
+     - ``func`` VDD
+     - ``func`` VSS
+     - ``shift`` VDD
+     - ``shift`` VSS
+   * - As in `Bumps`_
+     - 1.19%
+     - 1.22%
+     - 0.48%
+     - 0.49%
+   * - Least favourable offset, (30, 14) um
+     - 1.89%
+     - 2.23%
+     - 0.67%
+     - 0.83%
+
+The least favourable offset is the one that the analysis picks: the fewest
+pads of one rail over the die (three of each here), then the farthest point
+from them; the grade stays under 2.4% there, so it allows the same bump
+positions as the 850 MHz part. Its grid keeps the M8 and M9 straps and
+halves the M5 pitch: with the 850 MHz part's M5 straps the grade reached
+2.45% on VSS at that offset (run 022), 1.6 mV of it between M5 and the
+rails; with them at 2.7 um that part is 0.45 mV of 15.4 mV, and 14.25 mV
+lies in M9, between the bumps and the straps.
+
 Changes in release 1.2
 ----------------------
 

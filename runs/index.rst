@@ -209,3 +209,43 @@ placement.
      - 0 (router)
      - (flow)
      - (flow)
+   * - `020 <020_release_1_2_digests.rst>`_
+     - 21562b6 and 6f3eb04 (850 MHz part, period variable)
+     - base and ECO 1 final, side by side
+     - (flow; final DEFs equal)
+     -
+     -
+     -
+     - 0 (router)
+     - (as run 018)
+     - (as run 018)
+   * - `021 <021_grade_trial.rst>`_
+     - 6f3eb04 (950 MHz grade, trial)
+     - global routes (stopped by the route stage's bound)
+     - -44.3
+     - -6,246
+     - +8.4
+     - 0
+     -
+     - 97,522 (tree)
+     -
+   * - `022 <022_grade_closure.rst>`_
+     - 391a919 (grade, attempts 1 to 3)
+     - final, own checks, sign-off
+     - +3.2
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (router)
+     - 98,895
+     - 14,148
+   * - `023 <023_grade_candidate.rst>`_
+     - 395f182 (grade candidate)
+     - final, own checks, sign-off
+     - +13.0
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (router)
+     - 98,484
+     - 14,106
