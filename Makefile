@@ -205,8 +205,10 @@ equivalence: $(BUILD_DIR)/detail_place/fps.def
 	SOURCES="$(RTL_SOURCES)" $(EQUIVALENCE) $(EQUIVALENCE_OPTIONS)
 
 # Constraints and taps of the placed design
+EARLY_DEFINES ?=
 early: $(BUILD_DIR)/detail_place/fps.def
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $< --out $(BUILD_DIR)/signoff-early -j $(NUM_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(EARLY_DEFINES) --early $< --out $(BUILD_DIR)/signoff-early \
+	  -j $(NUM_THREADS)
 
 # Floorplan and scan targets of the placed design
 check-place: $(BUILD_DIR)/detail_place/fps.def
@@ -330,21 +332,22 @@ eco-function: $(ECO_SOURCE)/design.json
 # Settings: release 1.0's pin shapes (flow/floorplan.tcl); M5 supply straps at half the pitch, since at the least
 # favourable bump offset the grade dropped 2.45% on VSS, 1.6 mV of it between M5 and the rails (flow/pdn.tcl);
 # bank 3's region kept through the second global
-# placement, since the grade's timing drew its logic 21.6 um from its SRAM (flow/place.tcl); one or two buffers in
-# front of the clock pins of the registers whose paths from the LSU wakeup and writeback inputs have less than 10 ps
-# once the tree stands, the second only while the leaf's latest register stays within 38 ps of the mean clock
-# arrival, since two everywhere put one register 53.1 ps after the port registers' mean, past the clock check's
-# 52.6 ps (flow/input_skew.tcl); and SLVT twins on the routed layout for the paths under 5 ps at SS, each
-# kept only if hold at FF keeps 5 ps (flow/vt_eco.tcl). Runs 021 to 023.
+# placement, since the grade's timing drew its logic 21.6 um from its SRAM (flow/place.tcl); two buffers in front
+# of the clock pins of the registers whose paths from the LSU wakeup and writeback inputs have less than 10 ps once
+# the tree stands (flow/input_skew.tcl); and on the routed layout, SLVT twins for the skew buffers of each leaf whose
+# latest register arrives more than 47 ps after the mean clock arrival (two buffers everywhere put one register
+# 53.1 ps after the port registers' mean in sign-off, past the clock check's 5% of the period, 52.6 ps), then for
+# the paths under 5 ps at SS, each kept only if hold at FF keeps 5 ps (flow/vt_eco.tcl). Runs 021 to 024.
 GRADE_DIR = $(BUILD_DIR)/grade950
 GRADE_SOURCE = $(GRADE_DIR)/source
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
 GRADE_PERIOD_PS = 1052
 GRADE_CONFIG = signoff/fps950.toml
-GRADE_SETTINGS = FPS_PINS=signoff/pins_release_1_0.txt FPS_PDN_M5_PITCH=2.7 FPS_KEEP_REGIONS=bank3 FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10 38" FPS_VT_ECO="5 5"
+GRADE_SETTINGS = FPS_PINS=signoff/pins_release_1_0.txt FPS_PDN_M5_PITCH=2.7 FPS_KEEP_REGIONS=bank3 FPS_INPUT_SKEW="BUFx4f_ASAP7_75t_L 2 10" FPS_VT_ECO="5 5 47"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   DESIGN_JSON=$(GRADE_SOURCE)/design.json SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_NAME=fps950 POWER_FILES=signoff/power950_ \
-  FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar $(GRADE_SETTINGS)
+  FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar EARLY_DEFINES="-D grade=$(GRADE_DIR)" \
+  $(GRADE_SETTINGS)
 
 $(GRADE_SOURCE)/design.json: $(ECO_SOURCE)/design.json scripts/grade_source.py
 	rm -rf $(GRADE_SOURCE)

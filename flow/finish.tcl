@@ -21,7 +21,10 @@ if {[file exists $final/vt_swaps.txt]} {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
       error "finish: threshold swap $line does not match the routed layout"
     }
+    set kept_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $to]
+    $inst setDoNotTouch $kept_touch
     incr count
   }
   close $file

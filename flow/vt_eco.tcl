@@ -1,8 +1,11 @@
 # Threshold swaps on the routed layout, a speed grade's last repair before the final stage
-# FPS_VT_ECO holds SETUP HOLD, margins in ps. Run three times, as VT_ECO_STEP gives:
+# FPS_VT_ECO holds SETUP HOLD and optionally SKEW, in ps. Run three times, as VT_ECO_STEP gives:
 #   pick     (CORNERS=slow) extracts the routed layout and times func at SS, as the sign-off command does, one mode
-#            at one corner; each cell on a path with less than SETUP takes its SLVT twin, worst path first, until
-#            every path has SETUP or no cell is left to swap. Hold buffers and SLVT cells stay.
+#            at one corner. With SKEW, the useful-skew buffers (flow/input_skew.tcl) of each leaf whose latest
+#            register arrives more than SKEW after the mean clock arrival take their SLVT twin first, which shortens
+#            that leaf's delay, since the clock check holds port registers within 5% of the period of their mean.
+#            Then each cell on a path with less than SETUP takes its SLVT twin, worst path first, until every path
+#            has SETUP or no cell is left to swap. Hold buffers, skew buffers and SLVT cells stay.
 #   hold     (CORNERS=fast, MODE func and then capture) times that mode at FF with the swaps, and takes back each
 #            swap on a hold path with less than HOLD.
 # The list of swaps (final/vt_swaps.txt) is applied by the final stage as it reads the routed database. A twin has
@@ -12,7 +15,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set final $build/final
 set step $::env(VT_ECO_STEP)
-lassign $::env(FPS_VT_ECO) setup_margin hold_margin
+lassign $::env(FPS_VT_ECO) setup_margin hold_margin skew_limit
 set swaps_file $final/vt_swaps.txt
 file mkdir $final
 source flow/corners.tcl
@@ -34,7 +37,7 @@ proc time_mode {mode spef} {
 proc twin_of {cell} {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
-  if {[string match hold* $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+  if {[string match hold* $name] || [string match skew_* $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
     return ""
   }
   if {[llength [get_lib_cells -quiet */${stem}SL]] == 0} {
@@ -67,6 +70,62 @@ if {$step eq "pick"} {
   time_mode func $final/vt_eco.spef
   puts [format "vt eco: func at SS before the swaps, worst setup %.2f ps" [worst_slack -max]]
   set swaps {}
+
+  # Shorten the delay of the leaves whose registers arrive too late, measured as the budgets measure it
+  if {$skew_limit ne ""} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^skew_(\d+)_\d+$} [$inst getName] -> leaf]} {
+        dict lappend leaves $leaf [$inst getName]
+      }
+    }
+    for {set round 0} {$round < 2} {incr round} {
+      set found [::clock_arrival::sinks clk]
+      set sinks [dict get $found func_slow]
+      set mean [::clock_arrival::mean $sinks]
+      set times {}
+      dict for {pin time} $sinks {
+        dict set times [get_full_name $pin] $time
+      }
+      set late {}
+      set latest 0.0
+      dict for {leaf names} $leaves {
+        # The registers behind the leaf's last buffer
+        set last [lindex [lsort -dictionary $names] end]
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $last/Y]] -filter "direction == input"] {
+          set name [get_full_name $pin]
+          if {[dict exists $times $name]} {
+            set worst [expr {max($worst, [dict get $times $name] - $mean)}]
+          }
+        }
+        set latest [expr {max($latest, $worst)}]
+        if {$worst > $skew_limit} {
+          lappend late $leaf
+        }
+      }
+      puts [format "vt eco: round %d of the skew, mean clock arrival %.1f ps, latest delayed register %.1f ps after it, %d leaves over %s ps" \
+        $round $mean $latest [llength $late] $skew_limit]
+      set changed 0
+      foreach leaf $late {
+        foreach name [dict get $leaves $leaf] {
+          set cell [get_cells $name]
+          set master [get_property $cell ref_name]
+          if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+            lappend swaps [list $name $master ${stem}SL]
+            set db_inst [[ord::get_db_block] findInst $name]
+            $db_inst setDoNotTouch 0
+            replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+            $db_inst setDoNotTouch 1
+            incr changed
+          }
+        }
+      }
+      if {$changed == 0} {
+        break
+      }
+    }
+  }
   for {set round 0} {$round < 20} {incr round} {
     set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1 \
                 -sort_by_slack]
@@ -113,7 +172,11 @@ if {$step eq "pick"} {
     if {[llength $::cell_of($name)] != 1} {
       error "vt eco: no single cell $name"
     }
+    set db_inst [[ord::get_db_block] findInst $name]
+    set kept_touch [$db_inst isDoNotTouch]
+    $db_inst setDoNotTouch 0
     replace_cell $::cell_of($name) [lindex [get_lib_cells */$to] 0]
+    $db_inst setDoNotTouch $kept_touch
   }
   time_mode $mode $final/vt_eco.spef
   puts [format "vt eco: %s at FF with %d swaps, worst hold %.2f ps" $mode [llength $swaps] [worst_slack -min]]
@@ -125,7 +188,11 @@ if {$step eq "pick"} {
       lassign $swap name from to
       if {$name in $cells && $name ni $undone} {
         lappend undone $name
+        set db_inst [[ord::get_db_block] findInst $name]
+        set kept_touch [$db_inst isDoNotTouch]
+        $db_inst setDoNotTouch 0
         replace_cell $::cell_of($name) [lindex [get_lib_cells */$from] 0]
+        $db_inst setDoNotTouch $kept_touch
       }
     }
   }
