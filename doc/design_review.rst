@@ -431,7 +431,7 @@ plan, and each row names the run or test that covers it.
        crossing bounds and capture's reset bound; each configuration passes
        it to every mode
      - The grade's sign-off ``sdc`` and ``constrained`` items in every mode
-       (SDC_RUNS); the 850 MHz part rebuilt to release 1.2's final DEFs
+       (run 022's layout: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3); the 850 MHz part rebuilt to release 1.2's final DEFs
        with the variable (run 020), and ECO 1 signed off under it (run 020's
        build)
    * - G3
@@ -445,7 +445,8 @@ plan, and each row names the run or test that covers it.
        classified first in the trial, and each fix is judged on them
      - Trial (run 021: the LSU and writeback paths are all 246 failing
        endpoints once the tree stands), the input skew and threshold swaps
-       of run 022, and the grade's sign-off slack items (SLACK_RUNS)
+       of run 022, and the grade's sign-off slack items (51 of 51 on runs 022
+       and 023's layouts; the candidate's, run 024, by the flow's timing)
    * - G4
      - At the least favourable bump offset the 850 MHz base drops 2.16%
        at 66.23 mW; the same netlist at 950 MHz gives about 2.36%, so the
@@ -455,7 +456,7 @@ plan, and each row names the run or test that covers it.
        below the M8 and M9 straps may change, the straps may not
      - ``make ir-maps`` on the grade: 2.45% on VSS at the least favourable
        offset in run 022, over the limit, then M5 straps at half the pitch
-       (IR_RUN)
+       (run 023: 2.23%)
    * - G5
      - Three layouts signed off side by side do not fit in memory: a third
        chain beside two did not (run 016)

@@ -2,7 +2,9 @@ argenteuil-fps integration notes
 ================================
 
 argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
-97,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
+97,000 placed cells and eight SRAMs that runs at 850 MHz, with a 950 MHz
+grade of the same function, outline and pins in release 1.3 (section `The
+950 MHz grade (release 1.3)`_). You place one copy
 in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
 and the test ports to the west. Release 1.0 is signed off (run 010);
@@ -113,7 +115,9 @@ that your logic may use after the block's output.
 A neighbour that keeps its 850 MHz arrival breaks the grade: an LSU wakeup
 that arrives at 764 ps leaves the block's compare 288 ps of the 1,052 ps
 cycle, against the 368.2 ps that the grade was closed for. The block itself
-meets every budget of the table at SS (GRADE_SLACK_RUN).
+meets every budget of the table at SS: the sign-off command's slack check
+passed 51 of 51 items on the layouts of runs 022 and 023, and the
+candidate (run 024) keeps +6.71 ps in ``func`` by the flow's timing.
 
 Timing models against ECO 1's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

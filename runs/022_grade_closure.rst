@@ -103,5 +103,24 @@ The grade's own checks on it: ``pin shapes`` and ``pin names`` passed (615
 pins with the same direction, use, layers and rectangles as release 1.0's),
 and every other item passed but ``u_bank3 place`` (21.6 um, limit 20).
 
-The sign-off command on this layout (func workload, ``--record``):
-SIGN_OFF_022.
+The sign-off command on this layout (``signoff run signoff/fps950.toml -D
+grade=build/grade950 -j 3 --record``, commit 391a919):
+
+* SIGNOFF FAIL: 27 checks passed, ``clocks`` failed on one item
+  (``port_skew/func/SS/clk``: ``u_scoreboard.ready[7]`` 53.1 ps after the
+  port registers' mean, bar 52.6 ps; run 024).
+* Slack 51 of 51: setup at SS +3 ps in ``func``, +272 ps in ``shift``,
+  +887 ps in ``capture``; hold at FF +6 ps in ``func``, +5 ps in ``shift``
+  and ``capture``.
+* Power 75.01 mW in ``func`` (leakage 1.18 mW, SRAMs 35.32 mW with the
+  grade's 1.68 mW each), workload 2,526 ns, energy 189.47 nJ against the
+  goal of 196.44 nJ (ECO 1: 187.09 nJ); IR 1.72% (the command's); routed
+  wire 840,882 um; clock latency 254 ps, skew 67 ps.
+* Bench 16 of 16 at the grade's period, gatesim 24 of 24, equiv, rtl,
+  crossings, lvs, drc, sdc 33 of 33, constrained 26 of 26, exceptions 3
+  of 3, goals 7 of 7.
+
+Its drop analysis (``make ir-maps`` on its two power runs): ``func`` 1.64%
+(VDD) and 1.73% (VSS) at the bumps as given, 2.01% and 2.45% at the least
+favourable offset, over the 2.4% limit (run 023 mends it); ``shift``
+0.53% (VDD). Shift power 25.88 mW, IR 0.57% (the command's).

@@ -74,3 +74,38 @@ Port arcs against ECO 1
 ``scripts/port_arcs.py`` on run 020's ECO 1 hand-off models and this
 layout's, every input pin (648 arcs at each corner): the table is in the
 integration notes (section "Timing models against ECO 1's").
+
+Sign-off, drop and DRC draws
+----------------------------
+
+The sign-off command on this layout (functional workload, ``-j 3
+--record``) passed every check that it reached: lock, size, structure,
+design, grid, equiv, placement, lvs, rtl, macros, crossings, bench (16 of
+16 at the grade's period), coverage, power, routing, ir, parasitics,
+electrical (19 of 19), slack (51 of 51), corners, gatesim, drc and mutants.
+It was stopped in its clock audit, after 1 h 50 min, once the flow's
+measure had put this layout's latest delayed register 55.6 ps after the
+mean clock arrival, over the clock check's bar (run 024 mends it on the
+routed layout); so it has no verdict and recorded nothing. Scan-shift
+power 25.79 mW, IR passed (the command's shift run).
+
+The drop analysis (``make grade-ir-maps``) on its two power runs, 75.03 mW
+in ``func`` and 25.79 mW in ``shift``:
+
+====================  ========  ========  ========  ========
+Bump position         func VDD  func VSS  shift VDD shift VSS
+====================  ========  ========  ========  ========
+as given              1.19%     1.22%     0.48%     0.49%
+least favourable      1.89%     2.23%     0.67%     0.83%
+====================  ========  ========  ========  ========
+
+At the least favourable offset, VSS in ``func``: 14.25 mV of the worst
+point's 15.42 mV lies in M9, 0.45 mV between M5 and the rails (run 022:
+1.6 mV there).
+
+Four more DRC draws on its GDS (``--only drc --seed N``, each with its own
+``--out``), each PASS with no marker in a judged rule; markers in the
+rules that stock blocks break too, not judged: 63,359 (15 rules), 69,529
+(14), 64,266 (14) and 60,135 (14) for seeds 1 to 4. The same four seeds on
+ECO 1's layout (run 020's build): PASS, no judged marker; 50,851 (15),
+53,713 (15), 48,884 (14) and 50,746 (14).

@@ -231,7 +231,7 @@ placement.
      -
    * - `022 <022_grade_closure.rst>`_
      - 391a919 (grade, attempts 1 to 3)
-     - final, own checks, sign-off
+     - final, own checks, sign-off (FAIL: one port register over the clock bar)
      - +3.2
      - 0
      - +6.7 (FF)
@@ -241,8 +241,18 @@ placement.
      - 14,148
    * - `023 <023_grade_candidate.rst>`_
      - 395f182 (grade candidate)
-     - final, own checks, sign-off
+     - final, own checks, sign-off up to its clock audit (stopped), DRC draws
      - +13.0
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (router)
+     - 98,484
+     - 14,106
+   * - `024 <024_port_register_skew.rst>`_
+     - c3a893e (grade candidate: SLVT skew buffers)
+     - final, own checks, sign-off slack and clocks (partial)
+     - +6.7
      - 0
      - +8.3 (FF)
      - 0
