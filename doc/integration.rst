@@ -26,7 +26,9 @@ as released: its base and ECO 1 rebuild to release 1.2's final DEFs (run
 020, ``make base-digest``), and the core team keeps taking ECO 1's layout
 for the 850 MHz bin.
 
-For the 950 MHz bin, take the grade's layout and views: ``build/grade950/``
+Release 1.3 has not had its release run yet (see the README): these notes
+describe the grade's candidate of runs 023 and 024. For the 950 MHz bin,
+take the grade's layout and views: ``build/grade950/``
 after ``make signoff`` (or ``make grade-handoff``), hand-off views in
 ``build/grade950/handoff/``, with the same files as the 850 MHz part's
 (`Views`_). The grade's constraints are the project's own, read with
@@ -40,10 +42,13 @@ after ``make signoff`` (or ``make grade-handoff``), hand-off views in
   grade's M5 straps stand at 2.7 um instead of 5.4 um.
 * Scan: the same 16 chains and stagger groups; the grade's chain file is
   its own, since its netlist is (``build/grade950/handoff/``).
-* Clock: the grade delays the clocks of some 290 registers that capture
-  the LSU wakeup and writeback inputs by two buffers (about 20 to 50 ps at
-  SS). The port budgets still count from the mean clock arrival, and the
-  delayed registers stay within the clock check's bar on port registers.
+* Clock: the grade delays the clocks of 270 registers that capture the
+  LSU wakeup and writeback inputs by two buffers on 30 leaves. The port
+  budgets still count from the mean clock arrival. The latest delayed
+  register stands 47.0 ps after the mean by the flow's measure (run 024),
+  under the clock check's bar of 5% of the period (52.6 ps); run 022's
+  layout, before the six latest leaves got faster buffers, had one 53.1 ps
+  after it in sign-off.
 
 Port budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,8 +121,8 @@ A neighbour that keeps its 850 MHz arrival breaks the grade: an LSU wakeup
 that arrives at 764 ps leaves the block's compare 288 ps of the 1,052 ps
 cycle, against the 368.2 ps that the grade was closed for. The block itself
 meets every budget of the table at SS: the sign-off command's slack check
-passed 51 of 51 items on the layouts of runs 022 and 023, and the
-candidate (run 024) keeps +6.71 ps in ``func`` by the flow's timing.
+passed 51 of 51 items on the layouts of runs 022, 023 and 024, the last
+the candidate, with +7.6 ps in ``func`` at SS.
 
 Timing models against ECO 1's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,4 +60,26 @@ Two fixes tried
    * SLVT 10.4% of 98,484 cells.
 
 The sign-off command's slack, clocks and electrical checks on this final
-layout: PARTIAL_024.
+layout (``signoff run signoff/fps950.toml -D grade=... --only
+slack,clocks,electrical -j 3``, started in the scratch build): slack 51 of
+51 and electrical 19 of 19 passed after 1,276 s. Worst setup at SS: +7.6 ps
+in ``func`` (+129.0 ps at FF), +274.0 ps in ``shift``, +933.6 ps in
+``capture``; worst hold at FF +8.1 ps in every mode (+26 ps at SS). The
+flow's timing read ``func`` 0.9 ps lower. CLOCKS_024
+
+The same final stage in the clean build of run 023 brought up to commit
+c3a893e (``make grade-handoff``, which redid only the final stage and the
+views) wrote the same final DEF (equal digest), and ``make
+grade-own-checks`` on it passed every item: scan shift 11 of 11, reset
+from X 10 of 10, placed figures 17 of 17 (bank 3 at 13.8 um; placed cells
+98,492 reported without a bar), abstract 4 of 4, models 2 of 2, the
+netlist equivalent to the patched RTL, parasitics and constraints 9 of 9,
+chain file 12 of 12, pins 2 of 2 (615 pins equal to release 1.0's).
+
+.. figure:: 024_grade_layout.png
+   :width: 800
+
+   The grade's candidate layout (commit c3a893e's settings), drawn by
+   ``scripts/unit_picture.py`` as the README's picture: each cell has the
+   colour of its top-level unit. Bank 3's logic (light green) keeps the
+   rectangle of its placement region beside its SRAM.
