@@ -395,9 +395,9 @@ fixed.
 Review of the 950 MHz grade
 ---------------------------
 
-The plan of the 950 MHz grade (release 1.3) was read against the
-specification before work on it began. Each case below is written into the
-plan, and each row names the run or test that covers it.
+The plan of the 950 MHz grade (release 1.3) was read for faults before it
+was filed, and the cases found are written into its steps. Each row names
+the run or test that covers the case.
 
 .. list-table::
    :header-rows: 1

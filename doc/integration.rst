@@ -45,8 +45,9 @@ after ``make signoff`` (or ``make grade-handoff``), hand-off views in
 * Clock: the grade delays the clocks of 270 registers that capture the
   LSU wakeup and writeback inputs by two buffers on 30 leaves. The port
   budgets still count from the mean clock arrival. The latest delayed
-  register stands 47.0 ps after the mean by the flow's measure (run 024),
-  under the clock check's bar of 5% of the period (52.6 ps); run 022's
+  register stands 46.3 ps after the mean at SS in the sign-off command's
+  clock latencies (run 024; its clock check itself had not ended), under
+  the bar of 5% of the period (52.6 ps); run 022's
   layout, before the six latest leaves got faster buffers, had one 53.1 ps
   after it in sign-off.
 

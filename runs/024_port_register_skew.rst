@@ -65,7 +65,18 @@ slack,clocks,electrical -j 3``, started in the scratch build): slack 51 of
 51 and electrical 19 of 19 passed after 1,276 s. Worst setup at SS: +7.6 ps
 in ``func`` (+129.0 ps at FF), +274.0 ps in ``shift``, +933.6 ps in
 ``capture``; worst hold at FF +8.1 ps in every mode (+26 ps at SS). The
-flow's timing read ``func`` 0.9 ps lower. CLOCKS_024
+flow's timing read ``func`` 0.9 ps lower.
+
+The clocks check had not ended when this session had to land (its audit
+runs a scene at a time), so the candidate has no clock-check verdict yet.
+Its timing session had already written every register's clock latency
+(``timing/MODE/CORNER/sta.tsv``, lines ``sink``): at SS the latest,
+``u_scoreboard.ready[9]``, stands 46.3 ps after the mean of all sinks
+(313.0 against 266.7 ps), and at FF 28.1 ps, against the bar of 52.6 ps.
+The same lines of run 022's sign-off give 53.1 ps for
+``u_scoreboard.ready[7]`` against a mean of 250.0 ps, the very figure its
+clock check failed on, so these are the figures that the check reads; the
+check's verdict still stands open.
 
 The same final stage in the clean build of run 023 brought up to commit
 c3a893e (``make grade-handoff``, which redid only the final stage and the

@@ -251,7 +251,7 @@ placement.
      - 14,106
    * - `024 <024_port_register_skew.rst>`_
      - c3a893e (grade candidate: SLVT skew buffers)
-     - final, own checks, sign-off slack and clocks (partial)
+     - final, own checks, sign-off slack and electrical (clock check unfinished)
      - +6.7
      - 0
      - +8.3 (FF)
