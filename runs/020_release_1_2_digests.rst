@@ -31,3 +31,8 @@ among them the same three neighbours ``_010436_``, ``_049776_`` and
 ``make base-digest`` passes on the 6f3eb04 build and fails on a build
 folder whose two DEFs were replaced by one-line files (both ``FAILED``,
 exit 2).
+
+The same two DEFs came out again from clean clones of later commits, each
+with ``make eco NUM_THREADS=4`` and ``make base-digest``: a1b8747 (bank 3's
+region and the pin file as grade settings) and 8775313 (every grade setting
+of this session, the threshold-swap stage among them); both ``OK``.

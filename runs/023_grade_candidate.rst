@@ -92,12 +92,12 @@ power 25.79 mW, IR passed (the command's shift run).
 The drop analysis (``make grade-ir-maps``) on its two power runs, 75.03 mW
 in ``func`` and 25.79 mW in ``shift``:
 
-====================  ========  ========  ========  ========
-Bump position         func VDD  func VSS  shift VDD shift VSS
-====================  ========  ========  ========  ========
-as given              1.19%     1.22%     0.48%     0.49%
-least favourable      1.89%     2.23%     0.67%     0.83%
-====================  ========  ========  ========  ========
+====================  ========  ========  =========  =========
+Bump position         func VDD  func VSS  shift VDD  shift VSS
+====================  ========  ========  =========  =========
+as given              1.19%     1.22%     0.48%      0.49%
+least favourable      1.89%     2.23%     0.67%      0.83%
+====================  ========  ========  =========  =========
 
 At the least favourable offset, VSS in ``func``: 14.25 mV of the worst
 point's 15.42 mV lies in M9, 0.45 mV between M5 and the rails (run 022:
