@@ -36,9 +36,9 @@ repair. On run 021's placement (scratch build from its placed database):
   hold buffers (the later clock raises the hold need of input paths, whose
   minimum delay is zero) and an RVT OR5x1 of 75 ps.
 
-A repair setting tried beside it on the same placement (``FPS_OPT_CONFIG``,
-``set_opt_config -area_per_period 10 -effort high`` in the tree stage)
-resized 90,000 cells and stood at -73.9 ps in its own table after six
+A repair setting tried beside it on the same placement (``FPS_OPT_CONFIG``
+in the tree stage: more area allowed for each share of the period, at the
+repair's high effort) resized 90,000 cells and stood at -73.9 ps in its own table after six
 rows, worse than without it; it was stopped and is not used. The hook
 stays in the tree stage, unset.
 
