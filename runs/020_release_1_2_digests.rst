@@ -36,3 +36,22 @@ The same two DEFs came out again from clean clones of later commits, each
 with ``make eco NUM_THREADS=4`` and ``make base-digest``: a1b8747 (bank 3's
 region and the pin file as grade settings) and 8775313 (every grade setting
 of this session, the threshold-swap stage among them); both ``OK``.
+
+ECO 1 under the period variable, its energy and four DRC draws
+--------------------------------------------------------------
+
+* ``make signoff-eco NUM_THREADS=3 SIGNOFF_JOBS=3`` on the 6f3eb04 build
+  (configurations passing ``CORE_PERIOD_PS = "1176"`` to every mode):
+  SIGNOFF PASS fps_eco1-func, 29 checks passed (frozen 8 of 8, clocks 30 of
+  30, sdc 33 of 33, goals 11 of 11; record not applicable, since the run
+  recorded); the shift workload's power and IR passed; ECO 1's own checks
+  passed every item (scan shift, reset from X, placed figures, every view
+  check, pins).
+* ``signoff run signoff/fps_eco1.toml --only power`` on the 21562b6 build:
+  66.25 mW over the workload's 2,824 ns, ``workload_energy_nj`` 187.09 nJ,
+  the figure that the grade's energy goal (at most 5% above, 196.44 nJ)
+  takes.
+* ``--only drc --seed N`` for N = 1 to 4 on the 6f3eb04 build's ECO 1 GDS,
+  each with its own ``--out``: all PASS with no marker in a judged rule;
+  50,851, 53,713, 48,884 and 50,746 markers in the 14 or 15 rules that
+  stock blocks break too, which the deck does not judge.
