@@ -33,7 +33,8 @@ source constraints/ports.sdc
 functional_budgets clk $clk_period reg_clk $reg_period
 
 # Note that wb_valid, wb_tag, lsu_wake_valid, lsu_wake_tag and lsu_cancel go through the window compare
-# before their first register. Every other input and output is registered next to its pin.
+# before their first register, and ren_valid also crosses the die to the counters' stall event register.
+# Every other input and output is registered next to its pin.
 
 # Asynchronous resets
 set_input_delay -clock clk 0 [get_ports rst_n]

@@ -371,10 +371,12 @@ is timed against ``clk``, whose period is 1,000 ps in ``shift``, so its
 budget is 500 ps. The functional ports carry nothing in ``shift``, because
 the neighbouring blocks shift too, and are not timed there.
 
-The ``wb_`` and ``lsu_`` inputs drive the window logic directly. Every other
-input is registered near its pin, and each output comes from a flop near its
-pin. ``rst_n`` and ``reg_rst_n`` may change at any time, because each goes
-through a two-stage synchronizer on its domain's clock.
+The ``wb_`` and ``lsu_`` inputs drive the window logic directly, and
+``ren_valid`` also reaches the counters' stall event register in the
+south-west. Every other input is registered near its pin, and each output
+comes from a flop near its pin. ``rst_n`` and ``reg_rst_n`` may change at
+any time, because each goes through a two-stage synchronizer on its domain's
+clock.
 
 Ops, ages and latencies
 -----------------------
@@ -590,7 +592,8 @@ next access in the cycle after the acknowledge.
    * - 0x19
      - Counter
      - read
-     - Stall cycles
+     - Stall cycles: cycles in which ``ren_stall`` is high and some
+       ``ren_valid`` bit is high at the ports
    * - 0x1A
      - Counter
      - read

@@ -508,7 +508,8 @@ Counters
   One-cycle event inputs: dispatched (count of ops accepted, 0 to 4),
   promoted (0 to 4), issued per port (port 3 counts divides and store data),
   cancelled (ops hit, 0 to ``WINDOW_DEPTH + 4``), refiled (0 to 4), flush
-  (events), stall cycle, window-full cycle.
+  (events), stall cycle (``ren_stall`` high while some ``ren_valid`` bit is
+  high at the ports), window-full cycle.
 
 Port protocols
 --------------
@@ -586,10 +587,20 @@ next access in the cycle after the ack.
      - Counters
      - read
      - Snapshot of: dispatched, promoted, issued on ports 0 to 3, cancelled,
-       refiled, flushes, stall cycles, window-full cycles. 32 bits, wrapping
+       refiled, flushes, stall cycles (cycles in which rename offers an op
+       and ``ren_stall`` is high), window-full cycles. 32 bits, wrapping
 
 Unlisted bits read as zero. An access to an unlisted address is acknowledged,
 reads zero and writes nothing.
+
+The stall-cycle counter, 0x19, counts a core cycle when ``ren_stall`` is high
+and at least one bit of ``ren_valid`` is high at the ports in that cycle. It
+therefore gives the dispatch cycles that rename lost. A cycle in which
+``ren_stall`` is high while rename offers nothing does not count, whether
+rename is idle or the core is waiting for its configuration after a reset. The
+count is exact to the cycle, and like the other counts it reaches the counter
+shortly after its event, so take a snapshot a few cycles after the last offer
+when you compare it with an expected count.
 
 Clocks and resets
 -----------------
@@ -607,10 +618,11 @@ ages, tags, the age matrix, the issue data) have no reset, so ``iss_uop`` and
 ``lsu_std_valid`` are low. The configuration in the core returns to the reset
 values, the scoreboard to all ready, the ready-time table to all passed, and
 the counters and their snapshot to zero. ``ren_stall`` is high during reset and
-until the core has received the configuration again from the register port. The
-register port withholds ``reg_ack`` while the core is in reset and completes
-the waiting access after it ends. It sees the core reset through a second
-two-stage synchronizer on ``reg_clk``, so at the ``func`` clock periods
+until the core has received the configuration again from the register port, and
+a cycle of this wait counts as a stall cycle only when rename offers an op in
+it. The register port withholds ``reg_ack`` while the core is in reset and
+completes the waiting access after it ends. It sees the core reset through a
+second two-stage synchronizer on ``reg_clk``, so at the ``func`` clock periods
 ``reg_ack`` can still rise on any of the first four ``reg_clk`` edges after
 ``rst_n`` falls. A snapshot still in
 progress when a core reset begins is not lost. The core takes it after the

@@ -403,7 +403,6 @@ class Scheduler:
         for name in ("d1", "d2", "d3", "d4"):
             for lane, op in enumerate(self.stages[name] or []):
                 cycle.d_counts[lane] += op is not None
-        self.counters["stall_cycles"] += int(self.stall)
         self.counters["window_full_cycles"] += int(not cycle.free_slots)
         return cycle
 
@@ -624,7 +623,9 @@ class Scheduler:
             candidate = self.groups[self.next_group]
             if not any(candidate):
                 self.next_group += 1
-            elif not self.stall:
+            elif self.stall:
+                self.counters["stall_cycles"] += 1
+            else:
                 arriving = candidate
                 for op in candidate:
                     if op is not None:

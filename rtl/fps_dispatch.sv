@@ -784,6 +784,8 @@ module fps_dispatch
     end
   end
 
-  assign stalled = ren_stall;
+  // A stall cycle counts only when rename offers an op in the same cycle at the pins, so that the counter
+  // measures the dispatch cycles that rename lost (ECO 1).
+  assign stalled = ren_stall & (|ren_valid);
 
 endmodule

@@ -264,6 +264,29 @@ def test_stall_allowance():
     assert all(item.issue is not None for item in result.filed())
 
 
+def stall_program():
+    program = Program().group(op("load", 20))
+    for index in range(1, 61):
+        program.group(op("fma", 100 + index % 20, (20,)))
+    return program
+
+
+def test_stall_cycles_count_offers_only():
+    # As in test_stall_allowance, ren_stall is high from 61. The load wakes in 303, the consumers of groups 1 and 2
+    # are picked in 304 and leave I in 305, so the pair has six free entries in 306 and ren_stall is low from 307.
+    # With nothing more to send, none of the 246 stalled cycles counts
+    idle = simulate(stall_program().groups, lsu={(0, 0): [(300, 0, False)]})
+    assert idle.occupancy["pair"][0] == 60
+    assert [idle.op(group, 0).pick for group in (1, 2, 3)] == [304, 304, 305]
+    assert idle.counters["stall_cycles"] == 0
+
+    # Bubbles in 61 to 63 offer nothing, and group 64 waits from 64 to 306 and transfers in 307
+    program = stall_program().bubbles(3).group(op("fma", 40)).group(op("add", 41))
+    busy = simulate(program.groups, lsu={(0, 0): [(300, 0, False)]})
+    assert (busy.op(64, 0).accept, busy.op(65, 0).accept) == (307, 308)
+    assert busy.counters["stall_cycles"] == 307 - 64
+
+
 def test_flush_drops_younger_ops():
     # flush_valid in 9 with age 1 acts in 10. Age 0 is on iss_ in 10. Age 2 is in I in 10,
     # age 3 in the window, age 4 in P3, age 5 in P2, age 6 in P1, age 7 in D4, age 8 in D3
