@@ -147,6 +147,7 @@ module fps
   // Window write
   logic [LANES-1:0] slot_free;
   logic [LANES-1:0] p3_write;
+  logic [LANES-1:0][1:0] p3_slot;
   logic [LANES-1:0][1:0] p3_port;
   logic [LANES-1:0][PAYLOAD_W-1:0] p3_payload;
   logic [LANES-1:0][AGE_W-1:0] p3_age;
@@ -515,6 +516,7 @@ module fps
     .wake2_tag      (wake2_tag),
     .slot_free      (slot_free),
     .p3_write       (p3_write),
+    .p3_slot        (p3_slot),
     .p3_port        (p3_port),
     .p3_payload     (p3_payload),
     .p3_age         (p3_age),
@@ -537,6 +539,7 @@ module fps
     .rst                (core_rst),
     .slot_free          (slot_free),
     .p3_write           (p3_write),
+    .p3_slot            (p3_slot),
     .p3_port            (p3_port),
     .p3_payload         (p3_payload),
     .p3_age             (p3_age),

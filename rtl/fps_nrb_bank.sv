@@ -111,8 +111,7 @@ module fps_nrb_bank
   logic [ENTRIES-1:0]              refile_hit;
   logic [ENTRIES-1:0]              flush_hit;
   logic [ENTRIES-1:0]              candidate;
-  logic [ENTRIES-1:0]              from_start;
-  logic [ENTRIES-1:0]              after_start;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [ENTRIES-1:0]              pick;
 
   // Flag new stamps that come due
@@ -146,11 +145,52 @@ module fps_nrb_bank
     end
   end
 
-  // Pick the first due entry from the rotating start
+  // Order the entries by age
+  // A bank takes at most one write a cycle and ages grow in dispatch order, so an entry is older than every
+  // entry written after it. One flop is kept for each pair i < j, set when i is the older.
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  function automatic int pair_index(int first, int second);
+    return first * ENTRIES - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  logic [PAIRS-1:0] order_q;
+
+  // Rewrite a pair when either entry is written
+  // A pair is read only while both entries are valid, and the later write has then set it, so it needs no reset.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (write_hit[i]) begin
+          order_q[pair_index(i, j)] <= 1'b0;
+        end else if (write_hit[j]) begin
+          order_q[pair_index(i, j)] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    older = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        older[i][j] = order_q[pair_index(i, j)];
+        older[j][i] = ~order_q[pair_index(i, j)];
+      end
+    end
+  end
+
+  // Pick the oldest due entry
   always_comb begin
     candidate = valid & ~in_flight & due_flag;
-    after_start = candidate & from_start;
-    pick = |after_start ? first_one(after_start) : first_one(candidate);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic older_candidate;
+      older_candidate = 1'b0;
+      for (int other = 0; other < ENTRIES; other++) begin
+        older_candidate = older_candidate | (candidate[other] & older[other][entry]);
+      end
+      pick[entry] = candidate[entry] & ~older_candidate;
+    end
   end
 
   assign offer = |candidate;
@@ -190,16 +230,6 @@ module fps_nrb_bank
           due_flag[entry] <= due_flag[entry] | (stamp[entry] == due_mark);
         end
       end
-    end
-  end
-
-  // Advance the start past a granted entry
-  // The start is kept as a mask of the entries after it, so no decode sits in front of the pick.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      from_start <= '0;
-    end else if (grant) begin
-      from_start <= prefix_or(pick) << 1;
     end
   end
 

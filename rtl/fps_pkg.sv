@@ -55,7 +55,7 @@ package fps_pkg;
   localparam logic [7:0] REG_COUNT_BASE = 8'h10;
 
   // Configuration reset values
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
   localparam logic [31:0] LOAD_LAT_RESET = 32'h0000_1404;
   localparam logic [31:0] DIV_LAT_RESET = 32'h1C08_140C;
   localparam logic [31:0] CLASS_LAT0_RESET = 32'h0605_0404;
@@ -64,7 +64,6 @@ package fps_pkg;
   // Configuration bundle as seen by the core
   typedef struct packed {
     logic count_en;
-    logic escape_en;
     logic [LAT_W-1:0] load_hit;
     logic [MISS_W-1:0] load_miss;
     logic [3:0][LAT_W-1:0] div_lat;

@@ -40,6 +40,7 @@ module fps_promote
   // Window write (P3)
   input  logic [LANES-1:0]                           slot_free,
   output logic [LANES-1:0]                           p3_write,
+  output logic [LANES-1:0][1:0]                      p3_slot,
   output logic [LANES-1:0][1:0]                      p3_port,
   output logic [LANES-1:0][PAYLOAD_W-1:0]            p3_payload,
   output logic [LANES-1:0][AGE_W-1:0]                p3_age,
@@ -73,13 +74,9 @@ module fps_promote
   endfunction
 
   // P1 state
-  logic [BANK_W-1:0]                              start;
-  logic [BANKS-1:0]                               rotated_offer;
+  logic [BANKS-1:0][BANKS-1:0]                    offer_older;
   logic [BANKS-1:0][RANK_W-1:0]                   rank;
-  logic [BANKS-1:0]                               rotated_take;
-  logic [BANK_W-1:0]                              last_taken;
   logic [BANKS-1:0]                               take;
-  logic [BANKS-1:0][1:0]                          lane_of;
   logic [LANES-1:0][BANKS-1:0]                    lane_bank;
   logic [LANES-1:0][BANK_IDX_W-1:0]               lane_idx;
   logic [LANES-1:0][AGE_W-1:0]                    lane_age;
@@ -114,50 +111,53 @@ module fps_promote
   logic                                           fma_next;
 
   // P3 hold
-  // A lane that the flush drops still holds the others for that cycle, which keeps the age compare off the hold path.
+  // Each valid lane takes the free slot of its rank among the valid lanes, so an invalid lane below it costs no
+  // slot. A lane that the flush drops still counts in that cycle, which keeps the age compare off the hold path.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       p3_flushed[lane] = flush_q & is_younger(p3_age[lane], flush_age_q);
     end
     p3_live = p3_valid & ~p3_flushed;
-    p3_hold = |(p3_valid & ~slot_free);
-  end
-
-  // Rotate the offers to the start bank
-  always_comb begin
-    for (int position = 0; position < BANKS; position++) begin
-      rotated_offer[position] = offer[BANK_W'(position) + start];
+    p3_hold = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      p3_slot[lane] = '0;
+      for (int below = 0; below < lane; below++) begin
+        p3_slot[lane] = p3_slot[lane] + 2'(p3_valid[below]);
+      end
+      p3_hold = p3_hold | (p3_valid[lane] & ~slot_free[p3_slot[lane]]);
     end
   end
 
-  // Count the offers ahead of each position
+  // Compare the ages of the offers
+  // Offers come from different entries, so no two ages are equal.
   always_comb begin
-    for (int position = 0; position < BANKS; position++) begin
-      rank[position] = (position == 0) ? '0 : RANK_W'(rotated_offer[position - 1]);
-    end
-    for (int span = 1; span < BANKS; span = span * 2) begin
-      for (int position = BANKS - 1; position >= 0; position--) begin
-        if (position > span) begin
-          rank[position] = rank[position] + rank[position - span];
+    offer_older = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int other = 0; other < BANKS; other++) begin
+        if (other != bank) begin
+          offer_older[bank][other] = offer[other] & is_younger(offer_age[bank], offer_age[other]);
         end
       end
     end
-    for (int position = 0; position < BANKS; position++) begin
-      rotated_take[position] = rotated_offer[position] & (rank[position] < RANK_W'(LANES));
+  end
+
+  // Rank each offer among the older offers
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rank[bank] = '0;
+      for (int other = 0; other < BANKS; other++) begin
+        rank[bank] = rank[bank] + RANK_W'(offer_older[bank][other]);
+      end
+      take[bank] = offer[bank] & (rank[bank] < RANK_W'(LANES));
     end
   end
 
-  // Take the first four offers and pack them into lanes
+  // Take the four oldest offers and pack them into lanes by age
   always_comb begin
-    lane_bank = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      take[bank] = rotated_take[BANK_W'(bank) - start];
-      lane_of[bank] = rank[BANK_W'(bank) - start][1:0];
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_bank[lane][bank] = take[bank] & (lane_of[bank] == 2'(lane));
-      end
-    end
     for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_bank[lane][bank] = take[bank] & (rank[bank][1:0] == 2'(lane));
+      end
       lane_idx[lane] = '0;
       lane_age[lane] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -177,25 +177,6 @@ module fps_promote
       hold = hold | ({BANKS{p2_valid[lane] & ~p2_late_flush[lane]}} & p2_bank[lane]);
     end
     hold = hold & {BANKS{p3_hold}};
-  end
-
-  // Find the last bank taken
-  always_comb begin
-    last_taken = '0;
-    for (int position = 0; position < BANKS; position++) begin
-      if (rotated_take[position]) begin
-        last_taken = BANK_W'(position);
-      end
-    end
-  end
-
-  // Move the start past the last granted bank
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      start <= '0;
-    end else if (|grant) begin
-      start <= start + last_taken + 1'b1;
-    end
   end
 
   // Load P2 from the grants

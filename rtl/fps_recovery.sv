@@ -216,7 +216,7 @@ module fps_recovery
     end
   end
 
-  assign escape_arm = cfg.escape_en & idle_q[2];
+  assign escape_arm = idle_q[2];
   assign escape_take = escape_arm & full & !(|pending) & !(|irefile_q) & !flush_q;
 
   // Fill the ports left free with pending entries

@@ -36,7 +36,6 @@ module fps_regport
 
   localparam cfg_t CFG_RESET = '{
     count_en:  CTRL_RESET[0],
-    escape_en: CTRL_RESET[1],
     load_hit:  LOAD_LAT_RESET[LAT_W-1:0],
     load_miss: LOAD_LAT_RESET[8 +: MISS_W],
     div_lat:   unpack_latencies(DIV_LAT_RESET),
@@ -61,6 +60,8 @@ module fps_regport
   logic                      snapshot_req_q;
   logic                      snapshot_ack_sync;
   logic                      core_in_reset;
+  logic                      power_on;
+  logic                      snapshot_valid_q;
   logic                      counter_address;
   logic                      snapshot_address;
   logic                      needs_snapshot;
@@ -78,18 +79,22 @@ module fps_regport
   logic [COUNTERS-1:0][31:0] snapshot_q;
 
   // Synchronize into the register domain
-  fps_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_state_sync (
+  // The core's reset state is sampled through the register reset too, so that both resets can be seen at once.
+  fps_sync u_core_reset_state_sync (
     .clk      (reg_clk),
-    .rst      (reg_rst),
+    .rst      (1'b0),
     .async_in (core_rst),
     .sync_out (core_in_reset)
   );
 
+  // Reset the configuration only with both domains
+  // The running core keeps its latencies through a register reset alone, and reloads the registers after a core
+  // reset alone, so the configuration and its crossing are reset only when both resets are seen together.
+  assign power_on = reg_rst & core_in_reset;
+
   fps_sync u_cfg_ack_sync (
     .clk      (reg_clk),
-    .rst      (reg_rst),
+    .rst      (power_on),
     .async_in (cfg_ack_q),
     .sync_out (cfg_ack_sync)
   );
@@ -146,7 +151,6 @@ module fps_regport
     case (addr_q)
       REG_CTRL: begin
         read_value[0] = config_q.count_en;
-        read_value[1] = config_q.escape_en;
       end
       REG_LOAD_LAT: begin
         read_value[LAT_W-1:0] = config_q.load_hit;
@@ -157,7 +161,7 @@ module fps_regport
       REG_CLASS_LAT1: read_value = pack_latencies(config_q.class_lat[7:4]);
       default: begin
         for (int i = 0; i < COUNTERS; i++) begin
-          if (addr_q == REG_COUNT_BASE + 8'(i)) begin
+          if (addr_q == REG_COUNT_BASE + 8'(i) && snapshot_valid_q) begin
             read_value = snapshot_q[i];
           end
         end
@@ -184,13 +188,12 @@ module fps_regport
 
   // Write the configuration
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (power_on) begin
       config_q <= CFG_RESET;
     end else if (accept && write_q) begin
       case (addr_q)
         REG_CTRL: begin
           config_q.count_en <= wdata[0];
-          config_q.escape_en <= wdata[1];
         end
         REG_LOAD_LAT: begin
           config_q.load_hit <= wdata[LAT_W-1:0];
@@ -206,11 +209,12 @@ module fps_regport
 
   // Send the configuration continuously
   // The copy is loaded only while both request and acknowledge are low, so it is stable whenever the core can see the request.
+  // No transfer starts during a register reset, and one under way completes.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (power_on) begin
       cfg_hold_q <= CFG_RESET;
       cfg_req_q <= 1'b0;
-    end else if (!cfg_req_q && !cfg_ack_sync) begin
+    end else if (!cfg_req_q && !cfg_ack_sync && !reg_rst) begin
       cfg_hold_q <= config_q;
       cfg_req_q <= 1'b1;
     end else if (cfg_req_q && cfg_ack_sync) begin
@@ -226,6 +230,16 @@ module fps_regport
       snapshot_req_q <= 1'b1;
     end else if (snapshot_ack_sync) begin
       snapshot_req_q <= 1'b0;
+    end
+  end
+
+  // Mark the snapshot as taken
+  // The copy has no reset of its own, so counter reads return zero until the first snapshot after a register reset.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      snapshot_valid_q <= 1'b0;
+    end else if (snapshot_req_q && snapshot_ack_sync) begin
+      snapshot_valid_q <= 1'b1;
     end
   end
 
@@ -263,15 +277,18 @@ module fps_regport
   assign cfg_valid = cfg_valid_q;
 
   // Copy the counters when the request rises
+  // The copy changes only while the register domain waits for the acknowledge, so a core reset leaves it alone.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       snapshot_ack_q <= 1'b0;
-      snapshot_q <= '0;
     end else begin
       snapshot_ack_q <= snapshot_req_sync;
-      if (snapshot_req_sync && !snapshot_ack_q) begin
-        snapshot_q <= count;
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && snapshot_req_sync && !snapshot_ack_q) begin
+      snapshot_q <= count;
     end
   end
 

@@ -11,6 +11,7 @@ module fps_window
   // Promotion, P3
   output logic [LANES-1:0] slot_free,
   input  logic [LANES-1:0] p3_write,
+  input  logic [LANES-1:0][1:0] p3_slot,
   input  logic [LANES-1:0][1:0] p3_port,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES-1:0][PAYLOAD_W-1:0] p3_payload,
@@ -168,14 +169,14 @@ module fps_window
   end
 
   // Write P3 lanes into the offered slots
-  // Lane l always takes the l-th free slot, so the offer is used as one-hot rather than decoding an index back.
+  // Each lane takes the free slot of its rank among the valid P3 lanes, as one-hot rather than as an index.
   logic [WINDOW_DEPTH-1:0][LANES-1:0] write_lane;
   logic [WINDOW_DEPTH-1:0] write;
 
   always_comb begin
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
       for (int l = 0; l < LANES; l++) begin
-        write_lane[e][l] = p3_write[l] & free_slot[l][e];
+        write_lane[e][l] = p3_write[l] & free_slot[p3_slot[l]][e];
       end
       write[e] = |write_lane[e];
     end
