@@ -45,16 +45,10 @@ class Config:
     load_miss: int = 20
     div_latency: tuple = (12, 20, 8, 28)
     class_latency: tuple = (4, 4, 5, 6, 8, 12, 16, 3)
-    escape_enable: bool = True
 
     # Count idle cycles while P3 holds rather than while the window is full
     escape_on_hold: bool = True
     window_depth: int = 16
-
-    # Move the promotion start bank past the last granted bank ("grant"), or by one
-    # every cycle from promote_start at cycle 0 ("cycle")
-    promote_rotation: str = "grant"
-    promote_start: int = 0
 
     # Cycles after I in which an issued op frees its NRB entry
     release_delay: int = 0
@@ -67,8 +61,6 @@ class Config:
             raise ValueError(f"load miss latency {self.load_miss} outside 3 to 63")
         if not 4 <= self.window_depth:
             raise ValueError("window depth below four")
-        if self.promote_rotation not in ("grant", "cycle"):
-            raise ValueError(f"unknown promotion rotation {self.promote_rotation}")
 
 
 @dataclass(frozen=True)
@@ -267,20 +259,8 @@ class Scheduler:
         self.flush_inputs = dict(flushes)
         self.groups = []
         self.ops = []
-        for group_index, group in enumerate(groups):
-            lanes = list(group) + [None] * (LANES - len(group))
-            if len(lanes) != LANES:
-                raise ValueError(f"group {group_index} has more than {LANES} lanes")
-            row = []
-            for lane, word in enumerate(lanes):
-                if word is None:
-                    row.append(None)
-                    continue
-                op = Op(group_index, lane, Uop.decode(word))
-                op.latency = self.latency(op.uop)
-                row.append(op)
-                self.ops.append(op)
-            self.groups.append(row)
+        for group in groups:
+            self.add_group(group)
 
         self.now = 0
         self.next_group = 0
@@ -290,8 +270,6 @@ class Scheduler:
         self.scoreboard = [True] * TAGS
         self.divider_free = -1
         self.banks = [[None] * BANK_ENTRIES for _ in range(BANKS)]
-        self.bank_start = [0] * BANKS
-        self.promote_start = self.config.promote_start % BANKS
         self.p2 = [None] * LANES
         self.p3 = [None] * LANES
         self.window = [None] * self.config.window_depth
@@ -311,6 +289,23 @@ class Scheduler:
         self.occupancy = {"window": 0, "pair": [0] * (BANKS // 2)}
         self.wake_owner = {}
         self.releases = {}
+
+    def add_group(self, group):
+        group_index = len(self.groups)
+        lanes = list(group) + [None] * (LANES - len(group))
+        if len(lanes) != LANES:
+            raise ValueError(f"group {group_index} has more than {LANES} lanes")
+        row = []
+        for lane, word in enumerate(lanes):
+            if word is None:
+                row.append(None)
+                continue
+            op = Op(group_index, lane, Uop.decode(word))
+            op.latency = self.latency(op.uop)
+            row.append(op)
+            self.ops.append(op)
+        self.groups.append(row)
+        return row
 
     def latency(self, uop):
         kind = uop.kind
@@ -498,7 +493,7 @@ class Scheduler:
         else:
             blocked = not cycle.free_slots
         self.escape_count = self.escape_count + 1 if blocked and not cycle.requested else 0
-        if self.escape_count >= ESCAPE_CYCLES and config.escape_enable and len(refiles) < REFILE_PORTS:
+        if self.escape_count >= ESCAPE_CYCLES and len(refiles) < REFILE_PORTS:
             victims = [carrier for carrier in self.window
                        if carrier is not None and not carrier.dead and not carrier.pending]
             if victims:
@@ -524,9 +519,10 @@ class Scheduler:
                 cycle.recovery_writes.append((op.uop.dest, self.clamp(stamp + op.latency, now)))
             cycle.progress = True
 
+    # A P3 lane that the flush drops is still valid in the flush cycle, and is removed at its end
     def p3_holds(self, cycle):
-        return any(carrier is not None and not carrier.dead and lane >= len(cycle.free_slots)
-                   for lane, carrier in enumerate(self.p3))
+        valid = sum(carrier is not None for carrier in self.p3)
+        return valid > len(cycle.free_slots)
 
     def promote(self, cycle):
         now = cycle.now
@@ -537,48 +533,46 @@ class Scheduler:
                 self.wake(carrier, cycle, apply_cancel=True)
         hold = self.p3_holds(cycle)
         if not hold:
-            for lane, carrier in enumerate(self.p3):
-                if carrier is not None and not carrier.dead:
+            # Give each valid lane the free slot of its rank among the valid lanes
+            rank = 0
+            for carrier in self.p3:
+                if carrier is None:
+                    continue
+                if not carrier.dead:
                     carrier.port = self.issue_port(carrier.op)
-                    self.window[cycle.free_slots[lane]] = carrier
+                    self.window[cycle.free_slots[rank]] = carrier
                     cycle.progress = True
+                rank += 1
 
         # P2 scoreboard lookup, redone in every cycle that P2 holds
         for carrier in self.p2:
             if carrier is not None and not carrier.dead:
                 self.lookup(carrier, cycle)
 
-        # P1 offers and grants
-        offers = {}
-        for bank_index, bank in enumerate(self.banks):
-            start = self.bank_start[bank_index]
-            for step in range(BANK_ENTRIES):
-                index = (start + step) % BANK_ENTRIES
-                entry = bank[index]
+        # P1 offers, the oldest due entry of each bank
+        offers = []
+        for bank in self.banks:
+            due = []
+            for entry in bank:
                 if entry is None or entry.dead or entry.in_flight or id(entry) in cycle.refiled:
                     continue
                 if entry.due or entry.stamp <= now + PROMOTE_LEAD:
                     entry.due = True
-                    offers.setdefault(bank_index, index)
+                    due.append(entry)
+            if due:
+                offers.append(oldest(due))
+
+        # P1 grants, the four oldest offers packed into lanes oldest first
         granted = []
         if not hold:
-            for step in range(BANKS):
-                bank_index = (self.promote_start + step) % BANKS
-                if bank_index in offers and len(granted) < LANES:
-                    granted.append(bank_index)
+            granted = sorted(offers, key=lambda entry: sum(younger(entry.op.uop.age, other.op.uop.age)
+                                                           for other in offers))[:LANES]
         new_p2 = [None] * LANES
-        for lane, bank_index in enumerate(granted):
-            index = offers[bank_index]
-            entry = self.banks[bank_index][index]
+        for lane, entry in enumerate(granted):
             entry.in_flight = True
             new_p2[lane] = Carrier(entry.op)
-            self.bank_start[bank_index] = (index + 1) % BANK_ENTRIES
             self.counters["promoted"] += 1
             cycle.progress = True
-        if self.config.promote_rotation == "cycle":
-            self.promote_start = (self.promote_start + 1) % BANKS
-        elif granted:
-            self.promote_start = (granted[-1] + 1) % BANKS
 
         def live(lanes):
             return [carrier if carrier is not None and not carrier.dead else None for carrier in lanes]

@@ -8,7 +8,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from fps_model import Config, Deadlock, Uop, simulate  # noqa: E402
+from fps_model import TAGS, Config, Deadlock, Scheduler, Uop, simulate  # noqa: E402
 
 CLASSES = {"fma": 0, "add": 1, "div": 2, "std": 3, "load": 4}
 
@@ -120,17 +120,11 @@ def test_r4_long_latency_consumer():
     assert_on_prediction(result)
 
 
-VARIANTS = [Config(promote_rotation=rotation, promote_start=start, release_delay=delay)
-            for rotation, start in [("grant", 0)] + [("cycle", start) for start in range(8)]
-            for delay in (0, 1)]
-
-
-@pytest.mark.parametrize("config", VARIANTS,
-                         ids=[f"{config.promote_rotation}{config.promote_start}-release{config.release_delay}"
-                              for config in VARIANTS])
-def test_r4_generated_vectors(config):
+@pytest.mark.parametrize("delay", [0, 1], ids=["release0", "release1"])
+def test_r4_generated_vectors(delay):
     # The committed vectors must still match the model, and be uncontended under
-    # either rotation of the promotion start bank and either release cycle
+    # either release cycle
+    config = Config(release_delay=delay)
     lines = [line for line in (ROOT / "tests" / "cases" / "predict" / "predict_ops.hex").read_text().splitlines()
              if not line.startswith("//")]
     expect = [int(line, 16) for line in (ROOT / "tests" / "cases" / "predict" / "predict_expect.hex").read_text().splitlines()
@@ -315,3 +309,83 @@ def test_flush_drops_group_accepted_in_flush_cycle():
     assert result.op(5, 0).accept == 5
     assert result.op(5, 0).issue is not None
     assert result.op(5, 1).flushed == 6
+
+
+def chain_picks(chains, spacing, depth, window=(1000, 4000)):
+    # Rename offers a group of one FMA per chain whenever ren_stall is low, the spacing has passed and every
+    # lane has a free register. A register is freed once the next op of its chain, its only reader, has issued
+    config = Config(class_latency=(4,) * 8, window_depth=depth)
+    scheduler = Scheduler([], config)
+    free = list(range(TAGS))
+    readers = []
+    last = [None] * chains
+    age = 0
+    next_offer = 0
+    while scheduler.now < window[1]:
+        now = scheduler.now
+
+        # Free the registers whose reader has issued
+        issued = [(tag, reader) for tag, reader in readers if reader.issue is not None and reader.issue <= now]
+        for tag, reader in issued:
+            free.append(tag)
+            readers.remove((tag, reader))
+
+        # Offer the next op of each chain
+        if now >= next_offer and not scheduler.stall and len(free) >= chains:
+            words = []
+            for chain in range(chains):
+                dest = free.pop(0)
+                sources = () if last[chain] is None else (last[chain].uop.dest,)
+                words.append(Uop(operation=CLASSES["fma"] << 3, dest=dest, dest_valid=True,
+                                 sources=sources + (0,) * (3 - len(sources)),
+                                 source_valid=tuple(index < len(sources) for index in range(3)),
+                                 age=age).encode())
+                age = (age + 1) % 512
+            row = scheduler.add_group(words)
+            for chain, item in enumerate(row[:chains]):
+                if last[chain] is not None:
+                    readers.append((last[chain].uop.dest, item))
+                last[chain] = item
+            next_offer = now + spacing
+
+        scheduler.step()
+
+    picks = sum(window[0] <= pick < window[1] for item in scheduler.ops for pick in item.picks)
+    print(f"{chains} chains, a group every {spacing} cycles, depth {depth}: {picks} picks in cycles "
+          f"{window[0]} to {window[1]}, {scheduler.counters['escapes']} escapes, "
+          f"{scheduler.counters['refiled']} refiles, {scheduler.counters['stall_cycles']} stalled offers")
+    return picks
+
+
+@pytest.mark.parametrize("chains, spacing, least", [(1, 1, 675), (4, 3, 2700)], ids=["one_chain", "four_chains"])
+def test_dependent_chains_run_at_dataflow_rate(chains, spacing, least):
+    # Latency 4 everywhere, so the chains allow 750 picks in 3,000 cycles for one chain and 3,000 for four.
+    # Rename runs ahead of both, and the rate must not depend on the window depth
+    picks = {depth: chain_picks(chains, spacing, depth) for depth in (12, 24)}
+    assert all(count >= least for count in picks.values()), picks
+    assert abs(picks[12] - picks[24]) <= 0.1 * max(picks.values()), picks
+
+
+def test_p3_lane_after_flush_takes_freed_slot():
+    # Sixteen consumers of two loads fill the window. A and D reach P3 in 17 and hold. The second load wakes
+    # in 18, so E is picked in 19 and one slot is free from 20, when the flush of 19 drops D. D still counts
+    # in 20, so A is written at the end of 21 and picked in 22
+    program = Program().group(op("load", 40), op("load", 41))
+    for first in range(0, 16, 4):
+        lanes = []
+        for index in range(first, first + 4):
+            source = 41 if index == 15 else 40
+            lanes.append(op("std", None, (source,)) if index % 2 else op("add", 50 + index, (source,)))
+        program.group(*lanes)
+    program.bubbles(5)
+    flush_age = program.age
+    program.group(None, op("fma", 70), op("fma", 71))
+    result = simulate(program.groups, lsu={(0, 0): [(300, 0, False)], (0, 1): [(15, 1, False)]},
+                      flushes={19: flush_age})
+    first, dropped, waiting = result.op(10, 1), result.op(10, 2), result.op(4, 3)
+    print(f"E picked in {waiting.picks}, D dropped in {dropped.flushed}, A picked in {first.picks}")
+    assert result.occupancy["window"] == 16
+    assert waiting.picks == [19]
+    assert dropped.flushed == 20 and not dropped.picks
+    assert first.picks == [22]
+    assert result.counters["escapes"] == 0
