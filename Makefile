@@ -13,6 +13,8 @@ export NUM_THREADS ?= 4
 export SDC = constraints/func.sdc
 # Core clock period in ps, which every mode's constraints read: 1176 for the 850 MHz part, 1052 for the 950 MHz grade
 export CORE_PERIOD_PS ?= 1176
+# Signal pins on release 1.0's shapes, so that the abstract keeps its pins whatever the netlist
+export FPS_PINS ?= signoff/pins_release_1_0.txt
 
 RTL_SOURCES ?= rtl/fps_pkg.sv $(filter-out rtl/fps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = constraints/func.sdc constraints/ports.sdc
@@ -43,7 +45,7 @@ final_inputs = $(BUILD_DIR)/route/fps.odb flow/finish.tcl flow/vt_eco.tcl flow/s
 handoff_inputs = $(BUILD_DIR)/final/fps.def flow/handoff.tcl flow/corners.tcl $(MODE_SDC_FILES)
 
 # Renew a stage's stamp only when the content of its inputs or its settings changed
-# Each make writes its own scratch file, since the base's and the ECO's sign-off chains can check one stamp at once.
+# Each make writes its own scratch file, since two makes can check one stamp at once.
 # The settings are the core period and the flow's FPS_* variables that the stage reads, which a speed grade sets.
 flow_vars = FPS_PINS FPS_PDN_M5_PITCH FPS_KEEP_REGIONS FPS_INPUT_SKEW FPS_OPT_CONFIG
 final_vars = $(flow_vars) FPS_VT_ECO
@@ -224,15 +226,14 @@ function:
 pytest:
 	$(PYTEST_PYTHON) -m pytest -q tests
 
-# Continuous integration: the model and script tests first, then the sign-off command's function checks on the
-# base and on ECO 1's patched copy, beside the layout flow through placement and the three checks of the placed
-# design, and the 950 MHz grade's synthesis and flow through placement with its early check and equivalence proof
+# Continuous integration: the model and script tests first, then the sign-off command's function checks, beside
+# the layout flow through placement and the three checks of the placed design, and the 950 MHz grade's synthesis
+# and flow through placement with its early check and equivalence proof
 # The early check's constraint audit is the longest step (13 minutes of a 20-minute run one after the other), so
 # it starts as soon as placement ends, while the benches and mutants still run.
 CI_JOBS ?= 6
 ci: pytest
-	$(MAKE) -j $(CI_JOBS) --output-sync=target function eco-function check-place equivalence early \
-	  grade-equivalence grade-early
+	$(MAKE) -j $(CI_JOBS) --output-sync=target function check-place equivalence early grade-equivalence grade-early
 
 .PHONY: function pytest ci cts route final handoff power-sources
 
@@ -268,65 +269,10 @@ own-checks:
 
 .PHONY: scan-shift reset-x figures own-checks
 
-# ECO 1 on the routed base: a patched copy of the sources and its synthesis, the change on spare cells with the
-# nets that it routed again, then the final views, hand-off views and own checks of its layout
-ECO_DIR = $(BUILD_DIR)/eco1
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_COPIED = rtl tb model doc constraints tests design.json
-ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL_SOURCES))
-ECO_MAX_NETS = 100
-ECO_CONFIG = signoff/fps_eco1.toml
-eco_source_inputs = eco/eco1.patch scripts/eco_source.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')
-eco_synth_inputs = $(ECO_SOURCE)/design.json $(ECO_RTL) tools/synth.tcl constraints/ports.sdc
-eco_route_inputs = $(BUILD_DIR)/final/fps.def $(ECO_DIR)/synth/fps.v eco/eco1.tcl flow/libraries.tcl \
-  scripts/route_changes.py
+# ECO 1's scripts (eco/) changed release 1.2's routed layout in metal only. The sources now hold its function, so
+# the layout no longer needs them, and they run only at the commit that made release 1.2's sign-off (see README).
 
-$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < eco/eco1.patch
-	python3 scripts/eco_source.py --copy $(ECO_SOURCE)
-$(ECO_RTL): $(ECO_SOURCE)/design.json ;
-
-$(ECO_DIR)/synth/fps.v: $(STAMPS)/eco_synth.sha
-	@mkdir -p $(@D)
-	SYNTH_DIR=$(@D) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(ECO_SOURCE)/constraints/func.sdc $(SYNTH) 2>&1 \
-	  | tee $(@D)/synth.log
-
-$(ECO_DIR)/route/fps.odb: $(STAMPS)/eco_route.sha
-	@mkdir -p $(@D)
-	ECO_DIR=$(ECO_DIR) $(LAYOUT) eco/eco1.tcl 2>&1 | tee $(@D)/eco1.log
-	python3 scripts/route_changes.py --base $(BUILD_DIR)/final/fps.def --changed $(ECO_DIR)/route/fps.def \
-	  --max-nets $(ECO_MAX_NETS) --out $(@D)/rerouted_nets.txt
-
-# Trial mappings on a routed layout and its slow-corner extraction, before the spares are chosen
-TRIAL_SPEF ?= $(BUILD_DIR)/signoff/fps-func/parasitics/SS.spef
-eco-trial: $(BUILD_DIR)/final/fps.def
-	mkdir -p $(ECO_DIR)/trial
-	set -e; for variant in plain repeated registered; do \
-	  TRIAL_DB=$(BUILD_DIR)/final/fps.odb TRIAL_SPEF=$(TRIAL_SPEF) TRIAL_OUT=$(ECO_DIR)/trial/$$variant \
-	    TRIAL_VARIANT=$$variant $(LAYOUT) eco/eco1_trial.tcl 2>&1 | tee $(ECO_DIR)/trial/$$variant.log; \
-	done
-
-# The ECO's layout through the base's final, hand-off and check targets, its routed database taken as it stands
-ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) ROUTED=1
-eco: $(ECO_DIR)/route/fps.odb
-	$(ECO_MAKE) final
-eco-handoff: eco
-	$(ECO_MAKE) handoff
-eco-own-checks: eco-handoff
-	$(ECO_MAKE) -k scan-shift reset-x figures check-views RTL_SOURCES="$(ECO_RTL)" \
-	  DESIGN_JSON=$(ECO_SOURCE)/design.json SCAN_CHAINS=$(SCAN_CHAINS)
-
-# Function checks of the sign-off command on the patched copy
-eco-function: $(ECO_SOURCE)/design.json
-	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) --only $(SIGNOFF_FUNCTION) \
-	  --out $(BUILD_DIR)/signoff-eco1-function
-
-.PHONY: eco eco-trial eco-handoff eco-own-checks eco-function
-
-# The 950 MHz grade: ECO 1's patched sources, with a design description and bench runs at the grade's period, built
+# The 950 MHz grade: a copy of the sources, with a design description and bench runs at the grade's period, built
 # on every layer under its own folder by the same flow and constraints, with the core period and the grade's flow
 # settings passed as variables. The placed-figures check reports its placed cells without the part's bar.
 # Settings: release 1.0's pin shapes (flow/floorplan.tcl); M5 supply straps at half the pitch, since at the least
@@ -337,7 +283,8 @@ eco-function: $(ECO_SOURCE)/design.json
 # the tree stands (flow/input_skew.tcl); and on the routed layout, SLVT twins for the skew buffers of each leaf whose
 # latest register arrives more than 47 ps after the mean clock arrival (two buffers everywhere put one register
 # 53.1 ps after the port registers' mean in sign-off, past the clock check's 5% of the period, 52.6 ps), then for
-# the paths under 5 ps at SS, each kept only if hold at FF keeps 5 ps (flow/vt_eco.tcl). Runs 021 to 024.
+# the paths under 5 ps at SS, each kept only if hold at FF keeps 5 ps (flow/vt_eco.tcl). Runs 021 to 024, on the
+# sources of release 1.2 with ECO 1's function.
 GRADE_DIR = $(BUILD_DIR)/grade950
 GRADE_SOURCE = $(GRADE_DIR)/source
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
@@ -349,11 +296,15 @@ GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" CORE_PERI
   FIGURES_LIMITS=signoff/fps950.limits.toml FIGURES_OPTIONS=--cells-without-bar EARLY_DEFINES="-D grade=$(GRADE_DIR)" \
   $(GRADE_SETTINGS)
 
-$(GRADE_SOURCE)/design.json: $(ECO_SOURCE)/design.json scripts/grade_source.py
+GRADE_COPIED = rtl tb model doc constraints tests design.json
+grade_source_inputs = scripts/source_copy.py scripts/grade_source.py \
+  $(shell find $(GRADE_COPIED) -type f -not -path '*/__pycache__/*')
+$(GRADE_SOURCE)/design.json: $(STAMPS)/grade_source.sha
 	rm -rf $(GRADE_SOURCE)
-	mkdir -p $(GRADE_DIR)
-	cp -r $(ECO_SOURCE) $(GRADE_SOURCE)
-	python3 scripts/grade_source.py --source $(ECO_SOURCE) --copy $(GRADE_SOURCE) --period-ns 1.052
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(GRADE_COPIED) $(GRADE_SOURCE)/
+	python3 scripts/source_copy.py --copy $(GRADE_SOURCE)
+	python3 scripts/grade_source.py --source $(GRADE_SOURCE) --copy $(GRADE_SOURCE) --period-ns 1.052
 grade-source: $(GRADE_SOURCE)/design.json
 grade-place: grade-source
 	$(GRADE_MAKE) place
@@ -376,34 +327,15 @@ grade-function: grade-source
 .PHONY: grade-source grade-place grade grade-handoff grade-mode-timing grade-ir-maps grade-own-checks grade-equivalence \
   grade-early grade-check-place grade-function
 
-# Whole sign-off: the three layouts (the base, ECO 1 and the grade) each through every stage to GDS and its hand-off
-# views, the base's and ECO 1's chain beside the grade's; then the two layouts that ship, ECO 1 and the grade, side
-# by side: the command on both power workloads and the project's own checks of each, and the grade's drop analysis.
-# The base's final DEF is compared with the digest of release 1.2's, and the base is signed off as well only when
-# they differ, after the other two, since a third chain beside them does not fit in memory (run 016).
-# The command's verdict is OPEN while misses stand in signoff/pending, which exits 0. Every step runs even when an
-# earlier one fails, and the target fails if any did. Two runs of the command side by side fit in memory at three
-# jobs each.
-SIGNOFF_JOBS ?= 3
+# Whole sign-off: the layout through every stage to GDS and its hand-off views, then the command on both power
+# workloads, the drop maps and the project's own checks. Every step runs even when an earlier one fails, and the
+# target fails if any did.
+SIGNOFF_JOBS ?= 4
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 layouts-850 grade-handoff || status=1; \
-	$(MAKE) -k -j 2 signoff-eco signoff-grade || status=1; \
-	$(MAKE) base-digest || $(MAKE) signoff-base || status=1; \
+	$(MAKE) final handoff || status=1; \
+	$(MAKE) -k signoff-base || status=1; \
 	exit $$status
-
-# ECO 1's patched copy is made first, since the grade's copy is taken from it while the part's chain runs
-layouts-850: $(ECO_SOURCE)/design.json
-	$(MAKE) final handoff eco-handoff
-
-# The base's and ECO 1's final DEFs against release 1.2's digests (signoff/release_1_2.sha256, written by
-# make release-digests RELEASE_RUN=N in a build of release 1.2's commit)
-base-digest:
-	cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/signoff/release_1_2.sha256
-release-digests:
-	{ echo "# Final DEFs of release 1.2 (commit 21562b6) built from a clean checkout in run $(RELEASE_RUN), relative to the"; \
-	  echo "# build folder; written by make release-digests, read by make base-digest"; \
-	  cd $(BUILD_DIR) && sha256sum final/fps.def eco1/final/fps.def; } > signoff/release_1_2.sha256
 
 signoff-base:
 	status=0; \
@@ -413,15 +345,6 @@ signoff-base:
 	  --out $(BUILD_DIR)/signoff/fps-shift || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-signoff-eco:
-	status=0; \
-	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) --record \
-	  --out $(BUILD_DIR)/signoff/fps_eco1-func || status=1; \
-	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -D workload=shift --only power,ir \
-	  -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fps_eco1-shift || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 signoff-grade:
@@ -434,6 +357,6 @@ signoff-grade:
 	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff layouts-850 base-digest release-digests signoff-base signoff-eco signoff-grade
+.PHONY: signoff signoff-base signoff-grade
 
 include model/model.mk

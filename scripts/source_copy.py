@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Point a patched copy's design description at the copy's own sources"""
+"""Point a copy of the sources at its own files in its design description"""
 
 import argparse
 import json
@@ -9,7 +9,7 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--copy", required=True, help="folder of the patched copy, relative to the project's root")
+    parser.add_argument("--copy", required=True, help="folder of the copy, relative to the project's root")
     arguments = parser.parse_args()
     copy = Path(arguments.copy)
     path = copy / "design.json"
@@ -19,7 +19,7 @@ def main():
     def moved(name):
         target = copy / name
         if not target.exists():
-            sys.exit(f"eco_source: {target} is missing from the copy")
+            sys.exit(f"source_copy: {target} is missing from the copy")
         return str(target)
 
     design["files"] = [moved(name) for name in design["files"]]
@@ -28,7 +28,7 @@ def main():
     design["model"] = moved(design["model"])
     design["flow"]["sdc"] = [moved(name) for name in design["flow"]["sdc"]]
     path.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco_source: {path} names {len(design['files'])} sources under {copy}")
+    print(f"source_copy: {path} names {len(design['files'])} sources under {copy}")
     return 0
 
 
