@@ -466,3 +466,91 @@ the run or test that covers the case.
        from release 1.2's
      - The release run's time and peak memory, not measured yet: release
        1.3's run from a clean checkout is still to be made
+
+Review of the promotion order and the resets
+--------------------------------------------
+
+These five cases were shown at the ports of release 1.2's function at window
+depths 12 and 24, against the requirements and the specification. Each
+changed the RTL and the specification, and the changes had the same review.
+The results of each check are recorded in the run that measured them, run
+025.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Dependent FMA chains, every latency 4, with rename running ahead.
+       Predictions along a chain reach the ``now + 63`` clamp, so the ops
+       come due long before their sources. With each bank offering its
+       first due entry from a rotating start, younger ops of each chain
+       filled the window while the op that could issue waited in the NRB or
+       in a held P3 lane, and the escape refiled one op every five cycles.
+       In cycles 1,000 to 4,000 one chain gave 184 picks at depth 12 and
+       750 at depth 24, and four chains 121 and 304, where the dependencies
+       allow 750 and 3,000
+     - High
+     - Each bank keeps the age order of its entries and offers its oldest
+       due entry. Promotion grants the four oldest of the eight offers and
+       packs them into lanes 0 to 3, oldest first
+     - ``test=throughput``: at least 675 picks with one chain and 2,700
+       with four chains in those cycles. ``scripts/bench_depths.py`` runs
+       it at depths 12 and 24 and holds each case within 10% between them
+       (run 025)
+   * - C2
+     - A flush drops a P3 lane, or a P2 lane before it reaches P3, below a
+       valid lane. With lane ``l`` taking the ``l``-th free window slot, the
+       valid lane needs a second free slot, and with the escape off it was
+       not picked in the 100 cycles after its own slot was free
+     - Medium
+     - Each valid P3 lane takes the free slot whose rank equals the number
+       of valid lanes below it, and P3 holds only when fewer slots are free
+       than it has valid lanes
+     - ``test=p3_lanes``: the lane is picked in the cycle that its slot
+       allows, after a drop in P3 and after a drop in P2 (run 025)
+   * - C3
+     - With CTRL bit 1 (window escape enable) clear, a load misses while
+       its consumer P is in I. P's sixteen consumers, predicted from P's
+       first prediction, fill the window and hold P3, and nothing issued in
+       the 400 cycles after the load's second wakeup
+     - High
+     - The escape has no enable. CTRL bit 1 is reserved, reads zero and
+       ignores writes, and CTRL resets to 0x1
+     - ``test=escape_off``: with CTRL written 0x1, P issues after the
+       second wakeup and its consumers after P (run 025)
+   * - C4
+     - A register reset alone in traffic returned the configuration to its
+       reset values, and the continuous crossing gave them to the running
+       core. With written class latencies and the execution cluster
+       returning tags at them, two FMAs issued 11 cycles apart were due on
+       ``wb_`` port 1 in one cycle, and the divider's busy count took a
+       shorter latency than the divider's
+     - High
+     - The configuration and its crossing take their reset values only
+       when the register domain sees both resets at once. A register reset
+       alone keeps them, starts no transfer while it lasts and lets one
+       under way complete. At power-on both resets are held low together
+       for at least four ``reg_clk`` cycles
+     - ``test=reg_reset_traffic``: a register reset of 17 core cycles in
+       traffic of every class on written latencies, with the calendar and
+       divider checks (run 025)
+   * - C5
+     - A core reset cleared the counter snapshot on a ``clk`` edge while the
+       register domain, which sees the core reset up to two ``reg_clk``
+       edges later or not at all, could still load a counter read from it.
+       The two asynchronous edges met within 100 ps in 5 of 200 trials, so a
+       read could return a mix of old and zero bits or go metastable, which
+       a zero-delay simulation cannot show
+     - Medium
+     - The snapshot copy has no reset and is written only inside its
+       handshake. The register domain keeps a flag of a snapshot taken,
+       which the register reset clears, and counter reads return zero while
+       it is clear
+     - The sign-off command's crossing check, in which the snapshot copy's
+       crossing waiver holds (run 025)

@@ -332,8 +332,8 @@ checks and their failures on spoiled views.
        library named in the driving cells
    * - Scan chains
      - ``fps_scan_chains.json``
-     - The chains traced in the final layout (see the test guide,
-       doc/test.rst, section Chain file)
+     - The chains traced in the final layout (see the test guide, section
+       Chain file)
 
 The SRAMs are the kit's ``fakeregfile_32x46``, which has a typical view
 only. Both corners time it on that view with twice the cells' derate
@@ -423,7 +423,7 @@ Pins and layers
 The pin counts and layers are those of run 012's abstract check, which also
 found 22 VDD and 23 VSS supply pins on M8, and 33 VDD and 34 VSS on M9.
 Supply pins are the M8 (horizontal) and M9 (vertical) straps, 2 um wide in VDD and VSS
-pairs every 6 um (doc/floorplan.rst, section Power grid). You may join
+pairs every 6 um (floorplan and clocking, section Power grid). You may join
 either layer.
 
 Bumps
@@ -485,18 +485,22 @@ specification gives the clocks in section Clocks and resets, and the
 floorplan describes the trees in section Clock trees.
 
 Both resets are active low and asynchronous at the pin. Each passes a
-two-stage synchronizer on its own domain's clock and then acts
-synchronously, so keep both clocks running while a reset is low. Bring the
-block up as follows.
+plain two-stage synchronizer on its own domain's clock and then acts
+synchronously, so keep both clocks running while a reset is low, and hold
+``rst_n`` low across at least one rising ``clk`` edge and ``reg_rst_n``
+across at least one rising ``reg_clk`` edge. A shorter pulse can be missed.
+Bring the block up as follows.
 
 1. Start ``clk`` and ``reg_clk``, and hold ``rst_n`` and ``reg_rst_n`` low
-   with ``test_mode`` and ``scan_en`` low. ``test_mode`` may change only
+   together for at least four ``reg_clk`` cycles, with ``test_mode`` and
+   ``scan_en`` low. The configuration takes its reset values only when the
+   register domain sees both resets at once. ``test_mode`` may change only
    while ``reg_rst_n`` is low, because the register-domain clock mux is an
    AND-OR gate and can glitch.
 2. Release both resets, in either order. The configuration crossing is a
    four-phase handshake, so either side may leave reset first.
 3. The core takes the reset configuration, and ``ren_stall`` falls. The
-   first register access is acknowledged five ``reg_clk`` edges after
+   first register access is acknowledged four ``reg_clk`` edges after
    ``reg_rst_n`` rises at the earliest.
 4. Write CTRL, LOAD_LAT, DIV_LAT, CLASS_LAT0 and CLASS_LAT1 to match your
    execution cluster and LSU (interface, section Register port).
@@ -510,11 +514,11 @@ its tags on ``wb_``. Change them only while the scheduler is empty, because
 ops in flight keep the writeback slots that they reserved.
 
 A core reset alone keeps the configuration in the register domain, and the
-core takes it again before ``ren_stall`` falls. A register reset alone
-returns the configuration to its reset values, which the core applies at
-the next transfer while it keeps running. Reset the register domain alone
-only while the scheduler is empty or the latencies are at their reset
-values, and write the configuration again after it.
+core takes it again before ``ren_stall`` falls. It also keeps the counter
+snapshot, while the counters restart from zero. A register reset alone keeps
+the configuration in both domains, so you can reset the register domain
+alone in traffic and the core keeps the latencies that you wrote. After it,
+counter reads return zero until the next snapshot.
 
 The specification (section Clocks and resets) gives these edge counts at
 the ``func`` clock periods.
@@ -531,28 +535,31 @@ the ``func`` clock periods.
      - Can still rise on the first three ``reg_clk`` edges, then stays low
        until after the reset
    * - First ack after ``reg_rst_n`` rises
-     - The fifth ``reg_clk`` edge at the earliest
-   * - Reset configuration after ``reg_rst_n`` rises
-     - The request rises on the third ``reg_clk`` edge. The core takes it on
-       the third or fourth ``clk`` edge after that, and ``ren_stall`` is low
-       from the next ``clk`` edge, before the fourth ``reg_clk`` edge (the
-       sixth when the synchronizers capture late)
+     - The fourth ``reg_clk`` edge at the earliest
+   * - Reset configuration at power-on, ``reg_rst_n`` rising last
+     - The request rises on the third ``reg_clk`` edge after ``reg_rst_n``
+       rises. The core takes it on the third or fourth ``clk`` edge after
+       that, and ``ren_stall`` is low from the next ``clk`` edge, before the
+       fourth ``reg_clk`` edge (the sixth when the synchronizers capture
+       late)
    * - Configuration after ``rst_n`` rises
-     - A copy is waiting once the reset has lasted five ``reg_clk`` cycles.
-       The core takes it on the third ``clk`` edge after its reset
-       synchronizer's output falls, and ``ren_stall`` is low from the fourth
+     - At power-on with ``rst_n`` rising last, or once a core reset alone
+       has lasted five ``reg_clk`` cycles, a copy is waiting. The core takes
+       it on the third ``clk`` edge after its reset synchronizer's output
+       falls, and ``ren_stall`` is low from the fourth
    * - A written value
      - In the register port's copy within six (at most eight) ``reg_clk``
        edges after the write's ack, and taken by the core three or four
        ``clk`` cycles later
    * - Register access
-     - Acknowledged two ``reg_clk`` cycles after ``reg_req`` rises at the
-       earliest
+     - Acknowledged two ``reg_clk`` cycles after ``reg_req`` rises, unless a
+       core reset, a register reset or, for a counter read or a SNAPSHOT
+       write, a snapshot in progress holds it back
 
 Port timing
 -----------
 
-The interface (doc/interface.rst, sections Ports and Port timing) gives each
+The interface (sections Ports and Port timing) gives each
 port's budget, the share of the period that your logic may use. A budget
 counts from the mean arrival of the clock at the block's registers, not
 from the ``clk`` pin, and the minimum delays are zero. Inputs are timed
@@ -724,7 +731,7 @@ writes them to ``fps_scan_chains.json``, with each chain's group, ports,
 length and inversion and its flops in shift order. The scan shift check
 (``make check-scan-file``) shifts the hand-off netlist from that file.
 
-The test guide (doc/test.rst) gives the test settings, the shift and
+The test guide gives the test settings, the shift and
 capture protocol, the scan port timing and the keys of the chain file. The
 specification (section Scan and the shift stagger) says how the SRAM clock
 gates are tested.

@@ -376,7 +376,8 @@ The ``wb_`` and ``lsu_`` inputs drive the window logic directly, and
 south-west. Every other input is registered near its pin, and each output
 comes from a flop near its pin. ``rst_n`` and ``reg_rst_n`` may change at
 any time, because each goes through a two-stage synchronizer on its domain's
-clock.
+clock. Their least pulse width and their overlap at power-on are given in
+`Resets`_.
 
 Ops, ages and latencies
 -----------------------
@@ -482,10 +483,16 @@ Writeback tags
 consumed by ops picked in this cycle. The execution cluster must return the
 tag of an op issued on port ``p`` on ``wb_`` port ``p``, ``L - 2`` cycles
 after the op was on ``iss_``, which is ``L`` cycles after its pick, unless a
-flush has dropped the op (see `Flush`_). A
-dependent op can then be picked ``L`` cycles after its producer. The
-result-bus calendar of each port makes sure that no two tags are due on one
-port in one cycle.
+flush has dropped the op (see `Flush`_). A dependent op can then be picked
+``L`` cycles after its producer. The result-bus calendar of each port makes
+sure that no two tags are due on one port in one cycle.
+
+An op whose destination valid bit is clear returns no ``wb_`` tag, and its
+writeback slot stays unused. ``iss_uop`` carries no destination valid bit.
+Rename clears destination valid only for operations that write no FP
+register, which are the store data ops, so the execution cluster knows from
+the operation class which ops return a tag: every op on ``iss_`` returns one,
+and store data on ``lsu_std_`` returns none.
 
 LSU
 ---
@@ -496,6 +503,11 @@ The wakeup is speculative. If the load misses, the LSU raises
 ``lsu_cancel[p]`` in cycle ``c + 2``, and in no other cycle, to cancel that
 wakeup. It sends the wakeup again when the data is ready, unless a flush
 has dropped the load (see `Flush`_).
+
+The LSU wakes a load no earlier than cycle ``a + 5``, where ``a`` is the
+cycle in which rename transferred the load. An earlier wakeup meets the
+clear of the load's destination in D4 and is lost, so the load's consumers
+would wait for good.
 
 A store-data op leaves on ``lsu_std_valid``, ``lsu_std_tag`` and
 ``lsu_std_age`` from the issue registers, two cycles after its pick. It
@@ -516,11 +528,12 @@ that was created before the flush. Ops accepted in cycle ``f`` are in D1
 when the flush acts, so the younger ones among them are dropped.
 
 Rename can give a dropped op's destination to a new op at once, provided
-that the neighbouring units keep two rules. The LSU sends no wakeup, first
-or repeated, for a dropped load after cycle ``f + 1``. The execution cluster
-drops the ``wb_`` tag of every dropped op that had already issued. The
-block sets the scoreboard bit of every tag it receives and cannot tell a
-stale tag from a new one.
+that the neighbouring units keep two rules from cycle ``f + 2`` on. The LSU
+sends no wakeup, first or repeated, for a dropped load, and the execution
+cluster drops the ``wb_`` tag of every dropped op that had already issued.
+The block sets the scoreboard bit of every tag it receives and cannot tell a
+stale tag from a new one. A wakeup or tag in ``f + 1`` or earlier is
+harmless, because the new op clears the bit when it is dispatched.
 
 Register port
 -------------
@@ -542,7 +555,8 @@ next access in the cycle after the acknowledge.
    * - 0x00
      - CTRL
      - read, write
-     - Bit 0 counter enable, bit 1 window escape enable. Reset 0x3
+     - Bit 0 counter enable. Bit 1 is reserved, reads zero and ignores
+       writes. Reset 0x1
    * - 0x01
      - LOAD_LAT
      - read, write
@@ -580,7 +594,10 @@ next access in the cycle after the acknowledge.
    * - 0x16
      - Counter
      - read
-     - Ops hit by a load cancel
+     - Window entries and ops in I that a load cancel hits, each once. Ops in
+       P2 and P3 are not counted. An op picked in the cancel cycle is counted
+       when it is refiled from I, so one that a flush drops in I is not
+       counted
    * - 0x17
      - Counter
      - read
@@ -597,10 +614,13 @@ next access in the cycle after the acknowledge.
    * - 0x1A
      - Counter
      - read
-     - Window-full cycles
+     - Window-full cycles: cycles in which all ``WINDOW_DEPTH`` window entries
+       are valid
 
 The counters are 32 bits and wrap. A counter read returns the copy taken by
-the last snapshot. Unlisted bits read as zero. An access to an unlisted
+the last snapshot, or zero when no snapshot has completed since the last
+register reset. The specification gives the cycle in which each counter takes
+its event. Unlisted bits read as zero. An access to an unlisted
 address is acknowledged, reads zero and writes nothing.
 
 Configuration. The register port copies its configuration into a held
@@ -613,23 +633,37 @@ while the scheduler is empty, because ops in flight keep the writeback slots
 that they reserved.
 
 Counter snapshot. A write to SNAPSHOT raises a four-phase request. The core
-copies all counters into held snapshot registers and acknowledges.
+copies all counters into held snapshot registers and acknowledges. A counter
+read or a SNAPSHOT write is held until a snapshot in progress completes, so
+a read always returns one whole snapshot. An access is acknowledged two
+``reg_clk`` cycles after ``reg_req`` rises when nothing holds it back.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the port. Each goes through a
-two-stage synchronizer and then resets its domain synchronously. No port
-accepts a transfer while the logic behind it is in reset.
+plain two-stage synchronizer and then resets its domain synchronously, so
+hold ``rst_n`` low across at least one rising ``clk`` edge and ``reg_rst_n``
+across at least one rising ``reg_clk`` edge. No port accepts a transfer while
+the logic behind it is in reset.
 
-Core reset alone. Every core register returns to its reset value.
-``ren_stall`` is high during the reset and stays high until the core has
-received the configuration again. The configuration itself is kept in the
-register domain.
+Power-on. Hold ``rst_n`` and ``reg_rst_n`` low together for at least four
+``reg_clk`` cycles, then release them in either order. The configuration
+registers take their reset values only when the register domain sees both
+resets at once, and ``ren_stall`` stays high until the core has them.
 
-Register reset alone. The register port's registers return to their reset
-values and ``reg_ack`` stays low. The core keeps running with its present
-configuration and applies the reset values at the next transfer.
+Core reset alone. Every core control register returns to its reset value,
+and the counters restart from zero. ``ren_stall`` is high during the reset
+and stays high until the core has received the configuration again. The
+configuration itself is kept in the register domain, and the counter
+snapshot is kept, so a counter read returns the last snapshot until the next
+one.
+
+Register reset alone. ``reg_ack`` stays low during the reset. The
+configuration registers keep their values and the core keeps running on
+them, so you can reset the register domain alone in traffic, and a read
+after the reset returns the values that you wrote. Counter reads return zero
+until the next snapshot.
 
 The specification gives the number of ``reg_clk`` edges at each step of both
 resets.
@@ -656,7 +690,7 @@ Simultaneous requests
 ---------------------
 
 The tables below give the outcome wherever requests meet on one resource in
-one cycle, as the specification (doc/spec.rst) states it, and the testbench
+one cycle, as the specification states it, and the testbench
 run (``+test=NAME``) and check that cover each rule. Stage names (D1 to D4,
 P1 to P3, S and I) are those of the specification's pipeline. ``flush_valid``
 is high in cycle ``f``, so the flush acts in ``f + 1``. A wakeup in cycle
@@ -725,18 +759,25 @@ NRB banks and promotion
      - The new entry takes part in the offer from the next cycle
      - ``latency``: prediction
    * - Several due entries in one bank
-     - The bank offers the first from its rotating start, which moves past
-       each granted entry
-     - ``directed``: deadline (after entry 1 is granted, entry 2 goes ahead
-       of entry 0)
+     - The bank offers the oldest. A refiled entry keeps its place in the
+       bank's age order
+     - ``throughput``: dependent chains issue at the rate of their
+       dependencies. The order itself is unchecked
    * - More than four banks offering
-     - Four are granted from a rotating start bank, which moves past the
-       last bank granted and stays when none is granted
-     - ``workload``: four promotions a cycle. The order is unchecked
+     - The four oldest offers are granted and packed into lanes 0 to 3,
+       oldest first
+     - ``workload``: four promotions a cycle. ``throughput``: the same rate
+       at window depths 12 and 24. The order itself is unchecked
    * - Offers while P3 holds
      - No bank is granted. The bank of each held P2 lane reads the held
        entry again. All offers wait
      - ``full`` and ``loadmiss``: issue and drain with the window full
+   * - A valid P3 lane above an invalid one
+     - The valid lane takes the free slot whose rank equals the number of
+       valid lanes below it, so it needs no second free slot. P3 holds only
+       when fewer slots are free than it has valid lanes
+     - ``p3_lanes``: the lane above a lane dropped in P3, and above a lane
+       dropped in P2, is picked in the cycle that its free slot allows
    * - Two or more FMA ops in one P3 group
      - They take ports 0 and 1 alternately in lane order, continuing from
        the last FMA of the cycle before
@@ -747,9 +788,10 @@ NRB banks and promotion
      - ``flush``: issue, with flush ages taken from ops that are due
    * - A flush that drops a held P2 or P3 lane
      - The bank of a dropped P2 lane reads the entry once more in the flush
-       cycle and is free from the next. A dropped P3 lane still counts
-       toward the hold in the flush cycle
-     - None
+       cycle and is free from the next. A dropped P3 lane still counts as a
+       valid lane in the flush cycle, toward the hold and the slot ranks of
+       the lanes above it, but not from the next
+     - ``p3_lanes``: as above
    * - A release and a flush of one entry
      - The entry is freed. The op is on ``iss_`` or ``lsu_std_`` in
        ``f + 1`` and still issues
@@ -899,6 +941,13 @@ Load cancels
        and both bits are cleared
      - ``loadmiss``: issue and drain under random traffic on both pipes
        (not directed)
+   * - P3 held with no window entry requesting
+     - After four such cycles the youngest valid entry stops requesting and
+       is refiled on refile port 0. While the hold lasts, one entry is
+       refiled every five cycles. The escape acts whatever CTRL holds
+     - ``escape_off``: with CTRL written 0x1, sixteen consumers of an op
+       refiled from I fill the window, and every op issues after the load's
+       second wakeup
    * - More than four refiles in one cycle
      - Refiles from I go first, each on the refile port of its issue port,
        then refile-pending entries in entry order. The others wait. The
@@ -983,17 +1032,23 @@ Resets and the register port
        for 300 cycles), the first group transfers and issues, and counters
    * - A register access during a register reset
      - ``reg_ack`` stays low and the access is not performed. If you keep
-       ``reg_req`` high it is performed after the reset, against the reset
-       values. ``reg_ack`` can still rise in the first three ``reg_clk``
-       cycles after ``reg_rst_n`` falls. The core keeps running
-     - ``reg_reset``: reset, and ops keep issuing during the reset
+       ``reg_req`` high it is performed after the reset, on the kept
+       configuration. ``reg_ack`` can still rise in the first three
+       ``reg_clk`` cycles after ``reg_rst_n`` falls. The core keeps running
+       on its latencies
+     - ``reg_reset``: reset, and ops keep issuing during the reset.
+       ``reg_reset_traffic``: traffic of every class on written latencies
+       through a register reset, with the calendar and divider checks
    * - The first register access after a register reset
-     - It is acknowledged five ``reg_clk`` edges after ``reg_rst_n`` rises
-       at the earliest, because the register domain treats the core as in
-       reset until its synchronizer shows otherwise. The configuration reads
-       its reset values, and the core applies them at the next transfer
-     - ``reg_reset``: the first read returns the reset value, and later
-       traffic runs on the reset latencies (calendar and divider)
+     - It is acknowledged four ``reg_clk`` edges after ``reg_rst_n`` rises
+       at the earliest. The configuration reads the values written before
+       the reset. Counter reads return zero until the next snapshot
+     - ``reg_reset``: the first read after the reset and the read-back of
+       every configuration register
+   * - A counter read after a core reset
+     - It returns the last snapshot, which the core reset leaves alone
+     - The sign-off command's crossing check, with the snapshot copy's
+       waiver. No bench run reads a counter before a new snapshot
    * - A counter read or snapshot write while a snapshot is in progress
      - It is acknowledged when the snapshot completes. Other accesses are
        not held back
@@ -1043,8 +1098,9 @@ Unchecked rules
        it
    * - A group accepted in cycle ``f``
      - The testbench sends nothing while ``flush_valid`` is high
-   * - The order of the promotion start bank
-     - ``workload`` counts promotions, not their order
+   * - Oldest-first promotion within a bank and across banks
+     - ``throughput`` measures its effect on dependent traffic, but no check
+       compares the order of grants with the ages
    * - An access held over a register reset
      - The testbench withdraws its request during a register reset
    * - ``reg_ack`` up to four (core) or three (register) ``reg_clk``

@@ -10,8 +10,8 @@ dispatches, four promotions and four issues a cycle. It runs at 850 MHz
 (1.176 ns) in ASAP7 and is built flat.
 
 The ports, their timing and the register map are given in the interface
-description (doc/interface.rst). This page gives the function, the pipeline,
-the units and the contract between them, the clocks and resets, and scan.
+description. This page gives the function, the pipeline, the units and the
+contract between them, the clocks and resets, and scan.
 
 Terms and sizes
 ---------------
@@ -146,7 +146,7 @@ Pipeline
      - Bank choice, slot allocation, SRAM write, NRB entry flops, four
        ready-time table writes, four scoreboard clears
    * - P1
-     - Each bank picks one due entry by rotating priority. Up to four banks are
+     - Each bank offers its oldest due entry. The four oldest offers are
        granted, and each granted bank's SRAM read address is applied
    * - P2
      - SRAM read, bank-to-lane crossbar, scoreboard lookup of the twelve source
@@ -201,19 +201,29 @@ age in flops, and its payload in the SRAM. An entry is due when it is valid,
 not in flight, and its due flag is set or its stamp is at most
 ``now + 3`` (the promotion lead). The due flag is set on the first such cycle.
 
-In P1 each bank offers its first due entry from a rotating start. The
-promotion unit grants up to four offering banks, starting from a rotating bank,
-and packs them into lanes 0 to 3 in bank order from that start. The start bank
-moves past the last granted bank, and stays when nothing is granted, so every
-bank pair is served evenly. FMA ops take ports 0 and 1 alternately, in lane
-order, carried from cycle to cycle. A granted
-entry becomes in flight. In P2 the SRAM data of each lane's bank is read, and
-the source tags are looked up in the scoreboard. In P3 lane ``l`` takes the
-``l``-th free window slot. When some valid P3 lane has no slot, P3 holds all its
-lanes, P2 holds its lanes (its banks read the same address again), and P1
-grants nothing. Without contention an op that comes due in cycle ``t`` is
-picked in P1 at ``t``, written into the window at the end of ``t + 2`` and can be
-picked in ``t + 3``.
+Promotion is oldest first. Each bank keeps the age order of its 32 entries
+in one flop per entry pair, which is rewritten when either entry of the pair is
+written. A bank takes at most one dispatch write a cycle and ages grow in
+dispatch order, so an entry is older than every entry written into its bank
+after it. A refile keeps the entry's place in this order. In P1 each bank
+offers its oldest due entry with that entry's age. The promotion unit compares
+the ages of the eight offers, grants the four oldest, and packs them into lanes
+0 to 3 from oldest to youngest. The ops of a dependent chain that rename
+delivers faster than it executes come due long before their sources, because
+predictions are clamped to ``now + 63``, and this order keeps the younger ops
+of such a chain from filling the window ahead of the op that issues next. FMA
+ops take ports 0 and 1 alternately, in lane order, carried from cycle to cycle.
+A granted entry becomes in flight. In P2 the SRAM data of each lane's bank is
+read, and the source tags are looked up in the scoreboard.
+
+In P3 each valid lane takes the free window slot whose rank among the free
+slots, counted from 0 in entry order, equals the number of valid lanes below
+it, so an invalid lane below a valid one costs no slot. When fewer window
+slots are free than P3 has valid lanes, P3 holds all its lanes, P2 holds its
+lanes (its banks read the same address again), and P1 grants nothing. Without
+contention an op that comes due in cycle ``t`` is picked in P1 at ``t``,
+written into the window at the end of ``t + 2`` and can be picked in
+``t + 3``.
 
 Each SRAM's read clock and write clock pass a clock gate of their own, below
 the bank's group clock. The read gate opens in a cycle in which the bank offers
@@ -289,39 +299,52 @@ In the cancel cycle the unregistered ``lsu_cancel`` acts on every stage:
   issue registers, marks no calendar slot, frees the divider if it is a
   divide, and is refiled.
 * Scoreboard: the bit that the wakeup set is cleared. Ready-time table: the
-  missed load's destination is written at ``now + load_miss``.
+  missed load's destination is written with the cancel cycle's
+  ``now + load_miss`` (at least ``now + 1``) at the end of the second cycle
+  after the cancel, so a D2 read sees it from the third.
 
 When a new wakeup of the same register comes in the cancel cycle, the ops in
 P2 and P3 take it and their source is ready, but hit window entries and hit
 ops in I are refiled all the same.
 
-A refile rewrites the op's NRB entry at stamp ``now + load_miss`` (at least
-``now + 1``) and clears in flight and due. The NRB has four refile ports, and
-their requests are registered, so a bank rewrites the entry one cycle after the
-refile is decided. I-stage refiles are held for one cycle and take the ports
-first, the one of issue port ``p`` on refile port ``p``. Refile-pending window
-entries fill the free ports in entry order, each freed from the window when it
-is taken. The ready-time table takes two recovery writes a cycle, from
-registers, one cycle after they are decided: the missed loads' destinations
-first, then the destinations of refiled ops at ``now + load_miss + L`` (clamped
-to ``now + 63``), in refile port order. On one tag, recovery port 1 wins over
-port 0. A refiled op whose destination finds no write port that cycle updates
-no prediction. This costs only prediction accuracy, because readiness comes
-from the scoreboard.
+A refile is chosen in the cycle after the cancel for an op that was in I or
+in the window at the cancel, and two cycles after the cancel for an op picked
+in the cancel cycle, or later when no refile port is free. I-stage refiles are
+held for one cycle and take the ports first, the one of issue port ``p`` on
+refile port ``p``. Refile-pending window entries fill the free ports in entry
+order, each freed from the window when it is taken. The NRB has four refile
+ports, and their requests are registered, so the bank rewrites the entry in
+the cycle after the choice, with the choice cycle's ``now + load_miss`` (at
+least ``now + 1``) as its stamp and with in flight and due cleared. The entry
+can come due and be offered from the cycle after the rewrite.
+
+The ready-time table takes two recovery writes a cycle. They are ordered in
+the cycle after the cancel or the refile choice and written at the end of the
+cycle after that, so a refiled op's destination is written at the end of the
+second cycle after its refile is chosen. The missed loads' destinations go
+first, then the destinations of refiled ops at the choice cycle's
+``now + load_miss + L`` (clamped to ``now + 63``), in refile port order. On
+one tag, recovery port 1 wins over port 0. A refiled op whose destination
+finds no write port that cycle updates no prediction. This costs only
+prediction accuracy, because readiness comes from the scoreboard.
 
 Window escape. When P3 has held for four cycles in which no window entry
 requested a port, the youngest valid entry stops requesting. It is refiled at
 ``now + load_miss`` on refile port 0 in the first cycle in which P3 still
 holds, no entry is refile-pending, no I-stage refile is held and no flush
-acts. The escape is enabled by the control register.
+acts. The escape has no enable and no register setting. Its count of held
+cycles starts again after each escape, and whenever P3 stops holding or an
+entry requests, so a hold that lasts with no entry requesting refiles one
+entry every five cycles.
 
-Only P3's hold starts the escape. A full window without it cannot hang the
-block, because its entries wait for a ``wb_`` tag or an LSU wakeup, which will
-come, or for an op in D1 to D4, the NRB or P1 to P3. Such an op comes due
-within 63 cycles, is granted while P3 does not hold, and holds P3 if it finds
-no free slot. P3 also holds all four lanes when fewer slots are free than it
-has valid lanes, in which case the window is never full. Ops promoted on a
-stale prediction can therefore never block their producers.
+The escape counts P3's hold, not a full window. A full window without a hold
+cannot hang the block, because its entries wait for a ``wb_`` tag or an LSU
+wakeup, which will come, or for an op in D1 to D4, the NRB or P1 to P3. Such
+an op comes due within 63 cycles, is granted while P3 does not hold, and holds
+P3 if it finds no free slot. P3 can also hold while slots are free, when it has
+more valid lanes than free slots, so the escape does not wait for a full
+window. Ops promoted on a stale prediction therefore never block their
+producers for good.
 
 Flush
 -----
@@ -337,11 +360,13 @@ are not recalled. A flush wins over a cancel, a refile, a dispatch, a
 promotion and an issue of the same op in the same cycle.
 
 The neighbours keep two rules so that a flushed op's destination can be given
-to a new op at once: the LSU sends no wakeup, first or repeated, for a flushed
-load from ``f + 2`` on, and the execution cluster drops the writeback tag of
-every flushed op that had already issued. The scoreboard cannot tell a flushed
-load's wakeup from others, so a wakeup in ``f + 1`` or earlier sets the bit,
-and the cancel of such a wakeup clears it.
+to a new op at once. From ``f + 2`` on, the LSU sends no wakeup, first or
+repeated, for a flushed load, and the execution cluster returns no ``wb_`` tag
+for a flushed op that had already issued. The scoreboard cannot tell these
+from other announcements, so a wakeup or tag in ``f + 1`` or earlier sets the
+bit, which is harmless because the register is not given to a new op before
+``f + 1`` and the new op clears the bit at its D4. The cancel of such a wakeup
+clears the bit.
 
 The flush meets the other work of ``f + 1`` as follows.
 
@@ -368,7 +393,8 @@ The flush meets the other work of ``f + 1`` as follows.
      - Its bank reads the entry once more in ``f + 1`` and is free from
        ``f + 2``
    * - P3 lane that the flush drops
-     - It still counts toward the hold in ``f + 1``
+     - It still counts as a valid lane in ``f + 1``, toward the hold and the
+       slot ranks of the lanes above it, but not from ``f + 2``
 
 A refile chosen in ``f + 1`` would land in ``f + 2``, when dispatch can already
 write an entry that the flush freed. None is chosen for a dropped op, so a
@@ -469,9 +495,11 @@ NRB bank to promotion (P1)
   in which the bank is granted or held.
 
 Promotion to window (P3)
-  Window to promotion: ``slot_free[3:0]`` and ``slot_idx[3:0]`` (the first
-  four free entries, from the entry flops). Promotion to window, per lane:
-  ``p3_write``, ``p3_slot``, ``p3_port[1:0]``, ``p3_payload`` (46 bits),
+  Window to promotion: ``slot_free[3:0]``, where bit ``r`` says that the
+  window has at least ``r + 1`` free entries, from the entry flops. Promotion
+  to window, per lane: ``p3_write``, ``p3_slot[1:0]`` (the lane's rank among
+  the valid P3 lanes, which selects the free entry of that rank),
+  ``p3_port[1:0]``, ``p3_payload`` (46 bits),
   ``p3_age``, ``p3_nrb_id[7:0]`` (bank in 7:5), ``p3_ready[2:0]``,
   ``p3_mark1[1:0]``, ``p3_mark2[1:0]`` (already shifted and cancel-applied for
   the write edge, so they are the entry's marks in the next cycle), and
@@ -492,9 +520,11 @@ Recovery ports
   ``pending[WINDOW_DEPTH-1:0]``, ``refile_dest`` and ``refile_lat`` of each
   entry, ``youngest``, ``requested`` (some entry requested this cycle), and
   the I refiles (``irefile_en[3:0]``, id, destination, latency). From
-  promotion: ``p3_hold``, on the recovery unit's ``full`` input. To window:
+  promotion: ``p3_hold``, on the recovery unit's ``full`` input, which is
+  P3's hold and not a full window. To window:
   ``refile_take[WINDOW_DEPTH-1:0]`` (the entries refiled this cycle, freed at
-  the edge) and ``escape_take``. To each NRB bank: ``refile_en[3:0]``,
+  the edge), ``escape_arm`` (the youngest entry stops requesting) and
+  ``escape_take``. To each NRB bank: ``refile_en[3:0]``,
   ``refile_idx[3:0][4:0]`` and one ``refile_stamp[6:0]``. Recovery keeps the
   LSU wakeup tags of the last two cycles (``wake1``, ``wake2`` with valid bits)
   and gives them to promotion and the scoreboard.
@@ -505,11 +535,25 @@ Configuration
   ``cfg_valid``.
 
 Counters
-  One-cycle event inputs: dispatched (count of ops accepted, 0 to 4),
-  promoted (0 to 4), issued per port (port 3 counts divides and store data),
-  cancelled (ops hit, 0 to ``WINDOW_DEPTH + 4``), refiled (0 to 4), flush
-  (events), stall cycle (``ren_stall`` high while some ``ren_valid`` bit is
-  high at the ports), window-full cycle.
+  One-cycle event inputs, each in the cycle given:
+
+  * dispatched, the ops accepted from rename (0 to 4), in D1,
+  * promoted (0 to 4), at the P3 write,
+  * issued per port (port 3 counts divides and store data), in the cycle in
+    which the op is on ``iss_`` or ``lsu_std_``,
+  * cancelled (0 to ``WINDOW_DEPTH + 4``), the window entries and the ops in
+    I that a cancel hits, each once, one cycle after the cancel, or two for an
+    op picked in the cancel cycle,
+  * refiled (0 to 4), one cycle after the refile is chosen,
+  * flush, in the cycle in which the flush acts,
+  * stall cycle (``ren_stall`` high while some ``ren_valid`` bit is high at
+    the ports), in its own cycle,
+  * window-full cycle (all ``WINDOW_DEPTH`` window entries valid), in its own
+    cycle.
+
+  Ops in P2 and P3 are not counted as cancelled. An op picked in the cancel
+  cycle is counted when it is refiled from I, so one that a flush drops in I
+  is not counted.
 
 Port protocols
 --------------
@@ -533,15 +577,24 @@ port 3.
 
 Writeback tags. ``wb_valid[p]`` and ``wb_tag[7p + 6 : 7p]`` announce that the
 register's value can be consumed by ops picked in this cycle. Each port
-carries the tag of the op that port issued, ``L`` cycles after its pick.
+carries the tag of the op that port issued, ``L`` cycles after its pick. An op
+whose destination valid bit is clear returns no ``wb_`` tag, and its writeback
+slot stays unused. ``iss_uop`` carries no destination valid bit, so rename
+clears it only for operations that write no FP register, which are the store
+data ops. Every op on ``iss_`` therefore returns its tag, and store data on
+``lsu_std_`` returns none.
 
 LSU. ``lsu_wake_valid[p]`` and ``lsu_wake_tag[7p + 6 : 7p]`` wake a load's
 destination for picks from the next cycle. ``lsu_cancel[p]`` in cycle ``c + 2``
 cancels the wakeup of pipe ``p`` in cycle ``c``. After a cancel the LSU sends the
-wakeup again when the data is ready.
+wakeup again when the data is ready. The LSU wakes a load no earlier than
+cycle ``a + 5``, where ``a`` is the cycle in which rename transferred the
+load. An earlier wakeup meets the D4 clear of the load's destination in or
+before ``a + 4`` and is lost, so the load's consumers would wait for good.
 
 Flush. ``flush_valid`` with ``flush_age`` drops every op younger than
-``flush_age``. The op with age ``flush_age`` itself is kept.
+``flush_age``. The op with age ``flush_age`` itself is kept. The rules on the
+wakeups and tags of dropped ops are given in section Flush.
 
 Register port. In the ``reg_clk`` domain, an access transfers in the cycle in
 which ``reg_req`` and ``reg_ack`` are both high. ``reg_write``, ``reg_addr`` and
@@ -561,7 +614,8 @@ next access in the cycle after the ack.
    * - 0x00
      - CTRL
      - read, write
-     - 0: counter enable, 1: window escape enable. Reset 0x3
+     - 0: counter enable. Bit 1 is reserved, reads zero and ignores
+       writes. Reset 0x1
    * - 0x01
      - LOAD_LAT
      - read, write
@@ -597,19 +651,35 @@ The stall-cycle counter, 0x19, counts a core cycle when ``ren_stall`` is high
 and at least one bit of ``ren_valid`` is high at the ports in that cycle. It
 therefore gives the dispatch cycles that rename lost. A cycle in which
 ``ren_stall`` is high while rename offers nothing does not count, whether
-rename is idle or the core is waiting for its configuration after a reset. The
-count is exact to the cycle, and like the other counts it reaches the counter
-shortly after its event, so take a snapshot a few cycles after the last offer
-when you compare it with an expected count.
+rename is idle or the core is waiting for its configuration after a core
+reset. The cycles before the one that begins on the second ``clk`` edge after
+``rst_n`` rises (the third when the synchronizer captures late) are part of
+the reset and are not counted. The count is exact to the cycle, and like the
+other counts it reaches the counter shortly after its event, so take a
+snapshot a few cycles after the last offer when you compare it with an
+expected count.
 
 Clocks and resets
 -----------------
 
 ``clk`` is the core clock and ``reg_clk`` the register port's, asynchronous to
 it. Both resets are active low and asynchronous at the port. Each goes through
-a two-stage synchronizer on its own domain's clock and then resets every
+a plain two-stage synchronizer on its own domain's clock and then resets every
 register of that domain synchronously, because the kit's scan flops have no
-asynchronous reset.
+asynchronous reset. A reset pulse that no edge samples is therefore missed.
+Hold ``rst_n`` low across at least one rising ``clk`` edge and ``reg_rst_n``
+low across at least one rising ``reg_clk`` edge, with the synchronizer flop's
+setup and hold met at that edge, and keep both clocks running while a reset
+is low.
+
+Power-on. The register domain sees the core reset through a second two-stage
+synchronizer on ``reg_clk``. The configuration registers (CTRL, LOAD_LAT,
+DIV_LAT, CLASS_LAT0 and CLASS_LAT1) and their crossing to the core take their
+reset values only on a ``reg_clk`` edge at which the register domain sees both
+resets at once. At power-on, hold ``rst_n`` and ``reg_rst_n`` low together for
+at least four ``reg_clk`` cycles, so that it does, and then release them in
+either order. Resets of both domains that overlap in the register domain at a
+later time act in the same way.
 
 Core reset alone. Every control register of the core returns to its reset
 value. Data registers that are always written before they are read (payloads,
@@ -617,28 +687,35 @@ ages, tags, the age matrix, the issue data) have no reset, so ``iss_uop`` and
 ``lsu_std_tag`` are unknown until their first issue, while ``iss_valid`` and
 ``lsu_std_valid`` are low. The configuration in the core returns to the reset
 values, the scoreboard to all ready, the ready-time table to all passed, and
-the counters and their snapshot to zero. ``ren_stall`` is high during reset and
-until the core has received the configuration again from the register port, and
-a cycle of this wait counts as a stall cycle only when rename offers an op in
-it. The register port withholds ``reg_ack`` while the core is in reset and
-completes the waiting access after it ends. It sees the core reset through a
-second two-stage synchronizer on ``reg_clk``, so at the ``func`` clock periods
-``reg_ack`` can still rise on any of the first four ``reg_clk`` edges after
-``rst_n`` falls. A snapshot still in
-progress when a core reset begins is not lost. The core takes it after the
-reset, from the counters that restarted at zero.
+the counters to zero. The counter snapshot is kept, so counter reads return
+the last snapshot until the next one. ``ren_stall`` is high during reset and
+until the core has received the configuration again from the register port,
+and a cycle of this wait counts as a stall cycle only when rename offers an op
+in it. The register port withholds ``reg_ack`` while it sees the core in reset
+and completes the waiting access after it ends. It sees the core reset through
+the second synchronizer, so at the ``func`` clock periods ``reg_ack`` can
+still rise on any of the first four ``reg_clk`` edges after ``rst_n`` falls,
+and a core reset shorter than one ``reg_clk`` cycle can pass without holding
+any access back. A counter read is whole in either case, because the snapshot
+changes only inside its own handshake. A snapshot still in progress when a
+core reset begins is not lost. The core takes it after the reset, from the
+counters that restarted at zero.
 
-Register reset alone. The register port's registers return to their reset
-values, and the reset values are sent to the core, which applies them at the
-next transfer. ``reg_ack`` can still rise on any of the first three ``reg_clk``
-edges after ``reg_rst_n`` falls, because the reset passes its synchronizer
-first, and it then stays low until after the reset. During the reset the
-register port treats the core as in reset, and it learns otherwise through the
-same synchronizer as above. The first ack after a register reset therefore
-comes on the fifth ``reg_clk`` edge after ``reg_rst_n`` rises at the earliest
-(two edges for each synchronizer and one for the ack). An access that is held
-over the register reset, with ``reg_req`` kept high, is carried out afterwards,
-against the reset values.
+Register reset alone. The register port's access, acknowledge and snapshot
+handshake registers return to their reset values, and ``reg_ack`` stays low.
+The configuration registers keep their values, and so does the core's copy,
+so the running core keeps its latencies and a read after the reset returns
+the values that software wrote. No configuration transfer starts while the
+register domain is in reset, and one under way completes. A snapshot in
+progress is abandoned, and the register domain clears its flag of a snapshot
+taken, so counter reads return zero until the next snapshot completes.
+``reg_ack`` can still rise on any of the first three ``reg_clk`` edges after
+``reg_rst_n`` falls, because the reset passes its synchronizer first, and it
+then stays low until after the reset. The first ack after a register reset
+comes on the fourth ``reg_clk`` edge after ``reg_rst_n`` rises at the earliest
+(two edges for the synchronizer, one for the input register and one for the
+ack). An access that is held over the register reset, with ``reg_req`` kept
+high, is carried out afterwards on the kept configuration.
 
 Both crossing handshakes are four-phase, so either side alone can be reset and
 the next transfer is clean. The core reset synchronizer runs on group 0's
@@ -657,16 +734,20 @@ change one edge late. A written value is therefore in the copy that the
 register port loads within six (at most eight) ``reg_clk`` edges after the
 write's ack, and the core takes that copy three or four ``clk`` cycles later.
 
-After a register reset the request rises on the first ``reg_clk`` edge after
-the reset synchronizer's output falls, which is the third edge after
-``reg_rst_n`` rises, and it carries the reset values. The core takes them on
-the third or fourth ``clk`` edge after that, and ``ren_stall``, if it waits
-for the configuration, is low from the next ``clk`` edge. At the ``func``
-clock periods this is before the fourth ``reg_clk`` edge after ``reg_rst_n``
-rises, or the sixth when the synchronizers capture late. After a core reset a
-copy is waiting once the reset has lasted five ``reg_clk`` cycles. The core
-then takes it on the third ``clk`` edge after its reset synchronizer's output
-falls, and ``ren_stall`` is low from the fourth.
+At power-on, when ``reg_rst_n`` rises last, the request rises on the first
+``reg_clk`` edge after the register reset synchronizer's output falls, which
+is the third edge after ``reg_rst_n`` rises, and it carries the reset values.
+The core takes them on the third or fourth ``clk`` edge after that, and
+``ren_stall`` is low from the next ``clk`` edge. At the ``func`` clock periods
+this is before the fourth ``reg_clk`` edge after ``reg_rst_n`` rises, or the
+sixth when the synchronizers capture late. When ``rst_n`` rises last, the
+request is waiting from that third edge. After a core reset alone a copy is
+waiting once the reset has lasted five ``reg_clk`` cycles. In both cases the
+core takes the copy on the third ``clk`` edge after its reset synchronizer's
+output falls, and ``ren_stall`` is low from the fourth. After a register reset
+alone the first request rises on the same third edge, or when the transfer
+under way has completed, and carries the kept configuration, which the core
+already holds.
 
 Dispatch reads the latencies and ``load_hit`` in D1 for its predictions. The
 latency that sets an op's writeback slot, the divider's busy count and the
@@ -676,14 +757,23 @@ of the cycle in which the op is written into the window. A refile takes
 only while the scheduler is empty, because ops in flight keep the slots that
 they reserved.
 
-Counter snapshot. A write to the snapshot register raises a four-phase request.
-The core copies every counter into held snapshot registers and acknowledges.
-Counter reads return the held copy. A counter read or a snapshot write while a
-snapshot is in progress is acknowledged once it completes. Other accesses are
-not held back. The register port registers its inputs, so an access is
-acknowledged two ``reg_clk`` cycles after ``reg_req`` rises at the earliest.
-Counters take their events through a register, so a count lags its event by one
-cycle.
+Counter snapshot. A write to the snapshot register raises a four-phase
+request. The ``reg_ack`` of that write rises on the ``reg_clk`` edge that
+raises the request, and the core copies every counter into held snapshot
+registers on the third ``clk`` edge after it (the fourth when its synchronizer
+captures late) and acknowledges on the same edge. The snapshot registers are
+written only there and have no reset. The register domain keeps a flag that
+the register reset clears and the return of a snapshot's acknowledge sets. A
+counter read returns zero while the flag is clear and the held copy
+otherwise, so it always returns one whole snapshot. A counter read or a
+snapshot write while a snapshot is in progress is acknowledged once it
+completes. Other accesses are not held back. The register port registers its
+inputs, so an access is acknowledged two ``reg_clk`` cycles after ``reg_req``
+rises at the earliest, and exactly two when neither a core reset, a register
+reset nor, for a counter read or a snapshot write, a snapshot in progress
+holds it back. Each counter takes its event in the cycle given in section
+Units and their interfaces, through a register, so a count lags its event by
+one cycle.
 
 Scan and the shift stagger
 --------------------------
