@@ -222,6 +222,11 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --only $(SIGNOFF_FUNCTION) --out $(BUILD_DIR)/signoff-function
 
+# Dependent-traffic throughput of the bench at the least and greatest window depths
+bench-depths:
+	python3 scripts/bench_depths.py --design design.json --depths 12 24 --work $(BUILD_DIR)/bench_depths \
+	  --simulate "$(SIMULATE_HOOK)"
+
 # Tests of the reference model and the project's scripts
 pytest:
 	$(PYTEST_PYTHON) -m pytest -q tests
@@ -233,9 +238,10 @@ pytest:
 # it starts as soon as placement ends, while the benches and mutants still run.
 CI_JOBS ?= 6
 ci: pytest
-	$(MAKE) -j $(CI_JOBS) --output-sync=target function check-place equivalence early grade-equivalence grade-early
+	$(MAKE) -j $(CI_JOBS) --output-sync=target function bench-depths check-place equivalence early grade-equivalence \
+	  grade-early
 
-.PHONY: function pytest ci cts route final handoff power-sources
+.PHONY: function bench-depths pytest ci cts route final handoff power-sources
 
 # Own checks: scan shift, reset from unknown state and placed figures
 CHECKS_DIR = $(BUILD_DIR)/checks

@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,throughput",
       "+test=random +seed=1",
       "+test=loadmiss +seed=2",
       "+test=flush +seed=3",
@@ -42,9 +42,9 @@
       "+test=full +seed=5",
       "+test=regport +seed=6",
       "+test=core_reset +seed=7",
-      "+test=reg_reset +seed=8",
+      "+test=reg_reset,reg_reset_traffic +seed=8",
       "+test=shift_power +seed=9",
-      "+test=directed"
+      "+test=directed,p3_lanes,escape_off"
     ]
   },
   "spec": "doc/spec.rst",

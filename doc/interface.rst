@@ -761,13 +761,15 @@ NRB banks and promotion
    * - Several due entries in one bank
      - The bank offers the oldest. A refiled entry keeps its place in the
        bank's age order
-     - ``throughput``: dependent chains issue at the rate of their
-       dependencies. The order itself is unchecked
+     - ``directed``: of three due entries of one bank the oldest issues
+       first, on its deadline. ``throughput``: dependent chains issue at the
+       rate of their dependencies
    * - More than four banks offering
      - The four oldest offers are granted and packed into lanes 0 to 3,
        oldest first
-     - ``workload``: four promotions a cycle. ``throughput``: the same rate
-       at window depths 12 and 24. The order itself is unchecked
+     - ``directed``: of eight offers due in one cycle the four oldest issue
+       on their deadlines. ``workload``: four promotions a cycle.
+       ``throughput``: the same rate at window depths 12 and 24
    * - Offers while P3 holds
      - No bank is granted. The bank of each held P2 lane reads the held
        entry again. All offers wait
@@ -1043,12 +1045,14 @@ Resets and the register port
      - It is acknowledged four ``reg_clk`` edges after ``reg_rst_n`` rises
        at the earliest. The configuration reads the values written before
        the reset. Counter reads return zero until the next snapshot
-     - ``reg_reset``: the first read after the reset and the read-back of
-       every configuration register
+     - ``reg_reset``: the first read after the reset, no acknowledge before
+       the fourth edge, the read-back of every configuration register and
+       zero in every counter before the next snapshot
    * - A counter read after a core reset
      - It returns the last snapshot, which the core reset leaves alone
-     - The sign-off command's crossing check, with the snapshot copy's
-       waiver. No bench run reads a counter before a new snapshot
+     - ``core_reset``: a counter read after the reset returns the snapshot
+       taken before it. The sign-off command's crossing check, with the
+       snapshot copy's waiver
    * - A counter read or snapshot write while a snapshot is in progress
      - It is acknowledged when the snapshot completes. Other accesses are
        not held back

@@ -1,6 +1,9 @@
 // Scheduler top-level testbench
 
-module fps_tb;
+module fps_tb #(
+  // A run at another window depth sets the design's parameter to the same value
+  parameter int WINDOW_DEPTH = 12
+);
   import fps_pkg::*;
 
   timeunit 1ns;
@@ -30,6 +33,7 @@ module fps_tb;
   localparam int GEN_SCRIPT = 4;
   localparam int GEN_WORKLOAD = 5;
   localparam int GEN_DIVIDE = 6;
+  localparam int GEN_CHAINS = 7;
 
   // Script source references
   localparam int SRC_NONE = -1;
@@ -158,7 +162,7 @@ module fps_tb;
 
   function automatic logic [31:0] reg_mask(int addr);
     case (addr)
-      0: return 32'h0000_0003;
+      0: return 32'h0000_0001;
       1: return 32'h0000_3f1f;
       default: return 32'h1f1f_1f1f;
     endcase
@@ -244,6 +248,7 @@ module fps_tb;
   int          op_gen [512][3];
   int          op_dst_gen [512];
   int          op_due_by [512];
+  int          op_issue [512];
   int          live_ops = 0;
 
   // Loads until their last wakeup is confirmed
@@ -322,33 +327,33 @@ module fps_tb;
   int grp_first_age = 0;
 
   // Traffic knobs
-  int knob_rate = 80;
-  int knob_bubble = 0;
-  int knob_fma = 35;
-  int knob_add = 25;
-  int knob_div = 5;
-  int knob_std = 15;
-  int knob_load = 20;
-  int knob_dep = 40;
-  int knob_prev_dep = 0;
-  int knob_depth = 3;
-  int knob_miss = 20;
-  int knob_misses_max = 1;
-  int knob_late = 10;
-  int knob_late_max = 8;
-  int knob_gap_max = 20;
-  int knob_lclass_mask = 8'hff;
-  int knob_div_fmt_mask = 4'hf;
-  int knob_pool_lo = 0;
-  int knob_pool_hi = 127;
-  int knob_dst_lo = 0;
-  int knob_dst_hi = 127;
-  int knob_flush = 0;
-  int knob_div_ahead = 24;
-  int knob_lanes = 4'hf;
-  int knob_junk = 0;
-  int knob_dst_set = 0;
-  int knob_stall_offer = 0;
+  int knob_rate;
+  int knob_bubble;
+  int knob_fma;
+  int knob_add;
+  int knob_div;
+  int knob_std;
+  int knob_load;
+  int knob_dep;
+  int knob_prev_dep;
+  int knob_depth;
+  int knob_miss;
+  int knob_misses_max;
+  int knob_late;
+  int knob_late_max;
+  int knob_gap_max;
+  int knob_lclass_mask;
+  int knob_div_fmt_mask;
+  int knob_pool_lo;
+  int knob_pool_hi;
+  int knob_dst_lo;
+  int knob_dst_hi;
+  int knob_flush;
+  int knob_div_ahead;
+  int knob_lanes;
+  int knob_junk;
+  int knob_dst_set;
+  int knob_stall_offer;
 
   // Flushes waiting to act
   int flush_at [4];
@@ -421,7 +426,48 @@ module fps_tb;
   int scr_gap [SCRIPT_SIZE];
   bit scr_exact [SCRIPT_SIZE];
   int scr_dst [SCRIPT_SIZE];
+  int scr_age [SCRIPT_SIZE];
   int scr_slack [SCRIPT_SIZE];
+
+  // Start each test from the same knobs and traffic state
+  function automatic void knob_defaults();
+    knob_rate = 80;
+    knob_bubble = 0;
+    knob_fma = 35;
+    knob_add = 25;
+    knob_div = 5;
+    knob_std = 15;
+    knob_load = 20;
+    knob_dep = 40;
+    knob_prev_dep = 0;
+    knob_depth = 3;
+    knob_miss = 20;
+    knob_misses_max = 1;
+    knob_late = 10;
+    knob_late_max = 8;
+    knob_gap_max = 20;
+    knob_lclass_mask = 8'hff;
+    knob_div_fmt_mask = 4'hf;
+    knob_pool_lo = 0;
+    knob_pool_hi = 127;
+    knob_dst_lo = 0;
+    knob_dst_hi = 127;
+    knob_flush = 0;
+    knob_div_ahead = 24;
+    knob_lanes = 4'hf;
+    knob_junk = 0;
+    knob_dst_set = 0;
+    knob_stall_offer = 0;
+    gen_mode = GEN_IDLE;
+    scr_count = 0;
+    scr_next = 0;
+    win_lo = NEVER;
+    win_hi = NEVER;
+    win_accepts = 0;
+    win_issues = 0;
+    win_accepts_p012 = 0;
+    win_issues_p012 = 0;
+  endfunction
 
   // Clear every table
   function automatic void clear_tracking();
@@ -437,6 +483,7 @@ module fps_tb;
       for (int j = 0; j < 3; j++) op_gen[i][j] = 0;
       op_dst_gen[i] = 0;
       op_due_by[i] = NEVER;
+      op_issue[i] = -1;
     end
     for (int t = 0; t < 128; t++) begin
       tag_state[t] = TAG_UNWRITTEN;
@@ -816,6 +863,37 @@ module fps_tb;
     grp_held = (grp_valid != 0);
   endfunction
 
+  // Dependency chains: lane g carries chain g, and each op reads the destination of the one before it
+  int chain_lanes = 1;
+  int chain_period = 1;
+  int chain_tail [4];
+  int chain_offer = -1;
+  int chain_first = -1;
+
+  function automatic void build_chains();
+    int free = 0;
+    if (chain_offer >= 0 && cyc < chain_offer + chain_period) return;
+
+    // Offer a whole group or none, because rename keeps program order across the chains
+    for (int t = knob_dst_lo; t <= knob_dst_hi; t++) if (dest_free(t)) free++;
+    if (free < chain_lanes || age_span() + chain_lanes > 250) return;
+    group_start();
+    for (int l = 0; l < chain_lanes; l++) begin
+      int tail = chain_tail[l];
+      if (!build_lane(l, int'(CLASS_FMA), urand(4), 0, (tail >= 0) ? 3'b001 : 3'b000, 0, 1'b0, tail))
+        fail($sformatf("chain %0d found no destination", l));
+
+      // Hold the new tail as if read, so that no other chain takes it as a destination
+      if (tail >= 0) drop_source(tail);
+      chain_tail[l] = uop_dst(grp_uop[l]);
+      take_source(chain_tail[l]);
+    end
+    grp_held = (grp_valid != 0);
+    if (!grp_held) return;
+    chain_offer = cyc;
+    if (chain_first < 0) chain_first = cyc;
+  endfunction
+
   // Prediction of dispatch (D2, D3) without side effects
   function automatic int predict_peek(logic [54:0] u, int now3);
     int issue = now3 + ISSUE_LEAD;
@@ -1014,6 +1092,7 @@ module fps_tb;
     u = {9'(next_age), 3'(cls), 3'(urand(8)), 2'(scr_fmt[k]), 3'(urand(8)), 7'(dst), 7'(src[0]),
          7'(src[1]), 7'(src[2]), sv[2], sv[1], sv[0], dv, 3'(scr_lclass[k])};
     scr_dst[k] = dst;
+    scr_age[k] = next_age;
     next_age = (next_age + 1) & 511;
     grp_valid[lane] = 1'b1;
     grp_uop[lane] = u;
@@ -1105,6 +1184,7 @@ module fps_tb;
         live_ops++;
         filed_total++;
         op_due_by[age] = NEVER;
+        op_issue[age] = -1;
         if (grp_script[l] >= 0 && grp_exact[l]) script_plan(l, age, stamp);
         if (grp_script[l] >= 0 && scr_slack[grp_script[l]] >= 0) script_deadline(age, scr_slack[grp_script[l]]);
       end
@@ -1273,6 +1353,7 @@ module fps_tb;
     // Retire the op
     for (int j = 0; j < 3; j++) if (uop_src_valid(u, j)) drop_source(uop_src(u, j));
     op_live[age] = 1'b0;
+    op_issue[age] = cyc;
     live_ops--;
     issued_total++;
     issued_port[store ? 3 : port]++;
@@ -1525,6 +1606,7 @@ module fps_tb;
         GEN_RANDOM: build_random();
         GEN_WORKLOAD: build_workload();
         GEN_DIVIDE: build_divide();
+        GEN_CHAINS: build_chains();
         GEN_EXACT: if (!ren_stall) build_exact();
         GEN_VECTOR: build_vector();
         GEN_SCRIPT: build_script();
@@ -1667,6 +1749,11 @@ module fps_tb;
     end
     if (xcheck_reg && reg_rst_n && reg_ack === 1'b1 && reg_write && reg_rdata !== '0)
       fail($sformatf("a write's ack carries reg_rdata %h", reg_rdata));
+
+    // Expect no ack before the fourth reg_clk edge after the register reset
+    if (xcheck_reg && reg_rst_n && reg_ack === 1'b1 && reg_release_edges < 4)
+      fail($sformatf("reg_ack on reg_clk edge %0d after the register reset ended, before the fourth",
+                     reg_release_edges));
     rdata_before = reg_rdata;
   end
 
@@ -2514,6 +2601,8 @@ module fps_tb;
   // Core reset alone, in traffic and in a register access
   task automatic run_core_reset();
     logic [31:0] counts [11];
+    logic [31:0] kept;
+    logic [31:0] data;
     int snapshot;
     int pending;
     int withheld;
@@ -2584,6 +2673,29 @@ module fps_tb;
     check_lost(counts[9], "after the reset");
     note("counters restarted from zero with the core");
 
+    // Read the last snapshot again after a core reset, then take a new one
+    reg_read_wait(REG_COUNT_BASE, kept);
+    if (kept != counts[0]) fail($sformatf("dispatch counter reads %0d, the last snapshot holds %0d", kept, counts[0]));
+    core_reset_begin();
+    idle(40);
+    core_reset_end();
+    while (ren_stall !== 1'b0) step();
+    reg_read_wait(REG_COUNT_BASE, data);
+    if (data != kept)
+      fail($sformatf("dispatch counter reads %0d after the core reset and before a snapshot, the last snapshot held %0d",
+                     data, kept));
+    init_tags();
+    read_counters(counts);
+    if (int'(counts[0]) != accepted_total)
+      fail($sformatf("dispatch counter %0d in the first snapshot after the reset, %0d ops accepted since", counts[0],
+                     accepted_total));
+    for (int p = 0; p < 4; p++)
+      if (int'(counts[2 + p]) != issued_port[p])
+        fail($sformatf("issue counter of port %0d reads %0d in the first snapshot after the reset, %0d issued since",
+                       p, counts[2 + p], issued_port[p]));
+    check_lost(counts[9], "first snapshot after the reset");
+    note($sformatf("snapshot of %0d dispatches kept through the core reset, %0d counted since", kept, counts[0]));
+
     // Offer ops in the first cycle after a core reset and in the last cycle of the configuration wait
     // The core is still in reset in the first of these cycles, so only the second offer counts.
     knob_stall_offer = 0;
@@ -2601,18 +2713,23 @@ module fps_tb;
 
   // Register reset alone while the core runs
   task automatic run_reg_reset();
+    logic [31:0] counts [11];
     int issued_before;
     int first;
+    int zeros [11];
     start_up(0);
     reg_image[4] = {3'b0, 5'd3, 3'b0, 5'd9, 3'b0, 5'd12, 3'b0, 5'd8};
     reg_image[2] = {3'b0, 5'd28, 3'b0, 5'd10, 3'b0, 5'd20, 3'b0, 5'd12};
     program_image();
     init_tags();
 
-    // Traffic avoids the latencies that the reset changes
+    // Take a snapshot that holds counts before the reset
+    read_counters(counts);
+    if (counts[0] == 0 || int'(counts[0]) != accepted_total)
+      fail($sformatf("dispatch counter %0d before the register reset, %0d ops accepted", counts[0], accepted_total));
+
+    // Run traffic of every class on the written latencies
     knob_rate = 80;
-    knob_lclass_mask = 8'b1011_1111;
-    knob_div_fmt_mask = 4'b1011;
     gen_mode = GEN_RANDOM;
     idle(300);
     void'(reg_post(1'b0, REG_CLASS_LAT1, '0));
@@ -2629,18 +2746,35 @@ module fps_tb;
     reg_reset_release();
     reg_rst_hi_ns = $realtime / 1ns;
     first = reg_post(1'b0, REG_CLASS_LAT1, '0);
+    for (int i = 0; i < 11; i++) zeros[i] = reg_post(1'b0, REG_COUNT_BASE + i, '0);
     reg_wait_for(first);
-    image_reset();
-    if (ticket_data(first) != reg_image[4]) fail("first access after the register reset did not read the reset value");
-    note("register reset done, core kept issuing");
+    note($sformatf("first access after the register reset acknowledged on reg_clk edge %0d", reg_release_edges));
+    if (ticket_data(first) != reg_image[4])
+      fail($sformatf("first access after the register reset read %h, not the value %h written before it",
+                     ticket_data(first), reg_image[4]));
+    reg_wait_for(zeros[10]);
+    for (int i = 0; i < 11; i++)
+      if (ticket_data(zeros[i]) != 0)
+        fail($sformatf("counter 0x%02h reads %0d after the register reset, before any snapshot", REG_COUNT_BASE + i,
+                       ticket_data(zeros[i])));
+    note("register reset done, core kept issuing, configuration kept and counters read zero");
     idle(200);
     drain(1500);
     settle_config();
     for (int addr = 0; addr < 5; addr++) reg_expect(addr, reg_image[addr], "after register reset");
+    reg_expect(REG_COUNT_BASE, '0, "dispatch counter before the first snapshot after the register reset");
 
-    // The core now uses the reset values
-    knob_lclass_mask = 8'hff;
-    knob_div_fmt_mask = 4'hf;
+    // Check that the first snapshot after the reset holds the counts since the core reset
+    read_counters(counts);
+    if (int'(counts[0]) != accepted_total)
+      fail($sformatf("dispatch counter %0d after the register reset, %0d ops accepted", counts[0], accepted_total));
+    for (int p = 0; p < 4; p++)
+      if (int'(counts[2 + p]) != issued_port[p])
+        fail($sformatf("issue counter of port %0d reads %0d after the register reset, %0d issued", p, counts[2 + p],
+                       issued_port[p]));
+    note("first snapshot after the register reset holds the counts");
+
+    // The core still uses the written values
     knob_add = 45;
     knob_div = 10;
     gen_mode = GEN_RANDOM;
@@ -2771,25 +2905,38 @@ module fps_tb;
     idle(800);
     drain(600);
 
-    // Serve a bank's due entries from past its last grant
-    // Lane 0 alternates between banks 0 and 1, so bank 1 holds P, Q and R in entries 0 to 2. Q comes due
-    // one cycle before P and R, and R must then go ahead of P.
+    // Promote the oldest due entry of a bank, and the four oldest offers
+    // Lane 0 alternates between banks 0 and 1, so bank 1 holds P, Q and R in age order. Q comes due one cycle
+    // before P and R, and P must then go ahead of R. Then eight consumers of one op come due together, one in
+    // each bank, and the four older ones, one in each bank pair, must all be granted in that cycle.
     reg_image[3] = {3'b0, 5'd5, 3'b0, 5'd4, 3'b0, 5'd3, 3'b0, 5'd6};
     program_image();
     for (int n = 0; n < 4; n++) begin
+      int kinds [4] = '{0, 0, 1, 3};
       int base = cyc + 4;
       int first;
       int second;
-      int last;
+      int oldest;
       scr_count = 0;
       scr_next = 0;
       first = script_add(base, 0, 0, 0, 0, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1);
-      void'(script_add(base + 1, 0, 0, 0, 2, first, SRC_NONE, SRC_NONE, 1'b0));
+      oldest = script_add(base + 1, 0, 0, 0, 2, first, SRC_NONE, SRC_NONE, 1'b0);
+      scr_slack[oldest] = 0;
       second = script_add(base + 2, 0, 0, 0, 1, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1);
       void'(script_add(base + 3, 0, 1, 0, 2, second, SRC_NONE, SRC_NONE, 1'b0));
       void'(script_add(base + 4, 0, 1, 0, 2, SRC_POOL, SRC_NONE, SRC_NONE, 1'b0));
-      last = script_add(base + 5, 0, 1, 0, 2, first, SRC_NONE, SRC_NONE, 1'b0);
-      scr_slack[last] = 0;
+      void'(script_add(base + 5, 0, 1, 0, 2, first, SRC_NONE, SRC_NONE, 1'b0));
+      run_script();
+      idle(40);
+
+      // Grant the older four of eight due offers at once, and the younger four a cycle later
+      base = cyc + 4;
+      first = script_add(base, 0, 0, 0, 0, SRC_POOL, SRC_NONE, SRC_NONE, 1'b1);
+      for (int i = 0; i < 8; i++) begin
+        int k = script_add(base + 1 + i / 4, i % 4, kinds[(i + n) % 4], urand(4), 2, first, SRC_NONE, SRC_NONE,
+                           1'b0);
+        scr_slack[k] = i / 4;
+      end
       run_script();
       idle(40);
     end
@@ -2893,10 +3040,194 @@ module fps_tb;
     drain(1000);
   endtask
 
+  // Dependent FMA chains with rename running ahead, one chain a cycle and four chains every third cycle
+  // Every latency is 4, so one chain allows a pick every fourth cycle and four chains a pick a cycle.
+  task automatic run_throughput();
+    string names [2] = '{"one_chain", "four_chains"};
+    int bars [2] = '{675, 2700};
+    int picks [2];
+    string faults = "";
+    start_up(0);
+    reg_image[3] = 32'h0404_0404;
+    reg_image[4] = 32'h0404_0404;
+    program_image();
+    note($sformatf("window depth %0d", WINDOW_DEPTH));
+    for (int k = 0; k < 2; k++) begin
+      chain_lanes = (k == 0) ? 1 : 4;
+      chain_period = (k == 0) ? 1 : 3;
+      for (int l = 0; l < 4; l++) chain_tail[l] = -1;
+      chain_offer = -1;
+      chain_first = -1;
+      win_issues = 0;
+      gen_mode = GEN_CHAINS;
+
+      // Count picks from cycle 1000 to 4000 after the first offer, two cycles before they reach iss_
+      while (chain_first < 0) step();
+      win_lo = chain_first + 1002;
+      win_hi = chain_first + 4002;
+      while (cyc < win_hi) step();
+      gen_mode = GEN_IDLE;
+      discard_group();
+      for (int l = 0; l < 4; l++) if (chain_tail[l] >= 0) drop_source(chain_tail[l]);
+      picks[k] = win_issues;
+      $display("FIGURE picks_%s %0d", names[k], picks[k]);
+      note($sformatf("%s: %0d picks in cycles %0d to %0d, at least %0d needed", names[k], picks[k], win_lo - 2,
+                     win_hi - 3, bars[k]));
+      if (picks[k] < bars[k])
+        faults = {faults, $sformatf(" %s %0d picks, below %0d;", names[k], picks[k], bars[k])};
+      drain(6000);
+    end
+    if (faults != "")
+      fail({$sformatf("dependent FMA chains at window depth %0d:", WINDOW_DEPTH), faults.substr(0, faults.len() - 2)});
+  endtask
+
+  // Fill the window with consumers of two late loads, then flush D while it waits in P2 or P3 beside A
+  // Loads L1 and L2 are sent with WINDOW_DEPTH - 1 consumers on lanes 0, 1 and 3, one of L2 and the others of L1.
+  // The last consumer of L1 follows alone on lane 2 and takes the last slot. A (lane 1) and the younger D (lane
+  // dropped) transfer in cycle t and come due in t + 5. L2 wakes in t + wake, which frees one slot, and the flush
+  // with A's age is raised in t + flush. A must be picked in t + pick. L2 wakes before P3 has held for three cycles,
+  // so the window escape frees no slot first.
+  task automatic p3_case(string what, int dropped, int wake, int flush, int pick, inout string faults);
+    int base = cyc + 4;
+    int last = base + 2 + (WINDOW_DEPTH + 1) / 3;
+    int at = last + 2;
+    int first;
+    int second;
+    int kept;
+    int picked;
+    scr_count = 0;
+    scr_next = 0;
+    first = script_load(base, 0, at + 130 - base, 0, 0);
+    second = script_load(base, 1, at + wake - base, 0, 0);
+    for (int i = 0; i < WINDOW_DEPTH - 1; i++) begin
+      int lanes [3] = '{0, 1, 3};
+      void'(script_add(base + 1 + i / 3, lanes[i % 3], (i % 2 == 0) ? 1 : 3, 0, 0, (i == 0) ? second : first,
+                       SRC_NONE, SRC_NONE, 1'b0));
+    end
+    void'(script_add(last, 2, 1, 0, 0, first, SRC_NONE, SRC_NONE, 1'b0));
+    kept = script_add(at, 1, 0, 0, 0, SRC_NONE, SRC_NONE, SRC_NONE, 1'b0);
+    void'(script_add(at, dropped, 0, 0, 0, SRC_NONE, SRC_NONE, SRC_NONE, 1'b0));
+    run_script();
+    if (op_accept[scr_age[kept]] != at) fail($sformatf("%s: A transferred in cycle %0d, not %0d", what,
+                                                       op_accept[scr_age[kept]], at));
+
+    // Raise the flush, then wait for A
+    while (cyc < at + flush - 1) step();
+    force_flush = scr_age[kept];
+    while (op_live[scr_age[kept]] && cyc <= at + pick + 102) step();
+    picked = op_issue[scr_age[kept]] - 2;
+    if (op_live[scr_age[kept]]) begin
+      note($sformatf("%s: A (age %0d) not picked in the 100 cycles after cycle %0d", what, scr_age[kept], at + pick));
+      faults = {faults, $sformatf(" %s: A not picked in cycle %0d;", what, at + pick)};
+    end else if (picked != at + pick) begin
+      note($sformatf("%s: A (age %0d) picked in cycle %0d, expected %0d", what, scr_age[kept], picked, at + pick));
+      faults = {faults, $sformatf(" %s: A picked in cycle %0d, not %0d;", what, picked, at + pick)};
+    end else begin
+      note($sformatf("%s: A (age %0d) picked in cycle %0d", what, scr_age[kept], picked));
+    end
+    drain(1000);
+  endtask
+
+  // A P3 lane beside a lane that a flush drops in P2 or P3
+  task automatic run_p3_lanes();
+    string faults = "";
+    start_up(0);
+    reg_image[0] = 32'h1;
+    program_image();
+    gen_mode = GEN_SCRIPT;
+    p3_case("flush in P3", 2, 8, 9, 12, faults);
+    p3_case("flush in P2", 3, 4, 5, 8, faults);
+    if (faults != "") fail({"P3 lane after a dropped lane:", faults.substr(0, faults.len() - 2)});
+  endtask
+
+  // A consumer tree behind a load that misses under P in I, with CTRL bit 1 clear
+  // X wakes 7 cycles after it transfers, P is picked the next cycle and refiled by the cancel, and X wakes again
+  // 52 cycles after its first wakeup. P's sixteen consumers fill the window and hold P3 in between.
+  task automatic run_escape_off();
+    int kinds [3] = '{3, 1, 0};
+    int consumers [16];
+    int base;
+    int load;
+    int producer;
+    int woken;
+    int issued;
+    int progress;
+    start_up(0);
+    reg_image[0] = 32'h1;
+    program_image();
+    gen_mode = GEN_SCRIPT;
+    scr_count = 0;
+    scr_next = 0;
+    base = cyc + 4;
+    load = script_load(base, 0, 7, 1, 49);
+    producer = script_add(base, 1, 0, 0, 0, load, SRC_NONE, SRC_NONE, 1'b0);
+    for (int i = 0; i < 16; i++)
+      consumers[i] = script_add(base + 1 + i / 4, i % 4, kinds[i % 3], urand(4), 0, producer, SRC_NONE, SRC_NONE,
+                                1'b0);
+    run_script();
+    woken = base + 59;
+
+    // Expect issues to go on after the second wakeup
+    while (cyc < woken) step();
+    issued = issued_total;
+    progress = cyc;
+    while (op_live[scr_age[producer]] || live_ops > 0) begin
+      step();
+      if (issued_total != issued) begin
+        issued = issued_total;
+        progress = cyc;
+      end
+      if (cyc - progress >= 400)
+        fail($sformatf("no op issued in the 400 cycles after cycle %0d, %0d ops in flight, X woken again in cycle %0d",
+                       progress, live_ops, woken));
+    end
+    if (op_issue[scr_age[producer]] - 2 <= woken) fail("P was picked before X woke again");
+    for (int i = 0; i < 16; i++)
+      if (op_issue[scr_age[consumers[i]]] <= op_issue[scr_age[producer]])
+        fail($sformatf("consumer age %0d issued in cycle %0d, P in cycle %0d", scr_age[consumers[i]],
+                       op_issue[scr_age[consumers[i]]], op_issue[scr_age[producer]]));
+    note($sformatf("P picked in cycle %0d, its consumers by cycle %0d", op_issue[scr_age[producer]] - 2, cyc - 2));
+    drain(600);
+  endtask
+
+  // Register reset alone in traffic of every class, with latencies other than the reset values
+  // The execution model returns every tag at the latency that software wrote, so the calendar and divider checks
+  // fail if the core takes other latencies from the reset.
+  task automatic run_reg_reset_traffic();
+    int divides = div_issued;
+    start_up(0);
+    reg_image[2] = 32'h1E0A_1810;
+    reg_image[3] = 32'h0509_0307;
+    reg_image[4] = 32'h0B0E_060A;
+    program_image();
+    init_tags();
+    knob_rate = 80;
+    knob_div = 10;
+    gen_mode = GEN_RANDOM;
+    idle(300);
+
+    // Hold the register domain in reset for 17 core cycles, with no access waiting
+    if (live_ops == 0) fail("no traffic in flight at the register reset");
+    note("register reset asserted in traffic");
+    reg_rst_n = 1'b0;
+    reg_rst_lo_ns = $realtime / 1ns + 20.0;
+    reg_rst_hi_ns = 1.0e12;
+    idle(17);
+    reg_reset_release();
+    reg_rst_hi_ns = $realtime / 1ns;
+    if (live_ops == 0) fail("no traffic in flight at the end of the register reset");
+    idle(1500);
+    drain(2000);
+    note($sformatf("%0d ops and %0d divides issued on the written latencies", issued_total, div_issued - divides));
+  endtask
+
   // Main
 
   initial begin
     int seed;
+    string tests [$];
+    int from;
+    knob_defaults();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) rng_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (rng_state == 0) rng_state = 1;
@@ -2929,21 +3260,40 @@ module fps_tb;
 
     note($sformatf("test %s, clk period %0.3f ns", test_name, 2.0 * clk_half_ns));
     bench_running = (test_name != "shift_power");
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "random": run_random();
-      "loadmiss": run_loadmiss();
-      "flush": run_flush();
-      "divide": run_divide();
-      "full": run_full();
-      "regport": run_regport();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "shift_power": run_shift_power();
-      "directed": run_directed();
-      default: fail({"unknown test ", test_name});
-    endcase
+
+    // Run the tests of a comma-separated list one after the other, each from its own reset
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != ",") continue;
+      tests.push_back(test_name.substr(from, i - 1));
+      from = i + 1;
+    end
+    foreach (tests[k]) begin
+      if (tests.size() > 1) begin
+        if (tests[k] == "shift_power") fail("shift_power runs alone");
+        note($sformatf("test %s", tests[k]));
+        knob_defaults();
+      end
+      case (tests[k])
+        "workload": run_workload();
+        "latency": run_latency();
+        "random": run_random();
+        "loadmiss": run_loadmiss();
+        "flush": run_flush();
+        "divide": run_divide();
+        "full": run_full();
+        "regport": run_regport();
+        "core_reset": run_core_reset();
+        "reg_reset": run_reg_reset();
+        "shift_power": run_shift_power();
+        "directed": run_directed();
+        "throughput": run_throughput();
+        "p3_lanes": run_p3_lanes();
+        "escape_off": run_escape_off();
+        "reg_reset_traffic": run_reg_reset_traffic();
+        default: fail({"unknown test ", tests[k]});
+      endcase
+    end
     note($sformatf("%0d ops filed and issued since the last reset", filed_total));
     $display("BENCH PASS");
     $finish;
