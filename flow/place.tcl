@@ -26,8 +26,7 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 # Take the regions off and place again from there
 # The regions are fences to the placer: no other cell may enter them. Without them the placer lets other units
 # share the room that the banks leave, and the banks' logic settles toward its nets, while the arrangement stays.
-# A speed grade may keep some banks' regions through it (FPS_KEEP_REGIONS, region names such as bank3), and drops
-# them after it.
+# Some banks' regions may stay through it (FPS_KEEP_REGIONS, region names such as bank3), and go after it.
 drop_regions [expr {[info exists ::env(FPS_KEEP_REGIONS)] ? $::env(FPS_KEEP_REGIONS) : {}}]
 global_placement -incremental -timing_driven -density $density -pad_left 1 -pad_right 1
 drop_regions
