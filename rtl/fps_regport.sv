@@ -208,17 +208,27 @@ module fps_regport
   end
 
   // Send the configuration continuously
-  // The copy is loaded only while both request and acknowledge are low, so it is stable whenever the core can see the request.
   // No transfer starts during a register reset, and one under way completes.
+  logic cfg_load;
+
+  assign cfg_load = !cfg_req_q && !cfg_ack_sync && !reg_rst && !power_on;
+
   always_ff @(posedge reg_clk) begin
     if (power_on) begin
-      cfg_hold_q <= CFG_RESET;
       cfg_req_q <= 1'b0;
-    end else if (!cfg_req_q && !cfg_ack_sync && !reg_rst) begin
-      cfg_hold_q <= config_q;
+    end else if (cfg_load) begin
       cfg_req_q <= 1'b1;
     end else if (cfg_req_q && cfg_ack_sync) begin
       cfg_req_q <= 1'b0;
+    end
+  end
+
+  // Hold the copy that the core takes
+  // It changes only while both request and acknowledge are low, so it has no reset: the core reads it only after
+  // the request that follows its load.
+  always_ff @(posedge reg_clk) begin
+    if (cfg_load) begin
+      cfg_hold_q <= config_q;
     end
   end
 
