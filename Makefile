@@ -241,8 +241,8 @@ pytest:
 # it starts as soon as placement ends, while the benches and mutants still run.
 CI_JOBS ?= 6
 ci: pytest
-	$(MAKE) -j $(CI_JOBS) --output-sync=target function bench-depths check-place equivalence early grade-equivalence \
-	  grade-early
+	$(MAKE) -j $(CI_JOBS) --output-sync=target function bench-depths crossing-sources check-place equivalence early \
+	  grade-equivalence grade-early
 
 .PHONY: function bench-depths pytest ci cts route final handoff power-sources
 
@@ -272,11 +272,16 @@ figures: $(CHECK_DEF)
 	python3 scripts/placed_figures.py --platform $(PLATFORM_DIR) --def $< --chains $(SCAN_CHAINS) \
 	  --limits $(FIGURES_LIMITS) $(FIGURES_OPTIONS)
 
+# Registers that another domain samples as held data, without a reset in the RTL
+crossing-sources:
+	python3 scripts/crossing_sources.py --config signoff/fps_common.toml --design $(DESIGN_JSON) \
+	  --work $(CHECKS_DIR)/crossing_sources
+
 # Run them all, so that one failure does not hide another
 own-checks:
-	$(MAKE) -k scan-shift reset-x figures check-views
+	$(MAKE) -k scan-shift reset-x figures crossing-sources check-views
 
-.PHONY: scan-shift reset-x figures own-checks
+.PHONY: scan-shift reset-x figures crossing-sources own-checks
 
 # ECO 1's scripts (eco/) changed release 1.2's routed layout in metal only. The sources now hold its function, so
 # the layout no longer needs them, and they run only at the commit that made release 1.2's sign-off (see README).

@@ -5,6 +5,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 PLATFORM = os.environ.get("PLATFORM_DIR") or f"{os.environ.get('FLOW_HOME', '/missing')}/platforms/asap7"
@@ -144,3 +146,17 @@ def test_route_changes_counts_rerouted_nets_and_finds_a_supply_net(tmp_path):
                                                      "rerouted SPECIALNETS VDD"]
     assert found[2] == {"rerouted nets": "FAIL", "supply nets": "FAIL"}
     assert found[3] == {"rerouted nets": "PASS", "supply nets": "FAIL"}
+
+
+def run_crossing_sources(config, tmp_path):
+    cases = ROOT / "tests" / "cases" / "crossing_sources"
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "crossing_sources.py"), "--config",
+                           str(cases / config), "--design", str(cases / "design.json"), "--models", "none/*.sv",
+                           "--top", "held", "--work", str(tmp_path)], cwd=ROOT, capture_output=True, text=True)
+
+
+@pytest.mark.parametrize("config, status", [("reset.toml", 1), ("missing.toml", 1), ("plain.toml", 0)])
+def test_crossing_sources(config, status, tmp_path):
+    result = run_crossing_sources(config, tmp_path)
+    print(result.stdout, result.stderr)
+    assert result.returncode == status

@@ -1,0 +1,1 @@
+{"top": "held", "files": ["tests/cases/crossing_sources/held.sv"]}
