@@ -428,6 +428,7 @@ module fps_tb #(
   int scr_dst [SCRIPT_SIZE];
   int scr_age [SCRIPT_SIZE];
   int scr_slack [SCRIPT_SIZE];
+  int scr_field [SCRIPT_SIZE][3];
 
   // Start each test from the same knobs and traffic state
   function automatic void knob_defaults();
@@ -1069,6 +1070,8 @@ module fps_tb #(
       if (scr_src[k][j] >= 0) begin
         src[j] = scr_dst[scr_src[k][j]];
         sv[j] = 1'b1;
+      end else if (scr_field[k][j] >= 0) begin
+        src[j] = scr_dst[scr_field[k][j]];
       end else if (scr_src[k][j] == SRC_POOL) begin
         int t = pick_pool_source();
         if (t < 0) return 1'b0;
@@ -1122,6 +1125,7 @@ module fps_tb #(
     scr_exact[k] = exact;
     scr_dst[k] = -1;
     scr_slack[k] = -1;
+    for (int j = 0; j < 3; j++) scr_field[k][j] = -1;
     scr_count++;
     return k;
   endfunction
@@ -2862,6 +2866,33 @@ module fps_tb #(
     end
     drain(600);
     note("writebacks and wakeups in every stage of the consumer done");
+
+    // Name a producer in an ignored source field
+    // The producer is an older lane of the same group or any lane of the group one or two cycles ahead. The
+    // consumer's valid sources are long ready, so it must be picked at the earliest cycle, as if the field were empty.
+    for (int distance = 0; distance < 3; distance++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int field = 0; field < 3; field++) begin
+          for (int source_lane = 0; source_lane < 4; source_lane++) begin
+            int base = cyc + 4;
+            int producer;
+            int consumer;
+            int valid [3] = '{SRC_POOL, SRC_POOL, SRC_POOL};
+            if (distance == 0 && source_lane >= lane) continue;
+            scr_count = 0;
+            scr_next = 0;
+            producer = script_add(base, source_lane, 0, urand(4), 5, SRC_POOL, SRC_POOL, SRC_NONE, 1'b1);
+            valid[field] = SRC_NONE;
+            consumer = script_add(base + distance, lane, 1, urand(4), 1, valid[0], valid[1], valid[2], 1'b1);
+            scr_field[consumer][field] = producer;
+            run_script();
+            idle(12);
+          end
+        end
+      end
+    end
+    drain(600);
+    note("producers named in ignored source fields left their consumers' predictions alone");
 
     // Two FMAs promoted together take both FMA ports
     for (int a = 0; a < 4; a++) begin
