@@ -3001,6 +3001,61 @@ module fps_tb #(
     run_stall_edges();
   endtask
 
+  // Write every register from every dispatch lane and read it back from the table
+  // Each FMA writes its register with latency 12 and a store data op reads it three groups later, past the D3 and
+  // D4 bypass, so the store's prediction comes from the stamp that the table took. The second pass starts 64 cycles
+  // later in the 128-cycle stamp range, so each write is checked at two points of the wrap.
+  task automatic run_table_lanes();
+    int checked = exact_ops;
+    int first;
+    start_up(0);
+    reg_image[3] = {3'b0, 5'd12, 3'b0, 5'd12, 3'b0, 5'd12, 3'b0, 5'd12};
+    program_image();
+    gen_mode = GEN_SCRIPT;
+    first = cyc;
+    for (int pass = 0; pass < 2; pass++) begin
+      while ((cyc - first) % 128 != 64 * pass) step();
+      for (int round = 0; round < 128; round++) begin
+        int base = cyc + 4;
+        int producers [4];
+        int want [8];
+        scr_count = 0;
+        scr_next = 0;
+
+        // Build the script in offer order, one writer a cycle
+        for (int lane = 0; lane < 3; lane++)
+          producers[lane] = script_add(base + lane, lane, 0, urand(4), 0, SRC_NONE, SRC_NONE, SRC_NONE, 1'b1);
+        void'(script_add(base + 3, 0, 3, 0, 0, producers[0], SRC_NONE, SRC_NONE, 1'b1));
+        producers[3] = script_add(base + 3, 3, 0, urand(4), 0, SRC_NONE, SRC_NONE, SRC_NONE, 1'b1);
+        for (int lane = 1; lane < 4; lane++)
+          void'(script_add(base + lane + 3, lane, 3, 0, 0, producers[lane], SRC_NONE, SRC_NONE, 1'b1));
+        for (int k = 0; k < 8; k++) want[k] = -1;
+        for (int lane = 0; lane < 4; lane++) want[producers[lane]] = 4 * (round % 32) + (lane + round / 32) % 4;
+
+        // Offer each writer with its register as the only free destination
+        for (int k = 0; k < scr_count; k++) begin
+          for (int n = k; n < scr_count; n++)
+            if (want[n] >= 0) begin
+              knob_dst_lo = want[n];
+              knob_dst_hi = want[n];
+              break;
+            end
+          while (scr_next <= k) begin
+            step();
+            if (cyc - base > 200) fail($sformatf("script op %0d was never offered", k));
+          end
+        end
+      end
+      note($sformatf("table pass %0d offered", pass));
+    end
+    knob_dst_lo = 0;
+    knob_dst_hi = 127;
+    drain(600);
+    if (exact_ops - checked != 2048)
+      fail($sformatf("%0d of 2048 table writers and readers picked with a prediction check", exact_ops - checked));
+    note("every register written from every lane was read back at its predicted cycle");
+  endtask
+
   // Offer ops at the edges of a stall in which lane 0's bank pair is full
   // The consumers of a load that wakes 240 cycles after it transfers hold their entries, so ren_stall stays high
   // until the load wakes. That leaves room for two snapshots in the stall.
@@ -3321,6 +3376,7 @@ module fps_tb #(
         "throughput": run_throughput();
         "p3_lanes": run_p3_lanes();
         "escape_off": run_escape_off();
+        "table_lanes": run_table_lanes();
         "reg_reset_traffic": run_reg_reset_traffic();
         default: fail({"unknown test ", tests[k]});
       endcase
