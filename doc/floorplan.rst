@@ -53,6 +53,14 @@ mostly in the eight NRB banks (about 3,700 cells each), the twelve-read
 ready-time table (about 20,000) and the window, whose depth is set to its
 least value of 12 for that reason.
 
+The outline stays as frozen. The banks' age order for oldest-first
+promotion (3,968 flops and their pick logic, run 025) brings the cells to
+14,572 um2 at the floorplan, so the same core starts at 57.7% instead of
+48%, and the placed design stands at about 62%, above the 60% that the
+project's placed-figures check allows. It routes without violations, and
+banks 1, 2 and 5 keep their regions through the second placement to stay
+beside their SRAMs.
+
 Bands
 -----
 

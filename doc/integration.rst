@@ -2,32 +2,27 @@ argenteuil-fps integration notes
 ================================
 
 argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
-97,000 placed cells and eight SRAMs that runs at 850 MHz, with a 950 MHz
-grade of the same function, outline and pins in release 1.3 (section `The
-950 MHz grade (release 1.3)`_). You place one copy
+115,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
 in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
-and the test ports to the west. Release 1.0 is signed off (run 010);
-release 1.1 (run 012) passes every sign-off check but two goals of its own,
-functional power and routed wire below release 1.0's. Release 1.2 adds spare
-cells and ECO 1: ECO 1's configuration is signed off (SIGNOFF PASS, run
-018), and its base passes every check with four goals of its own open. The
-README gives the targets and results; the power and drop figures on this
-page come from run 012 unless they name another run.
+and the test ports to the west. Release 1.3 is the layout that you take for
+the 850 MHz bin (`Changes in release 1.3`_): ``build/`` after ``make
+signoff``, hand-off views in ``build/handoff/``. A 950 MHz grade of the same
+outline and pins is in progress (section `The 950 MHz grade`_). The README
+gives the targets and results; the power and drop figures on this page come
+from run 012 unless they name another run.
 
-The 950 MHz grade (release 1.3)
--------------------------------
+The 950 MHz grade
+-----------------
 
-Release 1.3 adds a second part for the processor's top bin: the same
-function as ECO 1 (release 1.2's RTL with ``eco/eco1.patch``), in the same
+The grade is a second part for the processor's top bin, in the same
 outline, pins, bumps, straps, SRAMs, modes and scan, built on every layer at
-a core clock of 1,052 ps (950.6 MHz) in ``func``. The 850 MHz part stays
-as released: its base and ECO 1 rebuild to release 1.2's final DEFs (run
-020, ``make base-digest``), and the core team keeps taking ECO 1's layout
-for the 850 MHz bin.
+a core clock of 1,052 ps (950.6 MHz) in ``func``. The figures below come
+from its candidate of runs 023 and 024, which was built from release 1.2's
+RTL with ECO 1's function. It is built from release 1.3's sources next, and
+these notes then change with its figures.
 
-Release 1.3 has not had its release run yet (see the README): these notes
-describe the grade's candidate of runs 023 and 024. For the 950 MHz bin,
+It has not had its release run (see the README). For the 950 MHz bin,
 take the grade's layout and views: ``build/grade950/``
 after ``make signoff`` (or ``make grade-handoff``), hand-off views in
 ``build/grade950/handoff/``, with the same files as the 850 MHz part's
@@ -241,13 +236,37 @@ halves the M5 pitch: with the 850 MHz part's M5 straps the grade reached
 rails; with them at 2.7 um that part is 0.45 mV of 15.4 mV, and 14.25 mV
 lies in M9, between the bumps and the straps.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new layout on every layer of repaired RTL, which also holds
+ECO 1's function. The layout that you take is ``build/`` after ``make
+signoff``, hand-off views in ``build/handoff/``. For the integrator:
+
+* Promotion is oldest first, so dependent ops issue at the rate that their
+  dependencies allow however far rename runs ahead, at every window depth.
+  The port protocols are unchanged.
+* CTRL bit 1 is reserved and reads zero, and CTRL's reset value is 0x1. The
+  window escape no longer has an enable.
+* A reset of the register domain alone may come in traffic. It keeps the
+  configuration registers and the running core's latencies, and the first
+  access after it is acknowledged on the fourth ``reg_clk`` edge after
+  ``reg_rst_n`` rises. At power-on, hold ``rst_n`` and ``reg_rst_n`` low
+  together for at least four ``reg_clk`` cycles (`Clocks and resets`_).
+* A core reset leaves the last counter snapshot readable, and a counter read
+  returns zero until the first snapshot after a register reset.
+* Pins, outline, layers, bumps and straps are unchanged. The abstract's 615
+  pins have the same names, directions, layers and rectangles as release
+  1.0's (``make check-pins``, run 025).
+* The netlist is new, with about 115,000 placed cells: re-read the timing
+  models and the scan chain file.
+
 Changes in release 1.2
 ----------------------
 
 Release 1.2 is release 1.1's design with 32 islands of spare cells in the
-layout, and ECO 1 made on them in metal only. The layout that you take is
-the ECO's (``build/eco1/`` after ``make signoff``, hand-off views in
-``build/eco1/handoff/``). For the integrator:
+layout, and ECO 1 made on them in metal only (``eco/``, run at commit
+c8eb5b8). For the integrator:
 
 * Register 0x19, the stall-cycle counter, counts a core cycle only when
   ``ren_stall`` is high and some ``ren_valid`` bit is high in the same

@@ -38,7 +38,7 @@ Terms and sizes
    * - ``WINDOW_DEPTH``
      - 12 to 24 window entries. It sets area only. The block is built at 12
    * - Planned size
-     - About 97,000 placed cells and eight SRAMs at ``WINDOW_DEPTH`` 12
+     - About 115,000 placed cells and eight SRAMs at ``WINDOW_DEPTH`` 12
 
 The first estimate of the size, about 50,000 placed cells, was low. The first
 synthesis (run 001) had every unit at its specified size and gave 86,955 cells
@@ -46,8 +46,11 @@ at a window depth of 16, and at RTL freeze the least depth of 12 gave 85,130
 cells from synthesis and 96,829 placed cells (run 004). Most of it lies in the
 eight NRB banks, the twelve-read ready-time table and the window, none of
 which can shrink without changing the function. The plan was therefore
-corrected to about 97,000 placed cells. Nothing was added or removed to reach
-either figure.
+corrected to about 97,000 placed cells. The age order that each bank keeps
+for oldest-first promotion adds 496 flops a bank, 3,968 in all, with their
+pick logic: synthesis gives 99,797 cells (14,787 flops), and the layout
+about 115,000 placed cells (run 025). Nothing was added or removed to reach
+any of these figures.
 
 NRB payload
 -----------
