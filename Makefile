@@ -15,9 +15,6 @@ export SDC = constraints/func.sdc
 export CORE_PERIOD_PS ?= 1176
 # Signal pins on release 1.0's shapes, so that the abstract keeps its pins whatever the netlist
 export FPS_PINS ?= signoff/pins_release_1_0.txt
-# Banks whose regions stay through the second global placement: without them banks 1, 2 and 5 settled 29.7,
-# 19.9 and 20.5 um from their SRAMs, and with them every bank is within 14.7 um and placed wire is 0.8% shorter
-export FPS_KEEP_REGIONS ?= bank1 bank2 bank5
 
 RTL_SOURCES ?= rtl/fps_pkg.sv $(filter-out rtl/fps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = constraints/func.sdc constraints/ports.sdc
