@@ -64,8 +64,8 @@ proc driver {net} {
 }
 
 # Walk one chain back from its scan output to its scan input
-# Buffers and inverters that repair put between stages are passed through, and every inversion on the way is
-# counted, so that each flop's state can be given against the bit that entered at the scan input.
+# Buffers and inverters that repair put between stages are passed through, clock inverters among them, and every
+# inversion on the way is counted, so that each flop's state can be given against the bit that entered at the scan input.
 proc trace_chain {index} {
   global block
   set port [$block findBTerm "scan_out\[$index\]"]
@@ -92,8 +92,8 @@ proc trace_chain {index} {
       lappend stages [list $inst $inversions]
       incr inversions
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      if {[string match INV* $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
+      if {[regexp {^(INV|CKINVDC)} $master]} {
         incr inversions
       }
       set net [[$inst findITerm A] getNet]
