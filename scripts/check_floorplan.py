@@ -8,8 +8,10 @@ import sys
 from pathlib import Path
 
 # Targets
-UTILIZATION = 0.48
-UTILIZATION_TOLERANCE = 0.01
+# The core was sized at RTL freeze for 48% utilization of that RTL (run 003) and is frozen since, so the check
+# judges the frozen outline and reports the current netlist's starting utilization in it.
+FROZEN_CORE_UM = (200.07, 133.38)
+CORE_TOLERANCE_UM = 0.01
 ASPECT = 1.5
 KEEP_OUT_X = 2.0
 KEEP_OUT_Y = 1.0
@@ -170,11 +172,13 @@ def check_utilization(report, masters, floorplan):
     share = cells / ((right - left) * (top - bottom))
     aspect = (right - left) / (top - bottom)
     faults = []
-    if abs(share - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {100 * share:.1f}% at the floorplan, target {100 * UTILIZATION:.0f}%")
+    width, height = FROZEN_CORE_UM
+    if abs(right - left - width) > CORE_TOLERANCE_UM or abs(top - bottom - height) > CORE_TOLERANCE_UM:
+        faults.append(f"core {right - left:.2f} x {top - bottom:.2f} um, frozen at {width:.2f} x {height:.2f} um")
     if abs(aspect - ASPECT) > 0.01:
         faults.append(f"core aspect {aspect:.3f}, target {ASPECT}")
-    report.item("utilization", faults, f"{100 * share:.1f}% of a {right - left:.2f} x {top - bottom:.2f} um core")
+    report.item("outline", faults, f"{100 * share:.1f}% starting utilization of a {right - left:.2f} x "
+                f"{top - bottom:.2f} um core")
 
 
 def check_placed(report, masters, placed):
