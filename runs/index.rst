@@ -259,3 +259,13 @@ placement.
      - 0 (router)
      - 98,484
      - 14,106
+   * - `025 <025_repaired_rtl.rst>`_
+     - 0e98c3f (repaired RTL, release 1.3)
+     - final, hand-off views, own checks, sign-off (clock and constraint audits unfinished)
+     - +14.7 (sign-off +20.0)
+     - 0
+     - +6.7 (FF; sign-off +6.4)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 115,770
+     - 16,360 (the flow's design area)
