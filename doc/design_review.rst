@@ -493,8 +493,9 @@ The results of each check are recorded in the run that measured them, run
        filled the window while the op that could issue waited in the NRB or
        in a held P3 lane, and the escape refiled one op every five cycles.
        In cycles 1,000 to 4,000 one chain gave 184 picks at depth 12 and
-       750 at depth 24, and four chains 121 and 304, where the dependencies
-       allow 750 and 3,000
+       750 at depth 24, and four chains 116 and 282, where the dependencies
+       allow 750 and 3,000 (``scripts/bench_depths.py`` on the RTL before
+       the repair, run 025)
      - High
      - Each bank keeps the age order of its entries and offers its oldest
        due entry. Promotion grants the four oldest of the eight offers and
@@ -507,7 +508,8 @@ The results of each check are recorded in the run that measured them, run
      - A flush drops a P3 lane, or a P2 lane before it reaches P3, below a
        valid lane. With lane ``l`` taking the ``l``-th free window slot, the
        valid lane needs a second free slot, and with the escape off it was
-       not picked in the 100 cycles after its own slot was free
+       not picked when its own slot was free (``test=p3_lanes`` on the RTL
+       before the repair, run 025)
      - Medium
      - Each valid P3 lane takes the free slot whose rank equals the number
        of valid lanes below it, and P3 holds only when fewer slots are free
@@ -527,10 +529,10 @@ The results of each check are recorded in the run that measured them, run
    * - C4
      - A register reset alone in traffic returned the configuration to its
        reset values, and the continuous crossing gave them to the running
-       core. With written class latencies and the execution cluster
-       returning tags at them, two FMAs issued 11 cycles apart were due on
-       ``wb_`` port 1 in one cycle, and the divider's busy count took a
-       shorter latency than the divider's
+       core. With written latencies and the execution cluster returning
+       tags at them, a divide issued while the divider was still busy
+       (``test=reg_reset_traffic`` on the RTL before the repair, five seeds,
+       run 025)
      - High
      - The configuration and its crossing take their reset values only
        when the register domain sees both resets at once. A register reset
@@ -544,13 +546,16 @@ The results of each check are recorded in the run that measured them, run
      - A core reset cleared the counter snapshot on a ``clk`` edge while the
        register domain, which sees the core reset up to two ``reg_clk``
        edges later or not at all, could still load a counter read from it.
-       The two asynchronous edges met within 100 ps in 5 of 200 trials, so a
-       read could return a mix of old and zero bits or go metastable, which
-       a zero-delay simulation cannot show
+       The two asynchronous edges can meet, so a read could return a mix of
+       old and zero bits or go metastable, which a zero-delay simulation
+       cannot show
      - Medium
      - The snapshot copy has no reset and is written only inside its
        handshake. The register domain keeps a flag of a snapshot taken,
        which the register reset clears, and counter reads return zero while
        it is clear
-     - The sign-off command's crossing check, in which the snapshot copy's
-       crossing waiver holds (run 025)
+     - ``make crossing-sources``: the snapshot copy and the configuration
+       copy have no reset (both failed on the RTL before the repair, run
+       025). ``test=core_reset`` reads the kept snapshot after a core reset.
+       The sign-off command's crossing check judges only the sampling side
+       of these crossings

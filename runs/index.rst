@@ -259,6 +259,26 @@ placement.
      - 0 (router)
      - 98,484
      - 14,106
+   * - `025 <025_repaired_rtl.rst>`_ (scratch)
+     - 2a836a5 (repaired RTL, scratch build)
+     - final, own checks, sign-off without function checks (audits stopped)
+     - +16.1 (sign-off slack passed)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 116,680
+     -
+   * - `025 <025_repaired_rtl.rst>`_ (kept regions)
+     - 71868cb (banks 1, 2 and 5 kept in their regions)
+     - detailed routing, stopped: 146 to 218 violations after 24 iterations
+     - +13.8 (global routes)
+     - 0
+     - +8.0 (FF)
+     - 297 left
+     - not run
+     - 
+     -
    * - `025 <025_repaired_rtl.rst>`_
      - 0e98c3f (repaired RTL, release 1.3)
      - final, hand-off views, own checks, sign-off (clock and constraint audits unfinished)
