@@ -339,8 +339,9 @@ grade-function: grade-source
   grade-early grade-check-place grade-function
 
 # Whole sign-off: the layout through every stage to GDS and its hand-off views, then the command on both power
-# workloads, the drop maps and the project's own checks. Every step runs even when an earlier one fails, and the
-# target fails if any did.
+# workloads beside the project's own checks, and the drop maps once both power runs have ended. Every step runs
+# even when an earlier one fails, and the target fails if any did. The functional run's constraint audits take
+# hours on one core each, so the shorter steps run beside it.
 SIGNOFF_JOBS ?= 4
 signoff:
 	status=0; \
@@ -350,13 +351,16 @@ signoff:
 
 signoff-base:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record \
-	  --out $(BUILD_DIR)/signoff/fps-func || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD_DIR)/signoff/fps-shift || status=1; \
+	$(MAKE) -k -j 3 signoff-func signoff-shift own-checks || status=1; \
 	$(MAKE) ir-maps || status=1; \
-	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+signoff-func:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --record --out $(BUILD_DIR)/signoff/fps-func
+
+signoff-shift:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/fps-shift
 
 signoff-grade:
 	status=0; \
@@ -368,6 +372,6 @@ signoff-grade:
 	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-base signoff-grade
+.PHONY: signoff signoff-base signoff-func signoff-shift signoff-grade
 
 include model/model.mk
