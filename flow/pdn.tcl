@@ -12,9 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# A speed grade may set a closer M5 pitch (FPS_PDN_M5_PITCH): at the least favourable bump offset the 950 MHz grade
-# dropped 1.6 of its 17.1 mV between the M5 straps and the M2 rails, through the via stacks where they cross.
-set m5_pitch [expr {[info exists ::env(FPS_PDN_M5_PITCH)] ? $::env(FPS_PDN_M5_PITCH) : 5.4}]
+# M5 straps every 2.7 um: at the least favourable bump offset, with straps every 5.4 um, the 950 MHz grade dropped
+# 1.6 of its 17.1 mV between the M5 straps and the M2 rails, through the via stacks where they cross, and the
+# part 2.53% on VSS (run 025). FPS_PDN_M5_PITCH may set another pitch.
+set m5_pitch [expr {[info exists ::env(FPS_PDN_M5_PITCH)] ? $::env(FPS_PDN_M5_PITCH) : 2.7}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
