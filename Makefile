@@ -286,8 +286,9 @@ own-checks:
 # The 950 MHz grade: a copy of the sources, with a design description and bench runs at the grade's period, built
 # on every layer under its own folder by the same flow and constraints, with the core period and the grade's flow
 # settings passed as variables. The placed-figures check reports its placed cells without the part's bar.
-# Settings: release 1.0's pin shapes (flow/floorplan.tcl); M5 supply straps at half the pitch, since at the least
-# favourable bump offset the grade dropped 2.45% on VSS, 1.6 mV of it between M5 and the rails (flow/pdn.tcl);
+# Settings: release 1.0's pin shapes (flow/floorplan.tcl); M5 supply straps every 2.7 um, the part's pitch too from
+# release 1.3, since at the least favourable bump offset the grade dropped 2.45% on VSS with straps every 5.4 um,
+# 1.6 mV of it between M5 and the rails (flow/pdn.tcl);
 # bank 3's region kept through the second global
 # placement, since the grade's timing drew its logic 21.6 um from its SRAM (flow/place.tcl); two buffers in front
 # of the clock pins of the registers whose paths from the LSU wakeup and writeback inputs have less than 10 ps once

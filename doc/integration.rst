@@ -34,7 +34,8 @@ after ``make signoff`` (or ``make grade-handoff``), hand-off views in
   directions, layers and rectangles as release 1.0's (``make check-pins``
   on the grade's abstract, runs 022 and 023).
 * The M8 and M9 straps are the same as the 850 MHz part's. Below them the
-  grade's M5 straps stand at 2.7 um instead of 5.4 um.
+  grade's M5 straps stand at 2.7 um, as the part's do from release 1.3
+  (5.4 um in release 1.2).
 * Scan: the same 16 chains and stagger groups; the grade's chain file is
   its own, since its netlist is (``build/grade950/handoff/``).
 * Clock: the grade delays the clocks of 270 registers that capture the
@@ -231,7 +232,7 @@ The least favourable offset is the one that the analysis picks: the fewest
 pads of one rail over the die (three of each here), then the farthest point
 from them; the grade stays under 2.4% there, so it allows the same bump
 positions as the 850 MHz part. Its grid keeps the M8 and M9 straps and
-halves the M5 pitch: with the 850 MHz part's M5 straps the grade reached
+halves release 1.2's M5 pitch: with release 1.2's M5 straps the grade reached
 2.45% on VSS at that offset (run 022), 1.6 mV of it between M5 and the
 rails; with them at 2.7 um that part is 0.45 mV of 15.4 mV, and 14.25 mV
 lies in M9, between the bumps and the straps.
@@ -255,9 +256,11 @@ signoff``, hand-off views in ``build/handoff/``. For the integrator:
   together for at least four ``reg_clk`` cycles (`Clocks and resets`_).
 * A core reset leaves the last counter snapshot readable, and a counter read
   returns zero until the first snapshot after a register reset.
-* Pins, outline, layers, bumps and straps are unchanged. The abstract's 615
-  pins have the same names, directions, layers and rectangles as release
-  1.0's (``make check-pins``, run 025).
+* Pins, outline, layers, bumps and the M8 and M9 supply straps are
+  unchanged. The abstract's 615 pins have the same names, directions, layers
+  and rectangles as release 1.0's (``make check-pins``, run 026). Below the
+  supply straps the M5 straps stand at 2.7 um instead of 5.4 um, which takes
+  the drop at the least favourable bump offset under the limit (`Bumps`_).
 * The netlist is new, with about 115,000 placed cells: re-read the timing
   models and the scan chain file.
 
@@ -463,9 +466,9 @@ hold only for this position.
 array sits elsewhere over the block, fewer pads can lie over it.
 ``make ir-maps`` moves the array to the least favourable offset, the one
 that leaves the fewest pads on one rail and then the farthest point from
-them. In run 012 that offset is (30, 14) um with
+them. In run 026 that offset is (30, 14) um with
 three VDD and three VSS pads over the die, and the worse rail drops
-2.11% (VSS) in ``func`` and 0.90% (VSS) in ``shift``, under the 2.4% limit. These
+2.33% (VSS) in ``func`` and 1.07% (VSS) in ``shift``, under the 2.4% limit. These
 two figures come from the project's layer-by-layer drop analysis, not from
 the sign-off command.
 

@@ -289,3 +289,23 @@ placement.
      - 0 (router; sign-off DRC passed)
      - 115,770
      - 16,360 (the flow's design area)
+   * - `026 <026_release_1_3.rst>`_ (A)
+     - 1b18ff6 (run 025's sources and flow)
+     - final, hand-off views, own checks, sign-off: SIGNOFF PASS
+     - +14.7 (sign-off +20.0)
+     - 0
+     - +6.7 (FF; sign-off +6.4)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 115,770
+     - 15,995.8 (sign-off)
+   * - `026 <026_release_1_3.rst>`_ (B)
+     - c872c7e (M5 straps every 2.7 um; release 1.3)
+     - final, hand-off views, own checks, sign-off: SIGNOFF PASS
+     - +30.4 (sign-off +31.2)
+     - 0
+     - +6.8 (FF; sign-off +6.5)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 115,525
+     - 16,026.5 (sign-off)
