@@ -1,5 +1,5 @@
 026: release 1.3, two candidates side by side
-============================================
+=============================================
 
 Two clean clones with empty build folders, each ``make signoff
 NUM_THREADS=4 SIGNOFF_JOBS=4``, started together at 00:17:
@@ -197,3 +197,9 @@ SRAM. It costs 1.1 mW in ``shift`` (30.14 against 29.02 mW) and 1.3 points
 more SLVT (12.5%), and it takes 9% of M5's signal capacity, with no
 overflow. Commit c872c7e's grid becomes the part's; the later commits
 change records and documents only.
+
+CI (``.ci/run`` in a clean clone of d36df8b with an empty ``HOME``, after
+both runs had ended): exit 0 after 1,254 s. Its first try in this session,
+on commit 1b18ff6 under a cleared environment, failed in the script tests
+because the kit's path variables were gone too; run again with only
+``HOME`` empty, it passed (exit 0 after 1,377 s).
