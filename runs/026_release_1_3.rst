@@ -5,7 +5,9 @@ Two clean clones with empty build folders, each ``make signoff
 NUM_THREADS=4 SIGNOFF_JOBS=4``, started together at 00:17:
 
 * A, commit 1b18ff6: the sources and flow of run 025 (commit 0e98c3f), with
-  the pending list's own rows renamed and ``make signoff-base`` running the
+  the pending list's own rows renamed (CI had stopped on their old key
+  ``fps:figures:``, which the sign-off command took for a check of its own
+  configuration and refused) and ``make signoff-base`` running the
   shift run and the own checks beside the functional run.
 * B, commit c872c7e: A with the M5 supply straps every 2.7 um instead of
   5.4 um (``flow/pdn.tcl``), the pitch of the 950 MHz grade, since run 025
@@ -15,8 +17,8 @@ Both reached the hand-off views at 00:54 (37 minutes of layout at four
 threads). The two functional sign-off runs then shared the machine (15
 cores, 47 GB); in their first hour, with both shift runs, both own checks
 and the bench compiles beside them, free memory fell to 2 GB, and B's
-processes were marked first for the kernel's out-of-memory killer. None was
-killed.
+processes were marked first for the kernel's out-of-memory killer. Every
+check of both runs ended with a verdict, so none of their tools was killed.
 
 Layout
 ------
@@ -70,7 +72,8 @@ The project's layer-by-layer analysis (``make ir-maps``), against the 2.4%
 limit. B's figures come from a run of ``make ir-maps IR_DIR=build/ir_early``
 as soon as B's functional power check had written its per-instance power
 (01:58); the run's own ``make ir-maps`` after the functional run gave
-the same figures.
+the same figures. A's ``make ir-maps`` gave run 025's figures again (in
+``shift`` 0.90% and 1.09% at the offset).
 
 .. list-table::
    :header-rows: 1
@@ -80,22 +83,22 @@ the same figures.
      - B ``func`` VDD / VSS
      - B ``shift`` VDD / VSS
    * - As in the integration notes
-     - 1.56% / 1.37% (run 025)
+     - 1.56% / 1.37%
      - 1.41% / 1.19%
      - 0.63% / 0.64%
    * - Least favourable offset, (30, 14) um
-     - 2.07% / 2.53% (run 025)
+     - 2.07% / 2.53%
      - 1.94% / 2.33%
      - 0.87% / 1.07%
 
 Power from the sign-off command's power check: ``func`` 72.72 mW in B
-(run 025's A: 72.59 mW), ``shift`` 29.02 mW in A and 30.14 mW in B.
+and 72.59 mW in A, ``shift`` 29.02 mW in A and 30.14 mW in B.
 
 Own checks
 ----------
 
 Both passed the scan shift of all 16 chains (14,785 flops, zeros and random
-data; at most 362 and 1,961 flops switched on one edge), the four-state
+data; in B at most 362 and 1,961 flops switched on one edge), the four-state
 reset simulation of the RTL and the netlist, the crossing sources (72 and
 352 plain flops), the abstract and its 615 pins against release 1.0's, the
 timing models (B's port arcs within 1.5 ps of flat timing), the netlist's
@@ -112,7 +115,9 @@ Both functional runs ended in SIGNOFF PASS, B at 04:23 (12,604 s)::
 
   SIGNOFF PASS fps-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-B's lines, in the order the run printed them::
+An excerpt of B's lines, in the order the run printed them (the N/A lines
+for frozen, rebuilt, antenna, levels and faults and most notes left out, the
+mutants' note shortened)::
 
   PASS  lock         3 of 3 items passed, 0 s
   PASS  design       14 of 14 items passed, 72 s
