@@ -19,14 +19,14 @@ The grade is a second part for the processor's top bin, in the same
 outline, pins, bumps, straps, SRAMs, modes and scan, built on every layer at
 a core clock of 1,052 ps (950.6 MHz) in ``func``. The figures below come
 from its candidate of runs 023 and 024, which was built from release 1.2's
-RTL with ECO 1's function. It is built from release 1.3's sources next, and
-these notes then change with its figures.
+RTL with ECO 1's function. It has not been built from release 1.3's
+sources, so these figures describe that earlier build.
 
 It has not had its release run (see the README). For the 950 MHz bin,
-take the grade's layout and views: ``build/grade950/``
-after ``make signoff`` (or ``make grade-handoff``), hand-off views in
-``build/grade950/handoff/``, with the same files as the 850 MHz part's
-(`Views`_). The grade's constraints are the project's own, read with
+take the grade's layout and views: ``build/grade950/`` after
+``make grade-handoff`` (``make signoff-grade`` then signs it off), hand-off
+views in ``build/grade950/handoff/``, with the same files as the 850 MHz
+part's (`Views`_). The grade's constraints are the project's own, read with
 ``CORE_PERIOD_PS=1052``; its hand-off SDCs carry the grade's period.
 
 * Pins and abstract: the grade's floorplan puts every signal pin on its

@@ -592,8 +592,9 @@ destination for picks from the next cycle. ``lsu_cancel[p]`` in cycle ``c + 2``
 cancels the wakeup of pipe ``p`` in cycle ``c``. After a cancel the LSU sends the
 wakeup again when the data is ready. The LSU wakes a load no earlier than
 cycle ``a + 5``, where ``a`` is the cycle in which rename transferred the
-load. An earlier wakeup meets the D4 clear of the load's destination in or
-before ``a + 4`` and is lost, so the load's consumers would wait for good.
+load. A wakeup in cycle ``a + 4`` or earlier is lost, because the D4 clear
+of the load's destination in ``a + 4`` wins over it or undoes it, so the
+load's consumers would wait for good.
 
 Flush. ``flush_valid`` with ``flush_age`` drops every op younger than
 ``flush_age``. The op with age ``flush_age`` itself is kept. The rules on the
