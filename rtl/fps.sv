@@ -115,6 +115,7 @@ module fps
   logic [LOAD_PIPES-1:0][TAG_W-1:0] cancel_clr_tag;
   logic [LANES*3-1:0][TAG_W-1:0] sb_rd_tag;
   logic [LANES*3-1:0] sb_rd_ready;
+  logic [LANES*3-1:0] sb_rd_late;
 
   // NRB banks
   logic [BANKS-1:0] bank_wr_en;
@@ -153,6 +154,7 @@ module fps
   logic [LANES-1:0][AGE_W-1:0] p3_age;
   logic [LANES-1:0][NRB_ID_W-1:0] p3_nrb_id;
   logic [LANES-1:0][2:0] p3_ready;
+  logic [LANES-1:0][2:0] p3_late;
   logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark1;
   logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark2;
   logic [LANES-1:0][LAT_W-1:0] p3_lat;
@@ -174,6 +176,8 @@ module fps
   logic window_full;
   logic requested;
   logic [WINDOW_DEPTH-1:0] refile_take;
+  logic [PORTS-1:0] late_valid;
+  logic [PORTS-1:0][TAG_W-1:0] late_tag;
   logic escape_arm;
   logic escape_take;
   logic [PORTS-1:0] irefile_en;
@@ -254,8 +258,11 @@ module fps
     .lsu_wake_tag   (lsu_pipe_tag),
     .cancel_clr_en  (cancel_clr_en),
     .cancel_clr_tag (cancel_clr_tag),
+    .refiled_en     (late_valid),
+    .refiled_tag    (late_tag),
     .rd_tag         (sb_rd_tag),
-    .rd_ready       (sb_rd_ready)
+    .rd_ready       (sb_rd_ready),
+    .rd_late        (sb_rd_late)
   );
 
   // NRB banks, pair g on group g
@@ -505,6 +512,7 @@ module fps
     .rd_data        (bank_rd_data),
     .sb_rd_tag      (sb_rd_tag),
     .sb_rd_ready    (sb_rd_ready),
+    .sb_rd_late     (sb_rd_late),
     .wb_valid       (wb_valid),
     .wb_tag         (wb_port_tag),
     .lsu_wake_valid (lsu_wake_valid),
@@ -514,6 +522,8 @@ module fps
     .wake1_tag      (wake1_tag),
     .wake2_valid    (wake2_valid),
     .wake2_tag      (wake2_tag),
+    .late_valid     (late_valid),
+    .late_tag       (late_tag),
     .slot_free      (slot_free),
     .p3_write       (p3_write),
     .p3_slot        (p3_slot),
@@ -522,6 +532,7 @@ module fps
     .p3_age         (p3_age),
     .p3_nrb_id      (p3_nrb_id),
     .p3_ready       (p3_ready),
+    .p3_late        (p3_late),
     .p3_mark1       (p3_mark1),
     .p3_mark2       (p3_mark2),
     .p3_lat         (p3_lat),
@@ -545,6 +556,7 @@ module fps
     .p3_age             (p3_age),
     .p3_nrb_id          (p3_nrb_id),
     .p3_ready           (p3_ready),
+    .p3_late            (p3_late),
     .p3_mark1           (p3_mark1),
     .p3_mark2           (p3_mark2),
     .p3_lat             (p3_lat),
@@ -553,6 +565,8 @@ module fps
     .lsu_wake_valid     (lsu_wake_valid),
     .lsu_wake_tag       (lsu_pipe_tag),
     .lsu_cancel         (lsu_cancel),
+    .late_valid         (late_valid),
+    .late_tag           (late_tag),
     .flush_q            (flush_q),
     .flush_age_q        (flush_age_q),
     .busy               (busy),
@@ -662,6 +676,8 @@ module fps
     .rec_wr_en          (rec_wr_en),
     .rec_wr_tag         (rec_wr_tag),
     .rec_wr_stamp       (rec_wr_stamp),
+    .late_valid         (late_valid),
+    .late_tag           (late_tag),
     .cancelled          (cancelled),
     .refiled            (refiled)
   );

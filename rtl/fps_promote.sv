@@ -23,6 +23,7 @@ module fps_promote
   // Scoreboard read (P2)
   output logic [LANES*SOURCES-1:0][TAG_W-1:0]        sb_rd_tag,
   input  logic [LANES*SOURCES-1:0]                   sb_rd_ready,
+  input  logic [LANES*SOURCES-1:0]                   sb_rd_late,
 
   // Wakeups of this cycle
   input  logic [PORTS-1:0]                           wb_valid,
@@ -37,6 +38,10 @@ module fps_promote
   input  logic [LOAD_PIPES-1:0]                      wake2_valid,
   input  logic [LOAD_PIPES-1:0][TAG_W-1:0]           wake2_tag,
 
+  // Destinations of ops refiled in this cycle
+  input  logic [PORTS-1:0]                           late_valid,
+  input  logic [PORTS-1:0][TAG_W-1:0]                late_tag,
+
   // Window write (P3)
   input  logic [LANES-1:0]                           slot_free,
   output logic [LANES-1:0]                           p3_write,
@@ -46,6 +51,7 @@ module fps_promote
   output logic [LANES-1:0][AGE_W-1:0]                p3_age,
   output logic [LANES-1:0][NRB_ID_W-1:0]             p3_nrb_id,
   output logic [LANES-1:0][SOURCES-1:0]              p3_ready,
+  output logic [LANES-1:0][SOURCES-1:0]              p3_late,
   output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark1,
   output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark2,
   output logic [LANES-1:0][LAT_W-1:0]                p3_lat,
@@ -94,12 +100,14 @@ module fps_promote
   logic [LANES-1:0][PAYLOAD_W-1:0]                p2_payload;
   logic [LANES-1:0][BANK_W-1:0]                   p2_bank_number;
   logic [LANES-1:0][SOURCES-1:0]                  p2_ready;
+  logic [LANES-1:0][SOURCES-1:0]                  p2_late;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p2_mark1;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p2_mark2;
 
   // P3 state
   logic [LANES-1:0]                               p3_valid;
   logic [LANES-1:0][SOURCES-1:0]                  p3_ready_q;
+  logic [LANES-1:0][SOURCES-1:0]                  p3_late_q;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_mark1_q;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_mark2_q;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_wake;
@@ -236,7 +244,8 @@ module fps_promote
   end
 
   // Look up the sources with this cycle's bypass
-  // A scoreboard bit set by the load wakeup of two cycles ago is ignored in the cycle of its cancel.
+  // A scoreboard bit set by the load wakeup of two cycles ago is ignored in the cycle of its cancel. A source is
+  // late when its producer waits for a missed load, by the scoreboard's mark or by this cycle's cancel or refile.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int source = 0; source < SOURCES; source++) begin
@@ -245,13 +254,16 @@ module fps_promote
         logic             scoreboard;
         logic             written;
         logic             cancelled;
+        logic             refiled;
         tag = source_tag(p2_payload[lane], source);
         used = p2_payload[lane][P_SVALID_LSB + source];
         scoreboard = sb_rd_ready[lane * SOURCES + source];
         written = 1'b0;
         cancelled = 1'b0;
+        refiled = 1'b0;
         for (int port = 0; port < PORTS; port++) begin
           written = written | (wb_valid[port] & (wb_tag[port] == tag));
+          refiled = refiled | (late_valid[port] & (late_tag[port] == tag));
         end
         for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
           p2_mark1[lane][source][pipe] = used & lsu_wake_valid[pipe] & (lsu_wake_tag[pipe] == tag);
@@ -259,6 +271,7 @@ module fps_promote
           cancelled = cancelled | (lsu_cancel[pipe] & wake2_valid[pipe] & (wake2_tag[pipe] == tag));
         end
         p2_ready[lane][source] = ~used | written | (|p2_mark1[lane][source]) | (scoreboard & ~cancelled);
+        p2_late[lane][source] = used & (sb_rd_late[lane * SOURCES + source] | (scoreboard & cancelled) | refiled);
       end
     end
   end
@@ -273,17 +286,21 @@ module fps_promote
         logic             used;
         logic             written;
         logic             cancelled;
+        logic             refiled;
         tag = source_tag(p3_payload[lane], source);
         used = p3_payload[lane][P_SVALID_LSB + source];
         written = 1'b0;
+        refiled = 1'b0;
         for (int port = 0; port < PORTS; port++) begin
           written = written | (wb_valid[port] & (wb_tag[port] == tag));
+          refiled = refiled | (late_valid[port] & (late_tag[port] == tag));
         end
         for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
           p3_wake[lane][source][pipe] = used & lsu_wake_valid[pipe] & (lsu_wake_tag[pipe] == tag);
         end
         cancelled = |(p3_mark2_q[lane][source] & lsu_cancel);
         p3_ready[lane][source] = (p3_ready_q[lane][source] & ~cancelled) | written | (|p3_wake[lane][source]);
+        p3_late[lane][source] = p3_late_q[lane][source] | (used & (cancelled | refiled));
         p3_mark1[lane] = p3_mark1[lane] | p3_wake[lane][source];
         p3_mark2[lane] = p3_mark2[lane] | p3_mark1_q[lane][source];
       end
@@ -298,11 +315,13 @@ module fps_promote
       p3_age <= '0;
       p3_nrb_id <= '0;
       p3_ready_q <= '0;
+      p3_late_q <= '0;
       p3_mark1_q <= '0;
       p3_mark2_q <= '0;
     end else if (p3_hold) begin
       p3_valid <= p3_live;
       p3_ready_q <= p3_ready;
+      p3_late_q <= p3_late;
       p3_mark1_q <= p3_wake;
       p3_mark2_q <= p3_mark1_q;
     end else begin
@@ -313,6 +332,7 @@ module fps_promote
         p3_nrb_id[lane] <= {p2_bank_number[lane], p2_idx[lane]};
       end
       p3_ready_q <= p2_ready;
+      p3_late_q <= p2_late;
       p3_mark1_q <= p2_mark1;
       p3_mark2_q <= p2_mark2;
     end

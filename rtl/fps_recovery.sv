@@ -64,6 +64,10 @@ module fps_recovery
   output logic [1:0][TAG_W-1:0] rec_wr_tag,
   output logic [1:0][STAMP_W-1:0] rec_wr_stamp,
 
+  // Refiled destinations
+  output logic [PORTS-1:0] late_valid,
+  output logic [PORTS-1:0][TAG_W-1:0] late_tag,
+
   // Counters
   output logic [CANCEL_W-1:0] cancelled,
   output logic [2:0] refiled
@@ -338,6 +342,10 @@ module fps_recovery
   always_ff @(posedge clk) begin
     missed_tag_q <= wake2_tag_q;
   end
+
+  // Announce the refiled destinations, whose consumers now wait for a missed load
+  assign late_valid = dest_write_q;
+  assign late_tag = dest_tag_q;
 
   // Stamp the refiled destinations, clamped to now + 63 of the cycle they were chosen
   logic [PORTS-1:0][STAMP_W-1:0] sent_stamp;

@@ -23,21 +23,29 @@ module fps_scoreboard
   input  logic [CANCEL_CLEARS-1:0]              cancel_clr_en,
   input  logic [CANCEL_CLEARS-1:0][TAG_W-1:0]   cancel_clr_tag,
 
+  // Refiled destinations from recovery
+  input  logic [PORTS-1:0]                      refiled_en,
+  input  logic [PORTS-1:0][TAG_W-1:0]           refiled_tag,
+
   // Promotion reads (P2)
   input  logic [READS-1:0][TAG_W-1:0]           rd_tag,
-  output logic [READS-1:0]                      rd_ready
+  output logic [READS-1:0]                      rd_ready,
+  output logic [READS-1:0]                      rd_late
 );
 
   logic [REGS-1:0] ready;
   logic [REGS-1:0] set;
   logic [REGS-1:0] cancel_clear;
   logic [REGS-1:0] dispatch_clear;
+  logic [REGS-1:0] late;
+  logic [REGS-1:0] late_set;
 
   // Decode the ports
   always_comb begin
     set = '0;
     cancel_clear = '0;
     dispatch_clear = '0;
+    late_set = '0;
     for (int port = 0; port < PORTS; port++) begin
       if (wb_valid[port]) begin
         set[wb_tag[port]] = 1'b1;
@@ -51,6 +59,11 @@ module fps_scoreboard
     for (int port = 0; port < CANCEL_CLEARS; port++) begin
       if (cancel_clr_en[port]) begin
         cancel_clear[cancel_clr_tag[port]] = 1'b1;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (refiled_en[port]) begin
+        late_set[refiled_tag[port]] = 1'b1;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -70,10 +83,23 @@ module fps_scoreboard
     end
   end
 
+  // Mark registers whose producer waits for a missed load
+  // A cancelled wakeup marks its load, and a refile marks the refiled op's destination. The mark holds until the
+  // register is woken or reallocated, so that the window can tell an op that waits for a missed load from one whose
+  // producer issues on time.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late <= '0;
+    end else begin
+      late <= ((late | cancel_clear | late_set) & ~set) & ~dispatch_clear;
+    end
+  end
+
   // Read ports
   always_comb begin
     for (int port = 0; port < READS; port++) begin
       rd_ready[port] = ready[rd_tag[port]];
+      rd_late[port] = late[rd_tag[port]];
     end
   end
 
