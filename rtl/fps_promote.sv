@@ -117,10 +117,12 @@ module fps_promote
   logic [LANES-1:0]                               fma_turn;
   logic                                           fma_after;
   logic                                           fma_next;
+  logic [LANES-1:0]                               p3_fits;
 
   // P3 hold
   // Each valid lane takes the free slot of its rank among the valid lanes, so an invalid lane below it costs no
   // slot. A lane that the flush drops still counts in that cycle, which keeps the age compare off the hold path.
+  // The lanes that find a slot are written even while others hold, so no free slot waits for a whole group.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       p3_flushed[lane] = flush_q & is_younger(p3_age[lane], flush_age_q);
@@ -132,6 +134,7 @@ module fps_promote
       for (int below = 0; below < lane; below++) begin
         p3_slot[lane] = p3_slot[lane] + 2'(p3_valid[below]);
       end
+      p3_fits[lane] = slot_free[p3_slot[lane]];
       p3_hold = p3_hold | (p3_valid[lane] & ~slot_free[p3_slot[lane]]);
     end
   end
@@ -319,7 +322,7 @@ module fps_promote
       p3_mark1_q <= '0;
       p3_mark2_q <= '0;
     end else if (p3_hold) begin
-      p3_valid <= p3_live;
+      p3_valid <= p3_live & ~p3_fits;
       p3_ready_q <= p3_ready;
       p3_late_q <= p3_late;
       p3_mark1_q <= p3_wake;
@@ -338,8 +341,8 @@ module fps_promote
     end
   end
 
-  // Write the window
-  assign p3_write = p3_live & {LANES{~p3_hold}};
+  // Write the lanes that fit
+  assign p3_write = p3_live & p3_fits;
 
   // Alternate the FMA ports across lanes and cycles
   always_comb begin
@@ -358,6 +361,8 @@ module fps_promote
       fma_next <= 1'b0;
     end else if (!p3_hold) begin
       fma_next <= fma_after;
+    end else begin
+      fma_next <= fma_next ^ (^(fma & p3_write));
     end
   end
 
