@@ -44,7 +44,8 @@
       "+test=core_reset +seed=7",
       "+test=reg_reset,reg_reset_traffic +seed=8",
       "+test=shift_power +seed=9",
-      "+test=directed,p3_lanes,escape_off,table_lanes"
+      "+test=directed,p3_lanes,escape_off,table_lanes",
+      "+test=missed_loads +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Dependent-traffic throughput at the least and greatest window depths"""
+"""Throughput of dependent traffic and of missed loads at the least and greatest window depths"""
 
 import argparse
 import json
@@ -10,9 +10,16 @@ from pathlib import Path
 import simulation
 from simulation import Report, say
 
+# The cases of each test of the bench
+TESTS = {"throughput": ("one_chain", "four_chains"), "missed_loads": ("missed_loads",)}
+
 # Picks in cycles 1000 to 4000 of each case, and the widest spread between depths
-BARS = {"one_chain": 675, "four_chains": 2700}
+# The bar of missed_loads is 90% of the 9125 picks that its dependencies allow, as the bench derives it.
+BARS = {"one_chain": 675, "four_chains": 2700, "missed_loads": 8213}
 SPREAD = 0.10
+
+# Rows of the pending list that name a case of this check
+LISTED_KEY = "bench-depths:"
 FIGURE = re.compile(r"^FIGURE picks_(\w+) (\d+)\s*$")
 DEPTH = re.compile(r"window depth (\d+)\s*$")
 
@@ -43,6 +50,41 @@ def sources(description):
     return files, period
 
 
+class ListedReport(Report):
+    """A report in which the failing items of a listed case are shown as listed misses"""
+
+    def __init__(self, listed):
+        super().__init__()
+        self.listed = listed
+        self.missed = set()
+
+    def item(self, name, faults, detail=""):
+        cases = [case for case in self.listed if case in name.split()]
+        if faults and cases:
+            self.missed.update(cases)
+            shown = "; ".join(faults[:6])
+            say(f"MISS  {name}: {shown} (listed: {self.listed[cases[0]]})")
+            return
+        super().item(name, faults, detail)
+
+    def close(self):
+        for case in sorted(set(self.listed) - self.missed):
+            super().item(f"listed {case}", ["nothing fails under its row in the pending list, so the row must go"])
+        if self.missed:
+            say(f"{len(self.missed)} listed case(s) missed: {', '.join(sorted(self.missed))}")
+        return super().close()
+
+
+def read_listed(path):
+    """Cases of this check that the pending list names, with their reasons"""
+    listed = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith(LISTED_KEY):
+            key, _, reason = line.partition("  ")
+            listed[key[len(LISTED_KEY):].strip()] = reason.strip()
+    return listed
+
+
 def parse_run(lines):
     figures = {}
     depth = None
@@ -66,9 +108,23 @@ def main():
                         help="folder for the file lists and logs")
     parser.add_argument("--simulate", default=simulation.HOOK, help="command of the simulation hook")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--pending", default=str(simulation.ROOT / "signoff" / "pending"),
+                        help="pending list whose bench-depths rows name the cases that are known to miss")
     arguments = parser.parse_args()
 
-    report = Report()
+    # Read the listed misses
+    try:
+        listed = read_listed(arguments.pending)
+    except OSError as error:
+        report = Report()
+        report.item("pending list", [str(error)])
+        return report.close()
+    unknown = sorted(set(listed) - set(BARS))
+    report = ListedReport(listed)
+    if unknown:
+        report.item("pending list", [f"rows name no case of this check: {', '.join(unknown)}"])
+    for case, reason in listed.items():
+        say(f"listed miss {case}: {reason}")
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
@@ -77,38 +133,42 @@ def main():
         report.item("inputs", [str(error)])
         return report.close()
 
-    # Run the throughput test once at each depth
+    # Run each test once at each depth
     measured = {}
     for depth in arguments.depths:
         wrapper = work / f"fps_tb_depth_{depth}.sv"
         wrapper.write_text(WRAPPER.format(depth=depth))
-        plusargs = ["+test=throughput", f"+seed={arguments.seed}", f"+period_ns={period}"]
-        say(f"depth {depth}: the simulator runs fps_tb_depth with {' '.join(plusargs)}")
-        status, lines = simulation.run(arguments.simulate, "fps_tb_depth", files + [wrapper], work, f"depth_{depth}",
-                                       plusargs=plusargs, timeout=arguments.timeout)
-        figures, seen, ended = parse_run(lines)
-        log = work / f"depth_{depth}.log"
-        faults = []
-        if status is None:
-            faults.append(f"no result (time-out or no start), see {log}")
-        elif ended is None:
-            faults.append(f"status {status} without an end line of the bench, see {log}")
-        elif ended != "BENCH PASS" or status != 0:
-            errors = [line.strip() for line in lines if "cycle" in line and ("ERROR" in line or "Error" in line)]
-            faults.append(f"status {status}, {ended}" + (f": {errors[0]}" if errors else "") + f", see {log}")
-        if seen != depth:
-            faults.append(f"the bench reports window depth {seen}")
-        report.item(f"depth {depth} run", faults, f"{ended}, status {status}")
+        measured[depth] = {}
+        for test, cases in TESTS.items():
+            name = f"depth_{depth}_{test}"
+            plusargs = [f"+test={test}", f"+seed={arguments.seed}", f"+period_ns={period}"]
+            say(f"depth {depth}: the simulator runs fps_tb_depth with {' '.join(plusargs)}")
+            status, lines = simulation.run(arguments.simulate, "fps_tb_depth", files + [wrapper], work, name,
+                                           plusargs=plusargs, timeout=arguments.timeout)
+            figures, seen, ended = parse_run(lines)
+            log = work / f"{name}.log"
+            faults = []
+            if status is None:
+                faults.append(f"no result (time-out or no start), see {log}")
+            elif ended is None:
+                faults.append(f"status {status} without an end line of the bench, see {log}")
+            elif ended != "BENCH PASS" or status != 0:
+                errors = [line.strip() for line in lines if "cycle" in line and ("ERROR" in line or "Error" in line)]
+                faults.append(f"status {status}, {ended}" + (f": {errors[0]}" if errors else "") + f", see {log}")
+            if seen != depth:
+                faults.append(f"the bench reports window depth {seen}")
+            report.item(f"depth {depth} {test} run", faults, f"{ended}, status {status}")
 
-        # Hold each case to its bar
-        measured[depth] = figures
-        for case, bar in BARS.items():
-            if case not in figures:
-                report.item(f"depth {depth} {case}", [f"no line FIGURE picks_{case} in {log}"])
-                continue
-            picks = figures[case]
-            report.item(f"depth {depth} {case}", [f"{picks} picks, below {bar}"] if picks < bar else [],
-                        f"{picks} picks, at least {bar}")
+            # Hold each case of the test to its bar
+            for case in cases:
+                bar = BARS[case]
+                if case not in figures:
+                    report.item(f"depth {depth} {case}", [f"no line FIGURE picks_{case} in {log}"])
+                    continue
+                picks = figures[case]
+                measured[depth][case] = picks
+                report.item(f"depth {depth} {case}", [f"{picks} picks, below {bar}"] if picks < bar else [],
+                            f"{picks} picks, at least {bar}")
 
     # Compare the depths case by case
     for case in BARS:

@@ -429,6 +429,7 @@ module fps_tb #(
   int scr_age [SCRIPT_SIZE];
   int scr_slack [SCRIPT_SIZE];
   int scr_field [SCRIPT_SIZE][3];
+  bit scr_wait = 1'b0;
 
   // Start each test from the same knobs and traffic state
   function automatic void knob_defaults();
@@ -462,6 +463,7 @@ module fps_tb #(
     gen_mode = GEN_IDLE;
     scr_count = 0;
     scr_next = 0;
+    scr_wait = 1'b0;
     win_lo = NEVER;
     win_hi = NEVER;
     win_accepts = 0;
@@ -1047,6 +1049,7 @@ module fps_tb #(
   function automatic void build_script();
     int used = 0;
     group_start();
+    if (scr_wait && !script_group_fits()) return;
     while (scr_next < scr_count && scr_cycle[scr_next] <= cyc && used < 4) begin
       int k = scr_next;
       int lane = (scr_lane[k] >= 0) ? scr_lane[k] : used;
@@ -1056,6 +1059,26 @@ module fps_tb #(
       scr_next++;
     end
     grp_held = (grp_valid != 0);
+  endfunction
+
+  // With scr_wait set, rename holds the next scripted group until its destinations are free and its ages keep
+  // at most 255 in flight, as a renamer does, in place of failing on a missing register
+  // The count assumes that the pool of sources lies outside the range of destinations.
+  function automatic bit script_group_fits();
+    int used = 0;
+    int ops = 0;
+    int dests = 0;
+    int free = 0;
+    for (int k = scr_next; k < scr_count && scr_cycle[k] <= cyc && used < 4; k++) begin
+      int lane = (scr_lane[k] >= 0) ? scr_lane[k] : used;
+      if (lane < used || lane > 3) break;
+      used = lane + 1;
+      ops++;
+      if (scr_cls[k] != int'(CLASS_STD)) dests++;
+    end
+    for (int t = knob_dst_lo; t <= knob_dst_hi; t++)
+      if (dest_free(t) && (t & knob_dst_set) == knob_dst_set) free++;
+    return free >= dests && age_span() + ops <= 255;
   endfunction
 
   function automatic bit script_lane(int lane, int k);
@@ -3167,12 +3190,144 @@ module fps_tb #(
       fail({$sformatf("dependent FMA chains at window depth %0d:", WINDOW_DEPTH), faults.substr(0, faults.len() - 2)});
   endtask
 
+  // One period of the missed-load traffic, scripted for cycle at; returns the number of ops that are picked
+  // Load L leads in lane 0 and twelve FMAs that read its destination follow, then an add, a store data and an
+  // FMA, then 68 groups of an FMA, an add and a store data in random lanes. These ops read only registers of the
+  // pool, which are long written, and take random formats and latency classes. L wakes in its hit time, is
+  // cancelled two cycles later and wakes again load_miss cycles after the cancel.
+  function automatic int missed_loads_period(int at, output int groups);
+    int load_miss = int'(reg_image[1][13:8]);
+    int load;
+    int fmas = 0;
+    int adds = 0;
+    int stores = 0;
+    scr_count = 0;
+    scr_next = 0;
+    load = script_load(at, 0, 2 + cfg_load_hit, 1, load_miss - 1);
+    for (int i = 0; i < 15; i++) begin
+      int cls = (i < 12) ? 0 : (i == 12) ? 1 : (i == 13) ? 3 : 0;
+      bit [2:0] want = sources_of(cls);
+      void'(script_add(at, (i + 1) % 4, cls, urand(4), urand(8),
+                       (i < 12) ? load : want[0] ? SRC_POOL : SRC_NONE, want[1] ? SRC_POOL : SRC_NONE,
+                       want[2] ? SRC_POOL : SRC_NONE, 1'b0));
+    end
+    for (groups = 4; groups < 72; groups++) begin
+      int kinds [3] = '{0, 1, 3};
+      int skipped = urand(4);
+      for (int i = 2; i > 0; i--) begin
+        int j = urand(i + 1);
+        int keep = kinds[i];
+        kinds[i] = kinds[j];
+        kinds[j] = keep;
+      end
+
+      // Three lanes of four: each group starts at lane 0 or 1 and ends at lane 2 or 3, so it never joins the last
+      for (int lane = 0; lane < 4; lane++) begin
+        int cls;
+        bit [2:0] want;
+        if (lane == skipped) continue;
+        cls = kinds[lane - (lane > skipped)];
+        want = sources_of(cls);
+        void'(script_add(at, lane, cls, urand(4), urand(8), want[0] ? SRC_POOL : SRC_NONE,
+                         want[1] ? SRC_POOL : SRC_NONE, want[2] ? SRC_POOL : SRC_NONE, 1'b0));
+      end
+    end
+    for (int k = 0; k < scr_count; k++)
+      case (scr_cls[k])
+        0: fmas++;
+        1: adds++;
+        3: stores++;
+        default: ;
+      endcase
+
+    // The ports take every op of a period within it
+    if (fmas > 2 * groups || adds > groups || stores > groups)
+      fail($sformatf("missed-load period of %0d groups holds %0d FMAs, %0d adds and %0d store data", groups, fmas, adds,
+                     stores));
+    return fmas + adds + stores;
+  endfunction
+
+  // Consumers of a load that misses, beside independent traffic that the ports take in full
+  // Rename offers a group a cycle while it has registers, so the dependencies allow every op of a period to be
+  // picked in the period's cycles. Picks are counted in cycles 1000 to 4000 after the first offer and must reach
+  // 90% of that rate, at every window depth.
+  task automatic run_missed_loads();
+    int first = -1;
+    int picks_per_period = 0;
+    int groups = 0;
+    int periods = 0;
+    int cancels;
+    int allowed;
+    int bar;
+    int picks;
+    start_up(0);
+    reg_image[1] = 32'h0000_3c04;
+    program_image();
+    note($sformatf("load_hit %0d, load_miss %0d", cfg_load_hit, reg_image[1][13:8]));
+    note($sformatf("window depth %0d", WINDOW_DEPTH));
+    init_tags();
+    knob_pool_lo = 0;
+    knob_pool_hi = 31;
+    knob_dst_lo = 32;
+    knob_dst_hi = 127;
+    win_lo = NEVER;
+    win_hi = NEVER;
+    win_issues = 0;
+    scr_count = 0;
+    scr_next = 0;
+    scr_wait = 1'b1;
+    cancels = cancel_total;
+    gen_mode = GEN_SCRIPT;
+    while (cyc < win_hi) begin
+      if (scr_next == scr_count && !grp_held) begin
+        picks_per_period = missed_loads_period(cyc + 1, groups);
+        periods++;
+      end
+      step();
+
+      // Count picks from cycle 1000 to 4000 after the first offer, two cycles before they reach iss_
+      if (first < 0 && scr_next > 0) begin
+        first = cyc;
+        win_lo = first + 1002;
+        win_hi = first + 4002;
+      end
+      if (first < 0 && cyc - scr_cycle[0] > 1000) fail("no missed-load group was offered in 1000 cycles");
+      if (first >= 0 && (cyc - first) % 1000 == 0)
+        note($sformatf("%0d periods begun, %0d accepted, %0d issued, %0d cancels", periods, accepted_total,
+                       issued_total, cancel_total));
+    end
+    gen_mode = GEN_IDLE;
+    discard_group();
+    scr_wait = 1'b0;
+    scr_count = 0;
+    scr_next = 0;
+    picks = win_issues;
+
+    // The rate that the dependencies allow: a period's picks in its cycles, one group a cycle
+    allowed = (3000 * picks_per_period + groups / 2) / groups;
+    bar = (9 * allowed + 9) / 10;
+    $display("FIGURE picks_missed_loads %0d", picks);
+    note($sformatf("missed loads: %0d picks in cycles %0d to %0d, the dependencies allow %0d, at least %0d needed",
+                   picks, win_lo - 2, win_hi - 3, allowed, bar));
+    drain(4000);
+
+    // Each load but perhaps the last one offered was transferred, woken, cancelled and woken again
+    cancels = cancel_total - cancels;
+    note($sformatf("%0d periods begun, %0d loads cancelled", periods, cancels));
+    if (cancels < periods - 1 || cancels > periods)
+      fail($sformatf("%0d loads cancelled in %0d missed-load periods", cancels, periods));
+    if (picks < bar)
+      fail($sformatf("missed loads at window depth %0d: %0d picks, below %0d, which is 90%% of the %0d allowed",
+                     WINDOW_DEPTH, picks, bar, allowed));
+  endtask
+
   // Fill the window with consumers of two late loads, then flush D while it waits in P2 or P3 beside A
   // Loads L1 and L2 are sent with WINDOW_DEPTH - 1 consumers on lanes 0, 1 and 3, one of L2 and the others of L1.
   // The last consumer of L1 follows alone on lane 2 and takes the last slot. A (lane 1) and the younger D (lane
   // dropped) transfer in cycle t and come due in t + 5. L2 wakes in t + wake, which frees one slot, and the flush
   // with A's age is raised in t + flush. A must be picked in t + pick. L2 wakes before P3 has held for three cycles,
-  // so the window escape frees no slot first.
+  // so the window escape frees no slot first. A in P3 is written as soon as the slot of its rank is free, while D
+  // still holds above it.
   task automatic p3_case(string what, int dropped, int wake, int flush, int pick, inout string faults);
     int base = cyc + 4;
     int last = base + 2 + (WINDOW_DEPTH + 1) / 3;
@@ -3221,7 +3376,7 @@ module fps_tb #(
     reg_image[0] = 32'h1;
     program_image();
     gen_mode = GEN_SCRIPT;
-    p3_case("flush in P3", 2, 8, 9, 12, faults);
+    p3_case("flush in P3", 2, 8, 9, 11, faults);
     p3_case("flush in P2", 3, 4, 5, 8, faults);
     if (faults != "") fail({"P3 lane after a dropped lane:", faults.substr(0, faults.len() - 2)});
   endtask
@@ -3378,6 +3533,7 @@ module fps_tb #(
         "escape_off": run_escape_off();
         "table_lanes": run_table_lanes();
         "reg_reset_traffic": run_reg_reset_traffic();
+        "missed_loads": run_missed_loads();
         default: fail({"unknown test ", tests[k]});
       endcase
     end
