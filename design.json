@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,throughput",
+      "+test=latency,throughput,missed_loads",
       "+test=random +seed=1",
       "+test=loadmiss +seed=2",
       "+test=flush +seed=3",
@@ -44,8 +44,7 @@
       "+test=core_reset +seed=7",
       "+test=reg_reset,reg_reset_traffic +seed=8",
       "+test=shift_power +seed=9",
-      "+test=directed,p3_lanes,escape_off,table_lanes",
-      "+test=missed_loads +seed=10"
+      "+test=directed,p3_lanes,escape_off,table_lanes"
     ]
   },
   "spec": "doc/spec.rst",
