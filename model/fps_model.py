@@ -202,7 +202,9 @@ class Carrier:
     op: Op
     ready: list = field(default_factory=lambda: [False, False, False])
     wakes: list = field(default_factory=lambda: [None, None, None])
+    late: list = field(default_factory=lambda: [False, False, False])
     port: int = None
+    written: int = None
     pending: bool = False
     cancel_flag: bool = False
     dead: bool = False
@@ -229,6 +231,8 @@ class Cycle:
     grants: list = None
     irefiles: list = None
     refiled: set = field(default_factory=set)
+    refiled_destinations: list = field(default_factory=list)
+    late_tags: set = field(default_factory=set)
     recovery_writes: list = field(default_factory=list)
     dispatch_writes: list = field(default_factory=list)
     scoreboard_clears: list = field(default_factory=list)
@@ -268,6 +272,8 @@ class Scheduler:
         self.stages = {"d1": None, "d2": None, "d3": None, "d4": None}
         self.table = [-1] * TAGS
         self.scoreboard = [True] * TAGS
+        self.late = [False] * TAGS
+        self.refiled_destinations = []
         self.divider_free = -1
         self.banks = [[None] * BANK_ENTRIES for _ in range(BANKS)]
         self.p2 = [None] * LANES
@@ -387,6 +393,7 @@ class Scheduler:
         cycle.cancels = self.lsu_cancels.pop(now, set())
         cycle.progress = bool(cycle.wb_ports or cycle.wakes)
         cycle.wake2 = self.wake_history.get(now - CANCEL_DELAY, {})
+        cycle.late_tags = set(self.refiled_destinations)
         for pipe in cycle.cancels:
             if pipe not in cycle.wake2:
                 raise ProtocolError(f"cancel on pipe {pipe} in cycle {now} without a wakeup")
@@ -480,6 +487,15 @@ class Scheduler:
             if not carrier.pending and carrier.hit(cycle.now, cycle.cancels):
                 carrier.pending = True
                 self.counters["cancelled"] += 1
+
+            # Refile an entry that still waits for a late source, without counting it as cancelled
+            if self.stale(carrier, cycle):
+                carrier.pending = True
+
+            # Mark sources refiled in this cycle, by the ready bits before this cycle's wakeups
+            for source in carrier.op.valid_sources():
+                if not carrier.ready[source] and carrier.op.uop.sources[source] in cycle.late_tags:
+                    carrier.late[source] = True
             self.wake(carrier, cycle)
 
     def refile(self, cycle):
@@ -517,6 +533,8 @@ class Scheduler:
                 self.window[self.window.index(carrier)] = None
             if op.writes_dest and op.latency is not None:
                 cycle.recovery_writes.append((op.uop.dest, self.clamp(stamp + op.latency, now)))
+            if op.uop.dest_valid:
+                cycle.refiled_destinations.append(op.uop.dest)
             cycle.progress = True
 
     # A P3 lane that the flush drops is still valid in the flush cycle, and is removed at its end
@@ -532,17 +550,22 @@ class Scheduler:
             if carrier is not None and not carrier.dead:
                 self.wake(carrier, cycle, apply_cancel=True)
         hold = self.p3_holds(cycle)
-        if not hold:
-            # Give each valid lane the free slot of its rank among the valid lanes
-            rank = 0
-            for carrier in self.p3:
-                if carrier is None:
-                    continue
-                if not carrier.dead:
-                    carrier.port = self.issue_port(carrier.op)
-                    self.window[cycle.free_slots[rank]] = carrier
-                    cycle.progress = True
-                rank += 1
+
+        # Give each valid lane the free slot of its rank among the valid lanes, and write the lanes that fit
+        rank = 0
+        written = set()
+        for carrier in self.p3:
+            if carrier is None:
+                continue
+            if rank >= len(cycle.free_slots):
+                break
+            if not carrier.dead:
+                carrier.port = self.issue_port(carrier.op)
+                carrier.written = now
+                self.window[cycle.free_slots[rank]] = carrier
+                written.add(id(carrier))
+                cycle.progress = True
+            rank += 1
 
         # P2 scoreboard lookup, redone in every cycle that P2 holds
         for carrier in self.p2:
@@ -578,7 +601,7 @@ class Scheduler:
             return [carrier if carrier is not None and not carrier.dead else None for carrier in lanes]
 
         if hold:
-            self.p3 = live(self.p3)
+            self.p3 = [None if carrier is not None and id(carrier) in written else carrier for carrier in live(self.p3)]
             self.p2 = live(self.p2)
         else:
             self.p3 = live(self.p2)
@@ -640,14 +663,22 @@ class Scheduler:
             self.table[tag] = stamp
         for pipe in cycle.cancels:
             self.scoreboard[cycle.wake2[pipe]] = False
+            self.late[cycle.wake2[pipe]] = True
+        for tag in cycle.late_tags:
+            self.late[tag] = True
+
+        # Wake after the marks, because a wakeup clears the mark set in its own cycle
         for tag in cycle.wb_set:
             self.scoreboard[tag] = True
+            self.late[tag] = False
         for tag in cycle.wakes.values():
             self.scoreboard[tag] = True
+            self.late[tag] = False
 
         # Clear last, because a destination dispatched in this cycle was reallocated
         for tag in cycle.scoreboard_clears:
             self.scoreboard[tag] = False
+            self.late[tag] = False
 
     def clock_edge(self, cycle):
         for bank in self.banks:
@@ -659,6 +690,7 @@ class Scheduler:
                 self.window[index] = None
         self.wake_history[cycle.now] = dict(cycle.wakes)
         self.wake_history.pop(cycle.now - CANCEL_DELAY - 1, None)
+        self.refiled_destinations = cycle.refiled_destinations
         self.flush_age = self.flush_inputs.get(cycle.now)
         self.track_occupancy()
         self.now += 1
@@ -720,8 +752,10 @@ class Scheduler:
         op = carrier.op
         carrier.ready = [False, False, False]
         carrier.wakes = [None, None, None]
+        carrier.late = [False, False, False]
         for source in op.valid_sources():
             tag = op.uop.sources[source]
+            carrier.late[source] = self.late[tag]
             if not self.scoreboard[tag]:
                 continue
             carrier.ready[source] = True
@@ -740,12 +774,25 @@ class Scheduler:
                     and wake[0] in cycle.cancels:
                 carrier.ready[source] = False
                 carrier.wakes[source] = None
+                carrier.late[source] = True
+
+            # Mark sources refiled in this cycle in P2 and P3, ready or not
+            if apply_cancel and tag in cycle.late_tags:
+                carrier.late[source] = True
             if tag in cycle.wb_set:
                 carrier.ready[source] = True
             for pipe, wake_tag in cycle.wakes.items():
                 if wake_tag == tag:
                     carrier.ready[source] = True
                     carrier.wakes[source] = (pipe, cycle.now)
+
+    # Spare an entry in its first cycle in the window, so that a wakeup one cycle after its arrival keeps it there
+    def stale(self, carrier, cycle):
+        if carrier.written is None or cycle.now == carrier.written + 1:
+            return False
+        woken = cycle.wb_set | set(cycle.wakes.values())
+        return any(carrier.late[source] and not carrier.ready[source] and carrier.op.uop.sources[source] not in woken
+                   for source in carrier.op.valid_sources())
 
     def issue_port(self, op):
         kind = op.kind

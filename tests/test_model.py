@@ -8,7 +8,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from fps_model import TAGS, Config, Deadlock, Scheduler, Uop, simulate  # noqa: E402
+from fps_model import TAGS, Config, Scheduler, Uop, simulate  # noqa: E402
 
 CLASSES = {"fma": 0, "add": 1, "div": 2, "std": 3, "load": 4}
 
@@ -205,13 +205,91 @@ def test_load_miss_refiles():
 def test_cancelled_divide_frees_divider():
     # D1 is predicted for 8, but its load wakes late, in 12, and is cancelled in 14 while
     # D1 is in I. D2 was predicted for 16 behind D1 and finds the divider free in 16,
-    # where it would otherwise wait for 13 + 8
+    # where it would otherwise wait for 13 + 8. D1 comes back to the window before the load
+    # wakes again in 43, so it is refiled a second time
     program = Program().group(op("load", 20), op("div", 21, (20,), 0, 2))
     program.group(op("div", 22, (), 0, 2))
     result = simulate(program.groups, lsu={(0, 0): [(9, 0, True), (40, 0, False)]})
     assert result.op(0, 1).picks[0] == 13
-    assert result.op(0, 1).refiles == 1
+    assert result.op(0, 1).refiles == 2
     assert (result.op(1, 0).predicted, result.op(1, 0).picks) == (16, [16])
+
+
+def test_missed_load_consumers_leave_window():
+    # The load wakes in 6 and is cancelled in 8, which marks 40 late. Twelve consumers accepted in 4 to 6 come due
+    # in 9 to 11 on the hit prediction and reach the window in 12 to 14 marked late. Each is refiled after its
+    # first cycle there, so the window is full for one cycle rather than until the load wakes again in 27
+    program = Program().group(op("load", 40)).bubbles(3)
+    for first in (50, 54, 58):
+        program.group(*[op("add" if lane % 2 else "fma", first + lane, (40,)) for lane in range(4)])
+    result = simulate(program.groups, Config(window_depth=12), lsu={(0, 0): "miss"})
+    consumers = result.filed()
+    print(f"consumers picked in {[item.picks[0] for item in consumers]}, {result.counters['refiled']} refiled, "
+          f"window full for {result.counters['window_full_cycles']} cycles")
+    assert [item.refiles for item in consumers] == [1] * 12
+    assert [item.picks[0] for item in consumers] == [34, 34, 34, 35, 35, 36, 35, 37, 36, 38, 36, 39]
+    assert (result.counters["refiled"], result.counters["cancelled"]) == (12, 0)
+    assert result.counters["window_full_cycles"] == 1
+
+
+def test_missed_load_consumers_in_p2_and_p3():
+    # The cancel in 8 finds the consumer accepted in 1 in P3 and the one accepted in 2 in P2. Both reach the
+    # window marked late, in 9 and 10, are refiled in 11 and 12 at now + 20 and are picked in 31 and 32
+    program = Program().group(op("load", 40)).group(op("fma", 50, (40,))).group(op("add", 51, (40,)))
+    result = simulate(program.groups, lsu={(0, 0): "miss"})
+    in_p3, in_p2 = result.op(1, 0), result.op(2, 0)
+    print(f"P3 consumer picked in {in_p3.picks}, P2 consumer in {in_p2.picks}")
+    assert (in_p3.picks, in_p2.picks) == ([31], [32])
+    assert (in_p3.refiles, in_p2.refiles) == (1, 1)
+    assert (result.counters["refiled"], result.counters["cancelled"]) == (2, 0)
+
+
+def test_consumer_of_refiled_op_is_refiled():
+    # A1 and A2 take port 2 in 8 and 9, so X still waits in the window when the cancel in 8 hits it. X is refiled
+    # in 9 and its destination is announced in 10, while Y, which reads it, is in P2. Y reaches the window in 12
+    # marked late and is refiled in 14
+    program = Program().group(op("load", 40), op("add", 41), op("add", 42), op("add", 43, (40,)))
+    program.group(op("fma", 50, (43,)))
+    result = simulate(program.groups, lsu={(0, 0): "miss"})
+    producer, consumer = result.op(0, 3), result.op(1, 0)
+    print(f"X picked in {producer.picks}, Y in {consumer.picks}")
+    assert (producer.picks, producer.refiles) == ([29], 1)
+    assert (consumer.picks, consumer.refiles) == ([34], 1)
+    assert (result.counters["refiled"], result.counters["cancelled"]) == (2, 1)
+
+
+def test_table_predicted_consumers_are_kept():
+    # Both loads wake in 6 and are cancelled in 8, so the table holds 28 for both. The first wakes again in 27,
+    # the second in 29. A comes due on the hit prediction and is refiled. Z1 and Z2, accepted in 12, read 28,
+    # take the late mark in P2 in 26 and reach the window in 28. Z1's load woke while Z1 was in P3, so Z1 is
+    # picked in 28. Z2 reaches the window one cycle before its load's wakeup, which its first cycle there allows
+    # for, and is picked in 30
+    program = Program().group(op("load", 40), op("load", 41)).bubbles(3).group(op("fma", 50, (40,)))
+    program.bubbles(7).group(op("fma", 51, (40,)), op("add", 52, (41,)))
+    lsu = {(0, 0): [(3, 0, True), (24, 0, False)], (0, 1): [(3, 1, True), (26, 1, False)]}
+    result = simulate(program.groups, lsu=lsu)
+    early, first, second = result.op(4, 0), result.op(12, 0), result.op(12, 1)
+    print(f"A picked in {early.picks}, Z1 in {first.picks}, Z2 in {second.picks}")
+    assert early.refiles == 1
+    assert (first.predicted, first.picks, first.refiles) == (28, [28], 0)
+    assert (second.predicted, second.picks, second.refiles) == (28, [30], 0)
+    assert result.counters["refiled"] == 1
+
+
+def test_reallocation_clears_late_mark():
+    # X is hit in the window in 8 and refiled in 9, and its announcement in 10 marks 43 late. The flush raised in
+    # 11 drops X in 12, and rename gives 43 to P, which comes fourth on port 2 and is picked in 23 rather than 20.
+    # C reaches the window in 24 and waits for P without being refiled, because P's dispatch cleared the mark
+    program = Program().group(op("load", 40), op("add", 41), op("add", 42), op("add", 43, (40,))).bubbles(11)
+    program.age = 3
+    program.group(op("add", 60), op("add", 61), op("add", 62), op("add", 43))
+    program.group(op("fma", 52, (43,)))
+    result = simulate(program.groups, lsu={(0, 0): "miss"}, flushes={11: 2})
+    dropped, producer, consumer = result.op(0, 3), result.op(12, 3), result.op(13, 0)
+    print(f"X dropped in {dropped.flushed}, P picked in {producer.picks}, C in {consumer.picks}")
+    assert dropped.flushed == 12 and dropped.refiles == 1
+    assert producer.picks == [23]
+    assert (consumer.predicted, consumer.picks, consumer.refiles) == (24, [27], 0)
 
 
 def r6_program(consumers):
@@ -227,21 +305,27 @@ def r6_program(consumers):
     return program
 
 
-@pytest.mark.xfail(strict=True, raises=Deadlock,
-                   reason="with the escape counting only while the window is full, after one escape "
-                          "P3 still holds four lanes and the refiled producer never gets a slot")
 def test_r6_missed_load_with_window_full_escape():
-    simulate(r6_program(32).groups, Config(window_depth=12, escape_on_hold=False), lsu={(0, 0): "miss"})
+    # The consumers of the refiled producer leave the window as stale entries, so the stream drains even with the
+    # escape counting only full-window cycles, and no escape is taken
+    result = simulate(r6_program(32).groups, Config(window_depth=12, escape_on_hold=False), lsu={(0, 0): "miss"})
+    print(f"drained in {result.cycles} cycles with {result.counters['refiled']} refiles")
+    assert all(item.issue is not None for item in result.filed())
+    assert result.counters["escapes"] == 0
 
 
 @pytest.mark.parametrize("depth", [12, 16, 24])
 def test_r6_missed_load_with_hold_escape(depth):
+    # The consumers waiting for the refiled producer are refiled in turn, so they never fill the window at any
+    # depth and P3 never holds long enough for an escape
     result = simulate(r6_program(32).groups, Config(window_depth=depth, escape_on_hold=True),
                       lsu={(0, 0): "miss"})
     producer = result.op(0, 1)
+    print(f"depth {depth}: at most {result.occupancy['window']} window entries, {result.counters['escapes']} escapes")
     assert producer.refiles == 1
     assert all(item.issue is not None for item in result.filed())
-    assert result.counters["escapes"] > 0
+    assert result.occupancy["window"] <= 12
+    assert result.counters["escapes"] == 0
 
 
 def test_stall_allowance():
@@ -368,8 +452,8 @@ def test_dependent_chains_run_at_dataflow_rate(chains, spacing, least):
 
 def test_p3_lane_after_flush_takes_freed_slot():
     # Sixteen consumers of two loads fill the window. A and D reach P3 in 17 and hold. The second load wakes
-    # in 18, so E is picked in 19 and one slot is free from 20, when the flush of 19 drops D. D still counts
-    # in 20, so A is written at the end of 21 and picked in 22
+    # in 18, so E is picked in 19 and one slot is free from 20, when the flush of 19 drops D. A takes that slot
+    # at the end of 20 while D still counts, and is picked in 21
     program = Program().group(op("load", 40), op("load", 41))
     for first in range(0, 16, 4):
         lanes = []
@@ -387,5 +471,5 @@ def test_p3_lane_after_flush_takes_freed_slot():
     assert result.occupancy["window"] == 16
     assert waiting.picks == [19]
     assert dropped.flushed == 20 and not dropped.picks
-    assert first.picks == [22]
+    assert first.picks == [21]
     assert result.counters["escapes"] == 0

@@ -19,6 +19,7 @@ module fps_window
   input  logic [LANES-1:0][AGE_W-1:0] p3_age,
   input  logic [LANES-1:0][NRB_ID_W-1:0] p3_nrb_id,
   input  logic [LANES-1:0][2:0] p3_ready,
+  input  logic [LANES-1:0][2:0] p3_late,
   input  logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark1,
   input  logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark2,
   input  logic [LANES-1:0][LAT_W-1:0] p3_lat,
@@ -29,6 +30,8 @@ module fps_window
   input  logic [LOAD_PIPES-1:0] lsu_wake_valid,
   input  logic [LOAD_PIPES-1:0][TAG_W-1:0] lsu_wake_tag,
   input  logic [LOAD_PIPES-1:0] lsu_cancel,
+  input  logic [PORTS-1:0] late_valid,
+  input  logic [PORTS-1:0][TAG_W-1:0] late_tag,
 
   // Flush
   input  logic flush_q,
@@ -135,6 +138,8 @@ module fps_window
   logic [WINDOW_DEPTH-1:0] grant_q;
   logic [WINDOW_DEPTH-1:0][1:0] port_q;
   logic [WINDOW_DEPTH-1:0][2:0] ready_q;
+  logic [WINDOW_DEPTH-1:0][2:0] late_q;
+  logic [WINDOW_DEPTH-1:0] settle_q;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] mark1_q;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] mark2_q;
   logic [WINDOW_DEPTH-1:0][FIELD_W-1:0] field_q;
@@ -228,11 +233,12 @@ module fps_window
     end
   end
 
-  // Find the youngest entry of a full window
+  // Find the youngest valid entry
+  // The order bits of a free slot are stale, so only valid entries take part.
   always_comb begin
     full = &valid_q;
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      youngest[e] = !(|older[e]);
+      youngest[e] = valid_q[e] & !(|(older[e] & valid_q));
     end
   end
 
@@ -305,9 +311,17 @@ module fps_window
       base[e] = valid_q[e] & !pending_q[e] & !flush_kill[e];
       base[e] = base[e] & (store[e] | !busy_ahead[port_q[e]][lat_q[e]]);
       base[e] = base[e] & (!divide[e] | divide_free);
-      base[e] = base[e] & !(escape_arm & full & youngest[e]);
+      base[e] = base[e] & !(escape_arm & youngest[e]);
+    end
+  end
+
+  // Order the requests of each port, oldest first
+  // On port 3 a divide goes ahead of store data. Dispatch chains each divide's predicted pick from the one
+  // before, so a divide that loses a cycle to a store delays every later divide, and a late store delays nothing.
+  always_comb begin
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
       for (int j = 0; j < WINDOW_DEPTH; j++) begin
-        ahead[e][j] = older[j][e] & (port_q[j] == port_q[e]);
+        ahead[e][j] = (port_q[j] == port_q[e]) & ((divide[j] != divide[e]) ? divide[j] : older[j][e]);
       end
     end
   end
@@ -315,6 +329,7 @@ module fps_window
   // Compare sources with wakeup tags
   logic [WINDOW_DEPTH-1:0][2:0] wb_match;
   logic [WINDOW_DEPTH-1:0][2:0] lsu_match;
+  logic [WINDOW_DEPTH-1:0][2:0] late_match;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] lsu_mark;
 
   always_comb begin
@@ -322,8 +337,10 @@ module fps_window
       lsu_mark[e] = '0;
       for (int s = 0; s < 3; s++) begin
         wb_match[e][s] = 1'b0;
+        late_match[e][s] = 1'b0;
         for (int w = 0; w < PORTS; w++) begin
           wb_match[e][s] = wb_match[e][s] | (wb_valid[w] & (wb_tag[w] == source[e][s]));
+          late_match[e][s] = late_match[e][s] | (late_valid[w] & (late_tag[w] == source[e][s]));
         end
         lsu_match[e][s] = 1'b0;
         for (int p = 0; p < LOAD_PIPES; p++) begin
@@ -357,6 +374,18 @@ module fps_window
     end
   end
 
+  // Find entries that wait for a missed load
+  // An entry whose late source is still not ready after its first cycle in the window was promoted on a stale
+  // prediction, so it is refiled instead of holding its slot until the load comes. A prediction that is right
+  // wakes the source in that first cycle.
+  logic [WINDOW_DEPTH-1:0] stale;
+
+  always_comb begin
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      stale[e] = valid_q[e] & !settle_q[e] & |(late_q[e] & ~ready_q[e] & ~wb_match[e] & ~lsu_match[e]);
+    end
+  end
+
   // Update entry control
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,7 +394,7 @@ module fps_window
       grant_q <= '0;
     end else begin
       valid_q <= write | (valid_q & ~grant & ~refile_take & ~({WINDOW_DEPTH{escape_take}} & youngest) & ~flush_kill);
-      pending_q <= ~write & (pending_q | cancel_hit);
+      pending_q <= ~write & (pending_q | cancel_hit | stale);
       hit_q <= valid_q & ~pending_q & ~flush_kill & cancel_hit;
       grant_q <= grant;
     end
@@ -379,6 +408,7 @@ module fps_window
   logic [WINDOW_DEPTH-1:0][LAT_W-1:0] in_lat;
   logic [WINDOW_DEPTH-1:0][NRB_ID_W-1:0] in_nrb_id;
   logic [WINDOW_DEPTH-1:0][2:0] in_ready;
+  logic [WINDOW_DEPTH-1:0][2:0] in_late;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] in_mark1;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] in_mark2;
 
@@ -391,6 +421,7 @@ module fps_window
       in_lat[e] = '0;
       in_nrb_id[e] = '0;
       in_ready[e] = '0;
+      in_late[e] = '0;
       in_mark1[e] = '0;
       in_mark2[e] = '0;
       for (int l = 0; l < LANES; l++) begin
@@ -401,6 +432,7 @@ module fps_window
         in_lat[e] = in_lat[e] | ({LAT_W{write_lane[e][l]}} & p3_lat[l]);
         in_nrb_id[e] = in_nrb_id[e] | ({NRB_ID_W{write_lane[e][l]}} & p3_nrb_id[l]);
         in_ready[e] = in_ready[e] | ({3{write_lane[e][l]}} & p3_ready[l]);
+        in_late[e] = in_late[e] | ({3{write_lane[e][l]}} & p3_late[l]);
         in_mark1[e] = in_mark1[e] | ({LOAD_PIPES{write_lane[e][l]}} & p3_mark1[l]);
         in_mark2[e] = in_mark2[e] | ({LOAD_PIPES{write_lane[e][l]}} & p3_mark2[l]);
       end
@@ -426,6 +458,8 @@ module fps_window
   always_ff @(posedge clk) begin
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
       ready_q[e] <= (write[e] ? in_ready[e] : (ready_q[e] | wb_match[e])) | ({3{!write[e]}} & lsu_match[e]);
+      late_q[e] <= write[e] ? in_late[e] : (late_q[e] | (late_match[e] & ~ready_q[e]));
+      settle_q[e] <= write[e];
       mark1_q[e] <= write[e] ? in_mark1[e] : lsu_mark[e];
       mark2_q[e] <= write[e] ? in_mark2[e] : mark1_q[e];
     end
