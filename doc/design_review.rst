@@ -559,3 +559,68 @@ The results of each check are recorded in the run that measured them, run
        025). ``test=core_reset`` reads the kept snapshot after a core reset.
        The sign-off command's crossing check judges only the sampling side
        of these crossings
+
+Review of missed loads and the reset overlap
+--------------------------------------------
+
+These cases were shown at the ports of release 1.3's function at window
+depths 12 and 24, against the requirements and the specification. The
+results of each check are recorded in the run that measured them, run 027.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A load that misses with load_miss 60 beside FMAs, adds and store
+       data that read no register in flight. The consumers in P2 and P3 at
+       the cancel, and those that come due after it on the hit prediction,
+       were written into the window not ready and held their entries until
+       the load's data came, so at depth 12 the window filled and P3 held
+       while independent ops waited. In cycles 1,000 to 4,000 the block
+       picked 6,440 ops at depth 12 and 8,811 at depth 24, where the
+       dependencies allow 9,125 (``test=missed_loads`` on the RTL before the
+       repair, seed 10)
+     - High
+     - The scoreboard marks a missed load, and the destination of every
+       refiled op, as late until it is woken. A window entry whose late
+       source is still not ready after its first cycle in the window is
+       refiled, so the consumers of a missed load and of the ops that its
+       cancel refiled wait in the NRB instead
+     - ``test=missed_loads``: at least 8,213 picks (90% of 9,125) in those
+       cycles. ``make bench-depths`` runs it at depths 12 and 24 and holds
+       the two within 10% (run 027)
+   * - M2
+     - With the stale entries refiled, adds and store data that queue for
+       ports 2 and 3 (69 of 72 slots a period each) still left slots free
+       at depth 12, because P3 held all its lanes while one found no slot.
+       The same traffic gave 8,126 picks at depth 12 and 9,119 at depth
+       24, 12.2% apart (seed 1)
+     - Medium
+     - The P3 lanes that find a free slot are written while the others
+       hold
+     - ``test=missed_loads`` and ``make bench-depths`` as above.
+       ``test=p3_lanes``: a lane in P3 is written as soon as the slot of
+       its rank is free (run 027)
+   * - M3
+     - A register reset whose pin fell 0.3 ns after ``rst_n`` rose met the
+       core reset in the register domain, which sees the core in reset for
+       two or three ``reg_clk`` edges after the core has left it and taken
+       the kept configuration. The configuration took its reset values, and
+       the next transfer gave them to the running core, so two tags fell due
+       on one ``wb_`` port
+     - High
+     - A stated limit on the pins, with no RTL change: resets that are low
+       together stay so for at least four ``reg_clk`` cycles, and otherwise
+       two ``reg_clk`` cycles pass from the rise of one to the fall of the
+       other, which keeps the fall of ``reg_rst_n`` out of the interval from
+       20 ns before to 10 ns after the rise of ``rst_n`` (specification,
+       Clocks and resets)
+     - None in the bench, which keeps the limit (interface, Unchecked
+       rules). The interval was derived edge by edge from the reset and
+       crossing synchronizers

@@ -542,6 +542,17 @@ the configuration in both domains, so you can reset the register domain
 alone in traffic and the core keeps the latencies that you wrote. After it,
 counter reads return zero until the next snapshot.
 
+Keep the two resets either together or apart. When both pins are low at the
+same time, hold them low together for at least four ``reg_clk`` cycles, and
+they act as one reset, as at power-on. Otherwise leave at least two
+``reg_clk`` cycles from the rise of one pin to the fall of the other, and
+each acts alone. In particular, ``reg_rst_n`` must not fall from four
+``reg_clk`` cycles before ``rst_n`` rises to two cycles after it (20 ns
+before to 10 ns after). The register domain sees the core in reset for a few
+cycles after the core has taken the kept configuration, and a register reset
+that begins then resets the configuration, which the running core would
+receive in traffic.
+
 The specification (section Clocks and resets) gives these edge counts at
 the ``func`` clock periods.
 
@@ -569,6 +580,11 @@ the ``func`` clock periods.
        has lasted five ``reg_clk`` cycles, a copy is waiting. The core takes
        it on the third ``clk`` edge after its reset synchronizer's output
        falls, and ``ren_stall`` is low from the fourth
+   * - End of a core reset as the register domain sees it
+     - The second ``reg_clk`` edge after the core reset synchronizer's
+       output falls (the third when late), up to four ``reg_clk`` cycles
+       after ``rst_n`` rises. A register reset that acts on this edge or
+       earlier still resets the configuration
    * - A written value
      - In the register port's copy within six (at most eight) ``reg_clk``
        edges after the write's ack, and taken by the core three or four

@@ -601,7 +601,8 @@ next access in the cycle after the acknowledge.
    * - 0x17
      - Counter
      - read
-     - Ops refiled
+     - Ops refiled, after a cancel, as stale window entries or by the window
+       escape
    * - 0x18
      - Counter
      - read
@@ -664,6 +665,18 @@ configuration registers keep their values and the core keeps running on
 them, so you can reset the register domain alone in traffic, and a read
 after the reset returns the values that you wrote. Counter reads return zero
 until the next snapshot.
+
+Resets close together. The register domain sees the core in reset for up to
+four ``reg_clk`` cycles after ``rst_n`` rises, while the core has already
+taken the kept configuration and started on it. Do not let ``reg_rst_n``
+fall from four ``reg_clk`` cycles before ``rst_n`` rises until two
+``reg_clk`` cycles after it rises (20 ns before to 10 ns after at 200 MHz). A
+register reset that begins there resets the configuration registers, and the
+running core then receives the reset values in traffic. In general, when
+both pins are low at the same time, hold them low together for at least four
+``reg_clk`` cycles, and the two resets act as one, as at power-on. Otherwise
+leave at least two ``reg_clk`` cycles from the rise of one pin to the fall of
+the other, and each reset acts alone.
 
 The specification gives the number of ``reg_clk`` edges at each step of both
 resets.
@@ -772,8 +785,10 @@ NRB banks and promotion
        ``throughput``: the same rate at window depths 12 and 24
    * - Offers while P3 holds
      - No bank is granted. The bank of each held P2 lane reads the held
-       entry again. All offers wait
-     - ``full`` and ``loadmiss``: issue and drain with the window full
+       entry again. All offers wait. The P3 lanes that find a free slot are
+       written, and the others hold
+     - ``full`` and ``loadmiss``: issue and drain with the window full.
+       ``missed_loads``: picks at window depths 12 and 24
    * - A valid P3 lane above an invalid one
      - The valid lane takes the free slot whose rank equals the number of
        valid lanes below it, so it needs no second free slot. P3 holds only
@@ -923,9 +938,22 @@ Load cancels
      - Check
    * - A cancel with the consumer in P2 or P3
      - The source that the wakeup made ready is not ready. The op goes on
-       into the window and waits for the load's next wakeup
+       into the window and is refiled after its first cycle there, unless
+       the load has been woken again
      - ``loadmiss``: issue and drain, with consumers in P2, P3, the window,
        S and I at the cancel, and in each P2 lane
+   * - A consumer of a missed load, or of an op that a cancel refiled, that
+       comes due on its earlier prediction
+     - It reaches the window with the source late and not ready, and is
+       refiled after its first cycle there. It is counted as refiled, not as
+       cancelled. A consumer predicted after the miss is woken in its first
+       cycle and stays
+     - ``missed_loads``: picks in cycles 1,000 to 4,000 at window depths 12
+       and 24 (``make bench-depths``)
+   * - A load woken later than ``load_hit`` predicts, without a cancel
+     - Its consumers wait in the window until the wakeup
+     - ``random`` and ``latency``: loads woken up to ten and six cycles
+       late
    * - A cancel with the consumer in the window and not picked
      - The entry becomes refile-pending, stops requesting, and is freed when
        a refile port takes it
@@ -1100,6 +1128,10 @@ Unchecked rules
    * - No refile is taken while a flush acts
      - ``flush`` passes with the rule, but no run was seen to fail without
        it
+   * - The two resets kept together or apart (`Resets`_)
+     - A rule on your side. The testbench holds both pins low together at
+       power-on and resets each domain alone far from the other, so no run
+       places a register reset in the interval around the rise of ``rst_n``
    * - A group accepted in cycle ``f``
      - The testbench sends nothing while ``flush_valid`` is high
    * - Oldest-first promotion within a bank and across banks

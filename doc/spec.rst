@@ -221,9 +221,12 @@ read, and the source tags are looked up in the scoreboard.
 
 In P3 each valid lane takes the free window slot whose rank among the free
 slots, counted from 0 in entry order, equals the number of valid lanes below
-it, so an invalid lane below a valid one costs no slot. When fewer window
-slots are free than P3 has valid lanes, P3 holds all its lanes, P2 holds its
-lanes (its banks read the same address again), and P1 grants nothing. Without
+it, so an invalid lane below a valid one costs no slot. The lanes whose slot
+is free are written. When fewer window slots are free than P3 has valid
+lanes, P3 holds, so the lanes above the free slots stay and take the lowest
+ranks in the next cycle, P2 holds its lanes (its banks read the same address
+again), and P1 grants nothing. An FMA lane takes its port when it is
+written, so the port turn passes on with the FMAs written. Without
 contention an op that comes due in cycle ``t`` is picked in P1 at ``t``,
 written into the window at the end of ``t + 2`` and can be picked in
 ``t + 3``.
@@ -253,11 +256,18 @@ and a wakeup set meet on one bit, the set wins, because it is the newer
 wakeup. A register has one producer in flight, so its tag is announced either
 on ``wb_`` or by an LSU wakeup, never both. After reset every bit is set.
 
+Beside each ready bit the scoreboard keeps a late mark, which says that the
+register's producer waits for a missed load. The mark is set at the end of a
+cycle for the tag that a cancel clears and for each refiled destination that
+recovery announces in that cycle (below). A ``wb_`` tag or an LSU wakeup of the
+register clears it and wins over a set in the same cycle, and a D4 clear
+clears it and wins over both. After reset every mark is clear.
+
 Window and select (P3, S, I)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each window entry holds valid, its issue port, the three source tags with a
-ready bit each, the issue payload (operation, format, rounding mode,
+ready bit and a late bit each, the issue payload (operation, format, rounding mode,
 destination, sources, age), its latency, its NRB entry (bank and index), its
 load marks and a refile-pending bit. An age matrix gives oldest-first order.
 
@@ -279,6 +289,15 @@ In I the registered grant selects the payload into the issue registers, marks
 the calendar slot and, from registers in the next cycle, releases the NRB
 entry, unless the op is cancelled or flushed in that cycle.
 
+An entry is stale when, in any cycle after its first cycle in the window, one
+of its sources has the late bit set and the ready bit clear and matches no
+``wb_`` tag or LSU wakeup of that cycle. A stale entry becomes refile-pending
+at the end of that cycle and is refiled as below, so an op that was promoted
+on a prediction that a load miss made stale leaves the window instead of
+holding its slot until the load's data comes. An op that was predicted
+correctly after the miss reaches the window one cycle before its source is
+woken, so its first cycle keeps it.
+
 Load speculation and recovery
 -----------------------------
 
@@ -293,8 +312,9 @@ both set.
 
 In the cancel cycle the unregistered ``lsu_cancel`` acts on every stage:
 
-* P2 and P3: a source made ready by the cancelled wakeup is not ready. The op
-  goes on and waits in the window for the load's next wakeup.
+* P2 and P3: a source made ready by the cancelled wakeup is not ready and is
+  late. The op goes on into the window, where it is stale after its first
+  cycle unless the load has been woken again.
 * Window: a hit entry that is not picked in this cycle becomes
   refile-pending. A hit entry that is picked is freed as usual, and its grant
   is registered with a cancel flag, so that it is refiled in I.
@@ -320,6 +340,20 @@ ports, and their requests are registered, so the bank rewrites the entry in
 the cycle after the choice, with the choice cycle's ``now + load_miss`` (at
 least ``now + 1``) as its stamp and with in flight and due cleared. The entry
 can come due and be offered from the cycle after the rewrite.
+
+Late sources. In P2 a source is late when it is used and its late mark is
+set, when the cancel of this cycle makes it not ready, or when its tag matches
+a refiled destination announced in this cycle. P3 keeps the late bits of its
+lanes, also while it holds, and sets a source's late bit when a cancel of this
+cycle hits its mark or its tag matches a refiled destination announced in this
+cycle. A window entry takes the late bits of its lane, and sets a source's late
+bit when the source is not ready and its tag matches a refiled destination
+announced in this cycle. Recovery announces the destination of every refiled
+op with a valid destination in the cycle after the refile is chosen, in which
+the bank rewrites the entry. So the consumers of a missed load, and of the ops
+that its cancel refiles, are refiled in turn, at ``now + load_miss`` of their
+own choice cycle. A load that is woken later than ``load_hit`` predicts without
+a cancel marks nothing, and its consumers wait in the window for the wakeup.
 
 The ready-time table takes two recovery writes a cycle. They are ordered in
 the cycle after the cancel or the refile choice and written at the end of the
@@ -486,9 +520,11 @@ Recovery to ready-time table
 Scoreboard ports
   Clear: ``d4_clr_en[3:0]``, ``d4_clr_tag`` from dispatch. Set: ``wb_valid``,
   ``wb_tag``, ``lsu_wake_valid``, ``lsu_wake_tag`` from the ports. Cancel clear:
-  ``cancel_clr_en[1:0]``, ``cancel_clr_tag`` from recovery. Read:
-  ``rd_tag[11:0]`` from promotion in P2, returning the registered bits (the
-  promotion unit applies this cycle's bypass and cancel itself).
+  ``cancel_clr_en[1:0]``, ``cancel_clr_tag`` from recovery. Late mark:
+  ``refiled_en[3:0]``, ``refiled_tag`` from recovery. Read: ``rd_tag[11:0]``
+  from promotion in P2, returning the registered ready bits and late marks
+  (``rd_ready``, ``rd_late``). The promotion unit applies this cycle's bypass
+  and cancel itself.
 
 NRB bank to promotion (P1)
   ``offer``, ``offer_idx[4:0]``, ``offer_age[8:0]``. Promotion to bank:
@@ -504,6 +540,7 @@ Promotion to window (P3)
   the valid P3 lanes, which selects the free entry of that rank),
   ``p3_port[1:0]``, ``p3_payload`` (46 bits),
   ``p3_age``, ``p3_nrb_id[7:0]`` (bank in 7:5), ``p3_ready[2:0]``,
+  ``p3_late[2:0]``,
   ``p3_mark1[1:0]``, ``p3_mark2[1:0]`` (already shifted and cancel-applied for
   the write edge, so they are the entry's marks in the next cycle), and
   ``p3_lat[4:0]``.
@@ -530,7 +567,9 @@ Recovery ports
   ``escape_take``. To each NRB bank: ``refile_en[3:0]``,
   ``refile_idx[3:0][4:0]`` and one ``refile_stamp[6:0]``. Recovery keeps the
   LSU wakeup tags of the last two cycles (``wake1``, ``wake2`` with valid bits)
-  and gives them to promotion and the scoreboard.
+  and gives them to promotion and the scoreboard. It announces the refiled
+  destinations (``late_valid[3:0]``, ``late_tag``) to the scoreboard,
+  promotion and the window.
 
 Configuration
   ``cfg`` (type ``cfg_t`` in ``fps_pkg``) and ``cfg_valid`` from the register
@@ -556,7 +595,7 @@ Counters
 
   Ops in P2 and P3 are not counted as cancelled. An op picked in the cancel
   cycle is counted when it is refiled from I, so one that a flush drops in I
-  is not counted.
+  is not counted. A stale entry is counted as refiled but not as cancelled.
 
 Port protocols
 --------------
@@ -683,7 +722,9 @@ reset values only on a ``reg_clk`` edge at which the register domain sees both
 resets at once. At power-on, hold ``rst_n`` and ``reg_rst_n`` low together for
 at least four ``reg_clk`` cycles, so that it does, and then release them in
 either order. Resets of both domains that overlap in the register domain at a
-later time act in the same way.
+later time act in the same way when they keep the limit given below under
+Resets close together, and ``ren_stall`` stays high until the core has the
+reset values.
 
 Core reset alone. Every control register of the core returns to its reset
 value. Data registers that are always written before they are read (payloads,
@@ -720,6 +761,39 @@ comes on the fourth ``reg_clk`` edge after ``reg_rst_n`` rises at the earliest
 (two edges for the synchronizer, one for the input register and one for the
 ack). An access that is held over the register reset, with ``reg_req`` kept
 high, is carried out afterwards on the kept configuration.
+
+Resets close together. The register domain sees the core in reset for some
+time after the core has left it. The core reset synchronizer's output falls
+on the second ``clk`` edge after ``rst_n`` rises (the third when it captures
+late). The core's request synchronizer captures a waiting request on the
+next ``clk`` edge, the core takes the copy on the third edge after the fall,
+and ``ren_stall`` is low from the fourth. The second synchronizer passes the
+fall to the register domain on the second ``reg_clk`` edge after it (the
+third when late), and a register reset that acts on that edge or earlier
+still resets the configuration and its crossing. A register reset acts from
+the third ``reg_clk`` edge after ``reg_rst_n`` falls (the fourth when late).
+If it first acts after the core has captured the request, while the
+register domain still sees the core in reset, the core takes the old copy
+and runs on it, the configuration takes its reset values, and the next
+transfer carries them to the running core. To avoid this, keep both of these
+rules:
+
+* When both pins are low at the same time, hold them low together for at
+  least four ``reg_clk`` cycles. The two resets then act as one, as at
+  power-on.
+* Otherwise leave at least two ``reg_clk`` cycles from the rise of one pin to
+  the fall of the other. Each reset then acts alone, because the register
+  domain does not see both at once.
+
+The rules keep the fall of ``reg_rst_n`` out of the interval from four
+``reg_clk`` cycles before the rise of ``rst_n`` to two cycles after it. At the
+``func`` clock periods, with each synchronizer capturing early or late,
+whichever is worse, the reset values can reach the running core when
+``reg_rst_n`` falls between 18.8 ns before and 8.5 ns after the rise of
+``rst_n``. The interval of 20 ns before to 10 ns after therefore leaves at
+least one ``clk`` cycle on each side. The second rule also keeps a register
+reset that ends just before ``rst_n`` falls from meeting the core reset in
+the register domain.
 
 Both crossing handshakes are four-phase, so either side alone can be reset and
 the next transfer is clean. The core reset synchronizer runs on group 0's
