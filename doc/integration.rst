@@ -2,11 +2,11 @@ argenteuil-fps integration notes
 ================================
 
 argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
-115,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
+121,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
 in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
-and the test ports to the west. Release 1.3 is the layout that you take for
-the 850 MHz bin (`Changes in release 1.3`_): ``build/`` after ``make
+and the test ports to the west. Release 1.4 is the layout that you take for
+the 850 MHz bin (`Changes in release 1.4`_): ``build/`` after ``make
 signoff``, hand-off views in ``build/handoff/``. A 950 MHz grade of the same
 outline and pins is in progress (section `The 950 MHz grade`_). The README
 gives the targets and results; the power and drop figures on this page come
@@ -19,8 +19,8 @@ The grade is a second part for the processor's top bin, in the same
 outline, pins, bumps, straps, SRAMs, modes and scan, built on every layer at
 a core clock of 1,052 ps (950.6 MHz) in ``func``. The figures below come
 from its candidate of runs 023 and 024, which was built from release 1.2's
-RTL with ECO 1's function. It has not been built from release 1.3's
-sources, so these figures describe that earlier build.
+RTL with ECO 1's function. It has not been built from release 1.3 or
+1.4 sources, so these figures describe that earlier build.
 
 It has not had its release run (see the README). For the 950 MHz bin,
 take the grade's layout and views: ``build/grade950/`` after
@@ -236,6 +236,25 @@ halves release 1.2's M5 pitch: with release 1.2's M5 straps the grade reached
 2.45% on VSS at that offset (run 022), 1.6 mV of it between M5 and the
 rails; with them at 2.7 um that part is 0.45 mV of 15.4 mV, and 14.25 mV
 lies in M9, between the bumps and the straps.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new layout on every layer of RTL in which the window
+refiles ops that wait for a missed load, and P3 writes the lanes that find a
+free slot while the others hold. The port protocols, pins, outline, layers,
+bumps and supply straps are unchanged. For the integrator:
+
+* Consumers of a missed load, and of the ops that its cancel refiles, no
+  longer hold window entries until the load's data comes. They are refiled
+  after their first cycle in the window and counted in counter 0x17, not
+  0x16.
+* A load that wakes later than ``load_hit`` predicts without a cancel still
+  keeps its consumers in the window until the wakeup.
+* Keep the two resets together for at least four ``reg_clk`` cycles or two
+  ``reg_clk`` cycles apart (`Clocks and resets`_).
+* The netlist is new, with about 120,700 placed cells: re-read the timing
+  models and the scan chain file.
 
 Changes in release 1.3
 ----------------------
@@ -466,9 +485,9 @@ hold only for this position.
 array sits elsewhere over the block, fewer pads can lie over it.
 ``make ir-maps`` moves the array to the least favourable offset, the one
 that leaves the fewest pads on one rail and then the farthest point from
-them. In run 026 that offset is (30, 14) um with
+them. In run 027 that offset is (30, 14) um with
 three VDD and three VSS pads over the die, and the worse rail drops
-2.33% (VSS) in ``func`` and 1.07% (VSS) in ``shift``, under the 2.4% limit. These
+2.31% (VSS) in ``func`` and 1.13% (VSS) in ``shift``, under the 2.4% limit. These
 two figures come from the project's layer-by-layer drop analysis, not from
 the sign-off command.
 

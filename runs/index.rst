@@ -309,3 +309,13 @@ placement.
      - 0 (router; sign-off DRC passed)
      - 115,525
      - 16,026.5 (sign-off)
+   * - `027 <027_release_1_4.rst>`_
+     - 1139630 (RTL of 73b64f4; release 1.4)
+     - final, hand-off views, own checks, sign-off: SIGNOFF PASS
+     - +16.3 (sign-off +22.1)
+     - 0
+     - +6.3 (FF; sign-off +6.1)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 120,703
+     - 16,603.9 (sign-off)
