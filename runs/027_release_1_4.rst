@@ -72,8 +72,8 @@ faster at depth 24, and the README lists it as open.
 Layout
 ------
 
-A first layout of 59af7d1 (the stale-entry refiles alone) was stopped in
-its final stage once the P3 change was measured; its detailed placement
+A first layout of 59af7d1 (the stale-entry refiles alone) was stopped after
+its clock tree stage once the P3 change was measured; its detailed placement
 gave +32.1 ps, which showed the new logic off the critical paths.
 
 A clean clone of 73b64f4 with an empty build folder, ``make final handoff
