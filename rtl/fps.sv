@@ -111,11 +111,13 @@ module fps
   // Scoreboard
   logic [LANES-1:0] d4_clr_en;
   logic [LANES-1:0][TAG_W-1:0] d4_clr_tag;
+  logic [LANES-1:0] d4_clr_load;
   logic [LOAD_PIPES-1:0] cancel_clr_en;
   logic [LOAD_PIPES-1:0][TAG_W-1:0] cancel_clr_tag;
   logic [LANES*3-1:0][TAG_W-1:0] sb_rd_tag;
   logic [LANES*3-1:0] sb_rd_ready;
   logic [LANES*3-1:0] sb_rd_late;
+  logic [LANES*3-1:0] sb_rd_load;
 
   // NRB banks
   logic [BANKS-1:0] bank_wr_en;
@@ -138,6 +140,11 @@ module fps
   logic [BANKS-1:0][PORTS-1:0] refile_en;
   logic [PORTS-1:0][BANK_IDX_W-1:0] refile_idx;
   logic [STAMP_W-1:0] refile_stamp;
+  logic [PORTS-1:0] refile_parked;
+  logic unpark;
+  logic [PORTS-1:0] await_en;
+  logic [PORTS-1:0][TAG_W-1:0] await_tag;
+  logic awaited_woken;
 
   // Recovery wakeup history
   logic [LOAD_PIPES-1:0] wake1_valid;
@@ -155,6 +162,7 @@ module fps
   logic [LANES-1:0][NRB_ID_W-1:0] p3_nrb_id;
   logic [LANES-1:0][2:0] p3_ready;
   logic [LANES-1:0][2:0] p3_late;
+  logic [LANES-1:0][2:0] p3_load;
   logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark1;
   logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark2;
   logic [LANES-1:0][LAT_W-1:0] p3_lat;
@@ -172,6 +180,9 @@ module fps
   logic [WINDOW_DEPTH-1:0][TAG_W-1:0] refile_dest;
   logic [WINDOW_DEPTH-1:0] refile_dest_valid;
   logic [WINDOW_DEPTH-1:0][LAT_W-1:0] refile_lat;
+  logic [WINDOW_DEPTH-1:0] refile_park;
+  logic [WINDOW_DEPTH-1:0][TAG_W-1:0] refile_wait_tag;
+  logic [WINDOW_DEPTH-1:0] refile_wait_none;
   logic [WINDOW_DEPTH-1:0] youngest;
   logic window_full;
   logic requested;
@@ -220,6 +231,7 @@ module fps
     .table_wr_stamp  (table_wr_stamp),
     .d4_clr_en       (d4_clr_en),
     .d4_clr_tag      (d4_clr_tag),
+    .d4_clr_load     (d4_clr_load),
     .bank_wr_en      (bank_wr_en),
     .bank_wr_idx     (bank_wr_idx),
     .bank_wr_stamp   (bank_wr_stamp),
@@ -252,6 +264,7 @@ module fps
     .rst            (core_rst),
     .d4_clr_en      (d4_clr_en),
     .d4_clr_tag     (d4_clr_tag),
+    .d4_clr_load    (d4_clr_load),
     .wb_valid       (wb_valid),
     .wb_tag         (wb_port_tag),
     .lsu_wake_valid (lsu_wake_valid),
@@ -262,7 +275,11 @@ module fps
     .refiled_tag    (late_tag),
     .rd_tag         (sb_rd_tag),
     .rd_ready       (sb_rd_ready),
-    .rd_late        (sb_rd_late)
+    .rd_late        (sb_rd_late),
+    .rd_load        (sb_rd_load),
+    .await_en       (await_en),
+    .await_tag      (await_tag),
+    .awaited_woken  (awaited_woken)
   );
 
   // NRB banks, pair g on group g
@@ -291,6 +308,8 @@ module fps
     .refile_en    (refile_en[0]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -320,6 +339,8 @@ module fps
     .refile_en    (refile_en[1]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -349,6 +370,8 @@ module fps
     .refile_en    (refile_en[2]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -378,6 +401,8 @@ module fps
     .refile_en    (refile_en[3]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -407,6 +432,8 @@ module fps
     .refile_en    (refile_en[4]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -436,6 +463,8 @@ module fps
     .refile_en    (refile_en[5]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -465,6 +494,8 @@ module fps
     .refile_en    (refile_en[6]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -494,6 +525,8 @@ module fps
     .refile_en    (refile_en[7]),
     .refile_idx   (refile_idx),
     .refile_stamp (refile_stamp),
+    .refile_parked (refile_parked),
+    .unpark       (unpark),
     .flush_q      (flush_q),
     .flush_age_q  (flush_age_q)
   );
@@ -513,6 +546,7 @@ module fps
     .sb_rd_tag      (sb_rd_tag),
     .sb_rd_ready    (sb_rd_ready),
     .sb_rd_late     (sb_rd_late),
+    .sb_rd_load     (sb_rd_load),
     .wb_valid       (wb_valid),
     .wb_tag         (wb_port_tag),
     .lsu_wake_valid (lsu_wake_valid),
@@ -533,6 +567,7 @@ module fps
     .p3_nrb_id      (p3_nrb_id),
     .p3_ready       (p3_ready),
     .p3_late        (p3_late),
+    .p3_load        (p3_load),
     .p3_mark1       (p3_mark1),
     .p3_mark2       (p3_mark2),
     .p3_lat         (p3_lat),
@@ -557,9 +592,11 @@ module fps
     .p3_nrb_id          (p3_nrb_id),
     .p3_ready           (p3_ready),
     .p3_late            (p3_late),
+    .p3_load            (p3_load),
     .p3_mark1           (p3_mark1),
     .p3_mark2           (p3_mark2),
     .p3_lat             (p3_lat),
+    .p3_hold            (p3_hold),
     .wb_valid           (wb_valid),
     .wb_tag             (wb_port_tag),
     .lsu_wake_valid     (lsu_wake_valid),
@@ -585,6 +622,9 @@ module fps
     .refile_dest        (refile_dest),
     .refile_dest_valid  (refile_dest_valid),
     .refile_lat         (refile_lat),
+    .refile_park        (refile_park),
+    .refile_wait_tag    (refile_wait_tag),
+    .refile_wait_none   (refile_wait_none),
     .youngest           (youngest),
     .full               (window_full),
     .requested          (requested),
@@ -646,6 +686,8 @@ module fps
     .lsu_wake_valid     (lsu_wake_valid),
     .lsu_wake_tag       (lsu_pipe_tag),
     .lsu_cancel         (lsu_cancel),
+    .wb_valid           (wb_valid),
+    .wb_tag             (wb_port_tag),
     .wake1_valid        (wake1_valid),
     .wake1_tag          (wake1_tag),
     .wake2_valid        (wake2_valid),
@@ -658,6 +700,9 @@ module fps
     .refile_dest        (refile_dest),
     .refile_dest_valid  (refile_dest_valid),
     .refile_lat         (refile_lat),
+    .refile_park        (refile_park),
+    .refile_wait_tag    (refile_wait_tag),
+    .refile_wait_none   (refile_wait_none),
     .youngest           (youngest),
     .full               (p3_hold),
     .requested          (requested),
@@ -673,6 +718,11 @@ module fps
     .refile_en          (refile_en),
     .refile_idx         (refile_idx),
     .refile_stamp       (refile_stamp),
+    .refile_parked      (refile_parked),
+    .unpark             (unpark),
+    .await_en           (await_en),
+    .await_tag          (await_tag),
+    .awaited_woken      (awaited_woken),
     .rec_wr_en          (rec_wr_en),
     .rec_wr_tag         (rec_wr_tag),
     .rec_wr_stamp       (rec_wr_stamp),

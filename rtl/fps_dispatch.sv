@@ -39,6 +39,7 @@ module fps_dispatch
   // Scoreboard
   output logic [LANES-1:0]                      d4_clr_en,
   output logic [LANES-1:0][TAG_W-1:0]           d4_clr_tag,
+  output logic [LANES-1:0]                      d4_clr_load,
 
   // NRB banks
   output logic [BANKS-1:0]                      bank_wr_en,
@@ -756,6 +757,7 @@ module fps_dispatch
       table_wr_stamp[lane] = ready_stamp[lane];
       d4_clr_en[lane] = table_wr_en[lane];
       d4_clr_tag[lane] = table_wr_tag[lane];
+      d4_clr_load[lane] = d4_payload[lane][CLASS_LSB +: 3] == CLASS_LOAD;
     end
   end
 

@@ -36,6 +36,8 @@ module fps_nrb_bank
   input  logic [REFILE_PORTS-1:0]                refile_en,
   input  logic [REFILE_PORTS-1:0][BANK_IDX_W-1:0] refile_idx,
   input  logic [STAMP_W-1:0]                     refile_stamp,
+  input  logic [REFILE_PORTS-1:0]                refile_parked,
+  input  logic                                   unpark,
 
   // Flush
   input  logic                                   flush_q,
@@ -97,6 +99,8 @@ module fps_nrb_bank
   logic [ENTRIES-1:0]              valid;
   logic [ENTRIES-1:0]              in_flight;
   logic [ENTRIES-1:0]              due_flag;
+  logic [ENTRIES-1:0]              parked;
+  logic [ENTRIES-1:0]              park_hit;
   logic [ENTRIES-1:0][STAMP_W-1:0] stamp;
   logic [ENTRIES-1:0][AGE_W-1:0]   age;
 
@@ -125,6 +129,7 @@ module fps_nrb_bank
     write_hit = '0;
     release_hit = '0;
     refile_hit = '0;
+    park_hit = '0;
     write_hit[wr_idx] = wr_en;
     for (int port = 0; port < PORTS; port++) begin
       if (release_en[port] && release_id[port][NRB_ID_W-1:BANK_IDX_W] == (NRB_ID_W - BANK_IDX_W)'(BANK)) begin
@@ -134,6 +139,7 @@ module fps_nrb_bank
     for (int port = 0; port < REFILE_PORTS; port++) begin
       if (refile_en[port]) begin
         refile_hit[refile_idx[port]] = 1'b1;
+        park_hit[refile_idx[port]] = refile_parked[port];
       end
     end
   end
@@ -213,6 +219,7 @@ module fps_nrb_bank
       valid <= '0;
       in_flight <= '0;
       due_flag <= '0;
+      parked <= '0;
       stamp <= '0;
       age <= '0;
     end else begin
@@ -222,10 +229,15 @@ module fps_nrb_bank
         if (write_hit[entry]) begin
           stamp[entry] <= wr_stamp;
           due_flag[entry] <= write_due;
+          parked[entry] <= 1'b0;
           age[entry] <= wr_age;
         end else if (refile_hit[entry]) begin
           stamp[entry] <= refile_stamp;
-          due_flag[entry] <= refile_due;
+          due_flag[entry] <= refile_due & ~park_hit[entry];
+          parked[entry] <= park_hit[entry];
+        end else if (parked[entry]) begin
+          due_flag[entry] <= unpark;
+          parked[entry] <= ~unpark;
         end else begin
           due_flag[entry] <= due_flag[entry] | (stamp[entry] == due_mark);
         end

@@ -24,6 +24,7 @@ module fps_promote
   output logic [LANES*SOURCES-1:0][TAG_W-1:0]        sb_rd_tag,
   input  logic [LANES*SOURCES-1:0]                   sb_rd_ready,
   input  logic [LANES*SOURCES-1:0]                   sb_rd_late,
+  input  logic [LANES*SOURCES-1:0]                   sb_rd_load,
 
   // Wakeups of this cycle
   input  logic [PORTS-1:0]                           wb_valid,
@@ -52,6 +53,7 @@ module fps_promote
   output logic [LANES-1:0][NRB_ID_W-1:0]             p3_nrb_id,
   output logic [LANES-1:0][SOURCES-1:0]              p3_ready,
   output logic [LANES-1:0][SOURCES-1:0]              p3_late,
+  output logic [LANES-1:0][SOURCES-1:0]              p3_load,
   output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark1,
   output logic [LANES-1:0][LOAD_PIPES-1:0]           p3_mark2,
   output logic [LANES-1:0][LAT_W-1:0]                p3_lat,
@@ -101,6 +103,7 @@ module fps_promote
   logic [LANES-1:0][BANK_W-1:0]                   p2_bank_number;
   logic [LANES-1:0][SOURCES-1:0]                  p2_ready;
   logic [LANES-1:0][SOURCES-1:0]                  p2_late;
+  logic [LANES-1:0][SOURCES-1:0]                  p2_load;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p2_mark1;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p2_mark2;
 
@@ -108,6 +111,7 @@ module fps_promote
   logic [LANES-1:0]                               p3_valid;
   logic [LANES-1:0][SOURCES-1:0]                  p3_ready_q;
   logic [LANES-1:0][SOURCES-1:0]                  p3_late_q;
+  logic [LANES-1:0][SOURCES-1:0]                  p3_load_q;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_mark1_q;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_mark2_q;
   logic [LANES-1:0][SOURCES-1:0][LOAD_PIPES-1:0]  p3_wake;
@@ -275,6 +279,7 @@ module fps_promote
         end
         p2_ready[lane][source] = ~used | written | (|p2_mark1[lane][source]) | (scoreboard & ~cancelled);
         p2_late[lane][source] = used & (sb_rd_late[lane * SOURCES + source] | (scoreboard & cancelled) | refiled);
+        p2_load[lane][source] = used & sb_rd_load[lane * SOURCES + source];
       end
     end
   end
@@ -319,6 +324,7 @@ module fps_promote
       p3_nrb_id <= '0;
       p3_ready_q <= '0;
       p3_late_q <= '0;
+      p3_load_q <= '0;
       p3_mark1_q <= '0;
       p3_mark2_q <= '0;
     end else if (p3_hold) begin
@@ -336,10 +342,13 @@ module fps_promote
       end
       p3_ready_q <= p2_ready;
       p3_late_q <= p2_late;
+      p3_load_q <= p2_load;
       p3_mark1_q <= p2_mark1;
       p3_mark2_q <= p2_mark2;
     end
   end
+
+  assign p3_load = p3_load_q;
 
   // Write the lanes that fit
   assign p3_write = p3_live & p3_fits;

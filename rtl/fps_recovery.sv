@@ -22,6 +22,10 @@ module fps_recovery
   input  logic [LOAD_PIPES-1:0][TAG_W-1:0] lsu_wake_tag,
   input  logic [LOAD_PIPES-1:0] lsu_cancel,
 
+  // Writeback wakeups
+  input  logic [PORTS-1:0] wb_valid,
+  input  logic [PORTS-1:0][TAG_W-1:0] wb_tag,
+
   // Wakeup history
   output logic [LOAD_PIPES-1:0] wake1_valid,
   output logic [LOAD_PIPES-1:0][TAG_W-1:0] wake1_tag,
@@ -39,6 +43,9 @@ module fps_recovery
   input  logic [WINDOW_DEPTH-1:0][TAG_W-1:0] refile_dest,
   input  logic [WINDOW_DEPTH-1:0] refile_dest_valid,
   input  logic [WINDOW_DEPTH-1:0][LAT_W-1:0] refile_lat,
+  input  logic [WINDOW_DEPTH-1:0] refile_park,
+  input  logic [WINDOW_DEPTH-1:0][TAG_W-1:0] refile_wait_tag,
+  input  logic [WINDOW_DEPTH-1:0] refile_wait_none,
   input  logic [WINDOW_DEPTH-1:0] youngest,
   input  logic full,
   input  logic requested,
@@ -58,6 +65,13 @@ module fps_recovery
   output logic [BANKS-1:0][PORTS-1:0] refile_en,
   output logic [PORTS-1:0][BANK_IDX_W-1:0] refile_idx,
   output logic [STAMP_W-1:0] refile_stamp,
+  output logic [PORTS-1:0] refile_parked,
+  output logic unpark,
+
+  // Scoreboard, awaited registers
+  output logic [PORTS-1:0] await_en,
+  output logic [PORTS-1:0][TAG_W-1:0] await_tag,
+  input  logic awaited_woken,
 
   // Ready-time table
   output logic [1:0] rec_wr_en,
@@ -256,6 +270,21 @@ module fps_recovery
   logic [PORTS-1:0][TAG_W-1:0] port_dest;
   logic [PORTS-1:0] port_dest_valid;
   logic [PORTS-1:0][LAT_W-1:0] port_lat;
+  logic [PORTS-1:0] port_park;
+  logic [PORTS-1:0][TAG_W-1:0] port_wait_tag;
+  logic [PORTS-1:0] port_wait_none;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      port_park[q] = |(port_entry[q] & refile_park);
+      port_wait_tag[q] = '0;
+      port_wait_none[q] = 1'b0;
+      for (int e = 0; e < WINDOW_DEPTH; e++) begin
+        port_wait_tag[q] = port_wait_tag[q] | ({TAG_W{port_entry[q][e]}} & refile_wait_tag[e]);
+        port_wait_none[q] = port_wait_none[q] | (port_entry[q][e] & refile_wait_none[e]);
+      end
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
@@ -273,7 +302,7 @@ module fps_recovery
     end
   end
 
-  // Refile at now + load_miss, never before now + 1
+  // Refile at now + load_miss, never before now + 1, unless parked
   // The room is the latency that still fits before now + 63.
   logic [MISS_W-1:0]  miss_ahead;
   logic [STAMP_W-1:0] miss_stamp;
@@ -314,6 +343,62 @@ module fps_recovery
     dest_tag_q <= port_dest;
     dest_lat_q <= port_lat;
   end
+
+  // Park the entries that wait for a late source
+  // A parked entry stays out of promotion until a wakeup of a register that a parked op waits for, which the
+  // scoreboard reports from a flop in the next cycle. The scoreboard marks the awaited register as the refile
+  // lands, so a wakeup in the cycle of the choice is compared here, and a source that woke before it leaves nothing
+  // to wait for. Either one wakes every parked entry in the next cycle.
+  logic [PORTS-1:0]                 park_q;
+  logic [PORTS-1:0][TAG_W-1:0]      wait_tag_q;
+  logic [PORTS-1:0]                 wait_none_q;
+  logic [PORTS-1:0]                 wb1_valid_q;
+  logic [PORTS-1:0][TAG_W-1:0]      wb1_tag_q;
+  logic [PORTS-1:0]                 race;
+  logic                             race_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_q <= '0;
+      wb1_valid_q <= '0;
+    end else begin
+      park_q <= port_used & port_park;
+      wb1_valid_q <= wb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_tag_q <= port_wait_tag;
+    wait_none_q <= port_wait_none;
+    wb1_tag_q <= wb_tag;
+  end
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      logic woke;
+      woke = wait_none_q[q];
+      for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
+        woke = woke | (wake1_valid_q[pipe] & (wake1_tag_q[pipe] == wait_tag_q[q]));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        woke = woke | (wb1_valid_q[port] & (wb1_tag_q[port] == wait_tag_q[q]));
+      end
+      race[q] = park_q[q] & woke;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      race_q <= 1'b0;
+    end else begin
+      race_q <= |race;
+    end
+  end
+
+  assign refile_parked = park_q;
+  assign unpark = awaited_woken | race_q;
+  assign await_en = park_q;
+  assign await_tag = wait_tag_q;
 
   always_comb begin
     refile_stamp = refile_stamp_q;

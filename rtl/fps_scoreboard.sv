@@ -12,6 +12,7 @@ module fps_scoreboard
   // Dispatch clears (D4)
   input  logic [LANES-1:0]                      d4_clr_en,
   input  logic [LANES-1:0][TAG_W-1:0]           d4_clr_tag,
+  input  logic [LANES-1:0]                      d4_clr_load,
 
   // Wakeups
   input  logic [PORTS-1:0]                      wb_valid,
@@ -27,10 +28,16 @@ module fps_scoreboard
   input  logic [PORTS-1:0]                      refiled_en,
   input  logic [PORTS-1:0][TAG_W-1:0]           refiled_tag,
 
+  // Registers that parked ops wait for
+  input  logic [PORTS-1:0]                      await_en,
+  input  logic [PORTS-1:0][TAG_W-1:0]           await_tag,
+  output logic                                  awaited_woken,
+
   // Promotion reads (P2)
   input  logic [READS-1:0][TAG_W-1:0]           rd_tag,
   output logic [READS-1:0]                      rd_ready,
-  output logic [READS-1:0]                      rd_late
+  output logic [READS-1:0]                      rd_late,
+  output logic [READS-1:0]                      rd_load
 );
 
   logic [REGS-1:0] ready;
@@ -39,6 +46,10 @@ module fps_scoreboard
   logic [REGS-1:0] dispatch_clear;
   logic [REGS-1:0] late;
   logic [REGS-1:0] late_set;
+  logic [REGS-1:0] load_clear;
+  logic [REGS-1:0] unwoken;
+  logic [REGS-1:0] awaited;
+  logic [REGS-1:0] await_set;
 
   // Decode the ports
   always_comb begin
@@ -46,6 +57,8 @@ module fps_scoreboard
     cancel_clear = '0;
     dispatch_clear = '0;
     late_set = '0;
+    load_clear = '0;
+    await_set = '0;
     for (int port = 0; port < PORTS; port++) begin
       if (wb_valid[port]) begin
         set[wb_tag[port]] = 1'b1;
@@ -62,6 +75,11 @@ module fps_scoreboard
       end
     end
     for (int port = 0; port < PORTS; port++) begin
+      if (await_en[port]) begin
+        await_set[await_tag[port]] = 1'b1;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
       if (refiled_en[port]) begin
         late_set[refiled_tag[port]] = 1'b1;
       end
@@ -69,6 +87,7 @@ module fps_scoreboard
     for (int lane = 0; lane < LANES; lane++) begin
       if (d4_clr_en[lane]) begin
         dispatch_clear[d4_clr_tag[lane]] = 1'b1;
+        load_clear[d4_clr_tag[lane]] = d4_clr_load[lane];
       end
     end
   end
@@ -95,11 +114,39 @@ module fps_scoreboard
     end
   end
 
+  // Mark load destinations until their first wakeup
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unwoken <= '0;
+    end else begin
+      unwoken <= (unwoken & ~set & ~dispatch_clear) | load_clear;
+    end
+  end
+
+  // Mark registers that parked ops wait for, and report their wakeups
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      awaited <= '0;
+    end else begin
+      awaited <= (awaited | await_set) & ~set & ~dispatch_clear;
+    end
+  end
+
+  // Register the report, because the LSU tags come late in the cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      awaited_woken <= 1'b0;
+    end else begin
+      awaited_woken <= |(set & (awaited | await_set));
+    end
+  end
+
   // Read ports
   always_comb begin
     for (int port = 0; port < READS; port++) begin
       rd_ready[port] = ready[rd_tag[port]];
       rd_late[port] = late[rd_tag[port]];
+      rd_load[port] = unwoken[rd_tag[port]];
     end
   end
 
