@@ -3193,17 +3193,17 @@ module fps_tb #(
   // One period of the missed-load traffic, scripted for cycle at; returns the number of ops that are picked
   // Load L leads in lane 0 and twelve FMAs that read its destination follow, then an add, a store data and an
   // FMA, then 68 groups of an FMA, an add and a store data in random lanes. These ops read only registers of the
-  // pool, which are long written, and take random formats and latency classes. L wakes in its hit time, is
-  // cancelled two cycles later and wakes again load_miss cycles after the cancel.
-  function automatic int missed_loads_period(int at, output int groups);
-    int load_miss = int'(reg_image[1][13:8]);
+  // pool, which are long written, and take random formats and latency classes. L is woken in a + wake, a being
+  // its transfer cycle. When misses is 1, that wakeup is cancelled two cycles later and L is woken again data
+  // cycles after the cancel.
+  function automatic int missed_loads_period(int at, int wake, int misses, int data, output int groups);
     int load;
     int fmas = 0;
     int adds = 0;
     int stores = 0;
     scr_count = 0;
     scr_next = 0;
-    load = script_load(at, 0, 2 + cfg_load_hit, 1, load_miss - 1);
+    load = script_load(at, 0, wake, misses, data - 1);
     for (int i = 0; i < 15; i++) begin
       int cls = (i < 12) ? 0 : (i == 12) ? 1 : (i == 13) ? 3 : 0;
       bit [2:0] want = sources_of(cls);
@@ -3247,11 +3247,11 @@ module fps_tb #(
     return fmas + adds + stores;
   endfunction
 
-  // Consumers of a load that misses, beside independent traffic that the ports take in full
+  // Consumers of a late or missed load, beside independent traffic that the ports take in full
   // Rename offers a group a cycle while it has registers, so the dependencies allow every op of a period to be
   // picked in the period's cycles. Picks are counted in cycles 1000 to 4000 after the first offer and must reach
   // 90% of that rate, at every window depth.
-  task automatic run_missed_loads();
+  task automatic run_missed_loads(string name, logic [31:0] latencies, int wake, int misses, int data);
     int first = -1;
     int picks_per_period = 0;
     int groups = 0;
@@ -3261,9 +3261,14 @@ module fps_tb #(
     int bar;
     int picks;
     start_up(0);
-    reg_image[1] = 32'h0000_3c04;
+    reg_image[1] = latencies;
     program_image();
     note($sformatf("load_hit %0d, load_miss %0d", cfg_load_hit, reg_image[1][13:8]));
+    if (misses > 0)
+      note($sformatf("loads woken %0d cycles after transfer, cancelled 2 cycles later and woken again %0d later",
+                     wake, data));
+    else
+      note($sformatf("loads woken once, %0d cycles after transfer", wake));
     note($sformatf("window depth %0d", WINDOW_DEPTH));
     init_tags();
     knob_pool_lo = 0;
@@ -3280,7 +3285,7 @@ module fps_tb #(
     gen_mode = GEN_SCRIPT;
     while (cyc < win_hi) begin
       if (scr_next == scr_count && !grp_held) begin
-        picks_per_period = missed_loads_period(cyc + 1, groups);
+        picks_per_period = missed_loads_period(cyc + 1, wake, misses, data, groups);
         periods++;
       end
       step();
@@ -3291,7 +3296,7 @@ module fps_tb #(
         win_lo = first + 1002;
         win_hi = first + 4002;
       end
-      if (first < 0 && cyc - scr_cycle[0] > 1000) fail("no missed-load group was offered in 1000 cycles");
+      if (first < 0 && cyc - scr_cycle[0] > 1000) fail($sformatf("no %s group was offered in 1000 cycles", name));
       if (first >= 0 && (cyc - first) % 1000 == 0)
         note($sformatf("%0d periods begun, %0d accepted, %0d issued, %0d cancels", periods, accepted_total,
                        issued_total, cancel_total));
@@ -3306,19 +3311,20 @@ module fps_tb #(
     // The rate that the dependencies allow: a period's picks in its cycles, one group a cycle
     allowed = (3000 * picks_per_period + groups / 2) / groups;
     bar = (9 * allowed + 9) / 10;
-    $display("FIGURE picks_missed_loads %0d", picks);
-    note($sformatf("missed loads: %0d picks in cycles %0d to %0d, the dependencies allow %0d, at least %0d needed",
-                   picks, win_lo - 2, win_hi - 3, allowed, bar));
+    $display("FIGURE picks_%s %0d", name, picks);
+    note($sformatf("%s: %0d picks in cycles %0d to %0d, the dependencies allow %0d, at least %0d needed",
+                   name, picks, win_lo - 2, win_hi - 3, allowed, bar));
     drain(4000);
 
-    // Each load but perhaps the last one offered was transferred, woken, cancelled and woken again
+    // Each load but perhaps the last one offered was transferred and woken, and cancelled once if it misses
     cancels = cancel_total - cancels;
     note($sformatf("%0d periods begun, %0d loads cancelled", periods, cancels));
-    if (cancels < periods - 1 || cancels > periods)
-      fail($sformatf("%0d loads cancelled in %0d missed-load periods", cancels, periods));
+    if (cancels < misses * (periods - 1) || cancels > misses * periods)
+      fail($sformatf("%0d loads cancelled in %0d %s periods, where each load is cancelled %0d times", cancels,
+                     periods, name, misses));
     if (picks < bar)
-      fail($sformatf("missed loads at window depth %0d: %0d picks, below %0d, which is 90%% of the %0d allowed",
-                     WINDOW_DEPTH, picks, bar, allowed));
+      fail($sformatf("%s at window depth %0d: %0d picks, below %0d, which is 90%% of the %0d allowed",
+                     name, WINDOW_DEPTH, picks, bar, allowed));
   endtask
 
   // Fill the window with consumers of two late loads, then flush D while it waits in P2 or P3 beside A
@@ -3533,7 +3539,9 @@ module fps_tb #(
         "escape_off": run_escape_off();
         "table_lanes": run_table_lanes();
         "reg_reset_traffic": run_reg_reset_traffic();
-        "missed_loads": run_missed_loads();
+        "missed_loads": run_missed_loads("missed_loads", 32'h0000_3c04, 6, 1, 60);
+        "late_loads": run_missed_loads("late_loads", LOAD_LAT_RESET, 68, 0, 0);
+        "slow_data": run_missed_loads("slow_data", 32'h0000_1e04, 6, 1, 60);
         default: fail({"unknown test ", tests[k]});
       endcase
     end

@@ -1,4 +1,4 @@
-# Depth comparison of the throughput and missed-load tests on canned simulator output
+# Depth comparison of the throughput and load tests on canned simulator output
 
 import json
 import subprocess
@@ -21,11 +21,12 @@ sys.exit(run.get("status", 0))
 '''
 
 
-def good(depth, one=750, four=3000, missed=8800):
-    return {"throughput": {"lines": [f"[0] cycle 215: window depth {depth}", f"FIGURE picks_one_chain {one}",
-                                     f"FIGURE picks_four_chains {four}", "BENCH PASS"]},
-            "missed_loads": {"lines": [f"[0] cycle 215: window depth {depth}", f"FIGURE picks_missed_loads {missed}",
-                                       "BENCH PASS"]}}
+def good(depth, one=750, four=3000, missed=8800, late=8800, slow=8800):
+    runs = {"throughput": {"lines": [f"[0] cycle 215: window depth {depth}", f"FIGURE picks_one_chain {one}",
+                                     f"FIGURE picks_four_chains {four}", "BENCH PASS"]}}
+    for test, picks in (("missed_loads", missed), ("late_loads", late), ("slow_data", slow)):
+        runs[test] = {"lines": [f"[0] cycle 215: window depth {depth}", f"FIGURE picks_{test} {picks}", "BENCH PASS"]}
+    return runs
 
 
 def run_depths(tmp_path, runs, *options, pending=""):
@@ -69,6 +70,23 @@ def test_missed_loads_apart_fail(tmp_path):
     assert found["missed_loads spread"] == "FAIL"
     assert found["depth 12 throughput run"] == "PASS"
     assert found["one_chain spread"] == "PASS"
+
+
+def test_late_loads_and_slow_data_apart_fail(tmp_path):
+    # Consumers that wait on a late wakeup or come back before the data hold the lesser window
+    runs = {"12": good(12, late=6562, slow=8156), "24": good(24, late=8900, slow=9070)}
+    for test in ("late_loads", "slow_data"):
+        runs["12"][test]["lines"][-1] = "BENCH FAIL"
+        runs["12"][test]["status"] = 1
+    status, found = run_depths(tmp_path, runs)
+    assert status == 1
+    for test in ("late_loads", "slow_data"):
+        assert found[f"depth 12 {test} run"] == "FAIL"
+        assert found[f"depth 12 {test}"] == "FAIL"
+        assert found[f"depth 24 {test}"] == "PASS"
+        assert found[f"{test} spread"] == "FAIL"
+    assert found["depth 12 missed_loads"] == "PASS"
+    assert found["missed_loads spread"] == "PASS"
 
 
 def test_rate_below_bar_fails(tmp_path):
