@@ -2474,7 +2474,9 @@ module fps_tb #(
     knob_lclass_mask = 8'b0000_1100;
     knob_miss = 30;
     knob_late = 50;
-    knob_late_max = 120;
+    // Delay late loads by up to 180 cycles, because their consumers are parked in the banks until the wakeup and
+    // shorter waits no longer keep lane 0's pair full. Waits much past 200 cycles overrun the LSU ring.
+    knob_late_max = 180;
     knob_gap_max = 30;
     // Send every op down lane 0, so that one bank pair fills while the ROB span allows it
     knob_lanes = 4'b0001;
