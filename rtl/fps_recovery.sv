@@ -397,7 +397,7 @@ module fps_recovery
 
   assign refile_parked = park_q;
   assign unpark = awaited_woken | race_q;
-  assign await_en = park_q;
+  assign await_en = park_q & ~wait_none_q;
   assign await_tag = wait_tag_q;
 
   always_comb begin
