@@ -160,6 +160,7 @@ class Op:
     pick: int = None
     issue: int = None
     refiles: int = 0
+    parks: int = 0
     flushed: int = None
     source_refs: list = None
 
@@ -195,6 +196,7 @@ class Entry:
     due: bool = False
     in_flight: bool = False
     dead: bool = False
+    parked_from: int = None
 
 
 @dataclass(eq=False)
@@ -203,9 +205,12 @@ class Carrier:
     ready: list = field(default_factory=lambda: [False, False, False])
     wakes: list = field(default_factory=lambda: [None, None, None])
     late: list = field(default_factory=lambda: [False, False, False])
+    load: list = field(default_factory=lambda: [False, False, False])
     port: int = None
     written: int = None
     pending: bool = False
+    park: bool = False
+    waits_for: tuple = None
     cancel_flag: bool = False
     dead: bool = False
 
@@ -233,9 +238,12 @@ class Cycle:
     refiled: set = field(default_factory=set)
     refiled_destinations: list = field(default_factory=list)
     late_tags: set = field(default_factory=set)
+    parking: list = field(default_factory=list)
+    awaited_woken: bool = False
     recovery_writes: list = field(default_factory=list)
     dispatch_writes: list = field(default_factory=list)
     scoreboard_clears: list = field(default_factory=list)
+    load_clears: list = field(default_factory=list)
     progress: bool = False
 
 
@@ -273,6 +281,13 @@ class Scheduler:
         self.table = [-1] * TAGS
         self.scoreboard = [True] * TAGS
         self.late = [False] * TAGS
+        self.unwoken = [False] * TAGS
+        self.awaited = [False] * TAGS
+        self.awaited_woken = False
+        self.race = False
+        self.parking = []
+        self.choice_wakes = set()
+        self.press = False
         self.refiled_destinations = []
         self.divider_free = -1
         self.banks = [[None] * BANK_ENTRIES for _ in range(BANKS)]
@@ -291,7 +306,7 @@ class Scheduler:
         self.writebacks = {}
         self.counters = {name: 0 for name in (
             "accepted", "promoted", "issued0", "issued1", "issued2", "issued3", "cancelled",
-            "refiled", "escapes", "flushed", "stall_cycles", "window_full_cycles")}
+            "refiled", "parked", "escapes", "flushed", "stall_cycles", "window_full_cycles")}
         self.occupancy = {"window": 0, "pair": [0] * (BANKS // 2)}
         self.wake_owner = {}
         self.releases = {}
@@ -379,6 +394,7 @@ class Scheduler:
         self.dispatch(cycle)
         self.rename(cycle)
         self.write_tables(cycle)
+        self.unpark(cycle)
         self.clock_edge(cycle)
         return cycle.progress
 
@@ -412,6 +428,10 @@ class Scheduler:
         now = cycle.now
         cycle.pending = [carrier for carrier in self.window
                          if carrier is not None and not carrier.dead and carrier.pending]
+
+        # Name the awaited source by the ready bits before this cycle's wakeups
+        for carrier in cycle.pending:
+            carrier.waits_for = self.awaited_source(carrier)
         requests = {port: [] for port in range(PORTS)}
         for carrier in self.window:
             if carrier is None or carrier.dead or carrier.pending:
@@ -484,13 +504,17 @@ class Scheduler:
         for carrier in self.window:
             if carrier is None or carrier.dead:
                 continue
-            if not carrier.pending and carrier.hit(cycle.now, cycle.cancels):
+            was_pending = carrier.pending
+            hit = carrier.hit(cycle.now, cycle.cancels)
+            if not carrier.pending and hit:
                 carrier.pending = True
                 self.counters["cancelled"] += 1
 
-            # Refile an entry that still waits for a late source, without counting it as cancelled
+            # Refile an entry that still waits for a late source, or for a load after a P3 hold, without counting it
+            # as cancelled. Park it too, unless a cancel made it pending before or hits it now.
             if self.stale(carrier, cycle):
                 carrier.pending = True
+                carrier.park |= not was_pending and not hit
 
             # Mark sources refiled in this cycle, by the ready bits before this cycle's wakeups
             for source in carrier.op.valid_sources():
@@ -529,6 +553,13 @@ class Scheduler:
             cycle.refiled.add(id(entry))
             op.refiles += 1
             self.counters["refiled"] += 1
+
+            # Park the entry from its landing in the next cycle
+            if carrier.park:
+                entry.parked_from = now + 1
+                cycle.parking.append(carrier.waits_for)
+                op.parks += 1
+                self.counters["parked"] += 1
             if carrier in self.window:
                 self.window[self.window.index(carrier)] = None
             if op.writes_dest and op.latency is not None:
@@ -550,6 +581,7 @@ class Scheduler:
             if carrier is not None and not carrier.dead:
                 self.wake(carrier, cycle, apply_cancel=True)
         hold = self.p3_holds(cycle)
+        self.press = hold
 
         # Give each valid lane the free slot of its rank among the valid lanes, and write the lanes that fit
         rank = 0
@@ -579,7 +611,7 @@ class Scheduler:
             for entry in bank:
                 if entry is None or entry.dead or entry.in_flight or id(entry) in cycle.refiled:
                     continue
-                if entry.due or entry.stamp <= now + PROMOTE_LEAD:
+                if entry.due or entry.parked_from is None and entry.stamp <= now + PROMOTE_LEAD:
                     entry.due = True
                     due.append(entry)
             if due:
@@ -617,6 +649,8 @@ class Scheduler:
             if op.writes_dest:
                 cycle.dispatch_writes.append((op.uop.dest, op.dest_ready))
                 cycle.scoreboard_clears.append(op.uop.dest)
+                if op.kind == "load":
+                    cycle.load_clears.append(op.uop.dest)
             if op.kind == "load":
                 continue
             low, high = 2 * lane, 2 * lane + 1
@@ -679,6 +713,40 @@ class Scheduler:
         for tag in cycle.scoreboard_clears:
             self.scoreboard[tag] = False
             self.late[tag] = False
+
+        # Mark load destinations until their first wakeup
+        woken = cycle.wb_set | set(cycle.wakes.values())
+        for tag in woken | set(cycle.scoreboard_clears):
+            self.unwoken[tag] = False
+        for tag in cycle.load_clears:
+            self.unwoken[tag] = True
+
+        # Mark the registers that landing parked refiles name, and report their wakeups
+        # A wakeup in the landing cycle counts too.
+        landing = {tag for tag, none in self.parking if not none}
+        cycle.awaited_woken = any(self.awaited[tag] or tag in landing for tag in woken)
+        for tag in landing:
+            self.awaited[tag] = True
+        for tag in woken | set(cycle.scoreboard_clears):
+            self.awaited[tag] = False
+
+    def unpark(self, cycle):
+        now = cycle.now
+
+        # Wake every parked entry on the flops of the last cycle
+        # An entry whose refile lands in this cycle or was chosen in it stays parked.
+        if self.awaited_woken or self.race:
+            for bank in self.banks:
+                for entry in bank:
+                    if entry is not None and entry.parked_from is not None and entry.parked_from < now:
+                        entry.parked_from = None
+                        entry.due = True
+
+        # Compare landing refiles with the wakeups of their choice cycle
+        self.race = any(none or tag in self.choice_wakes for tag, none in self.parking)
+        self.awaited_woken = cycle.awaited_woken
+        self.choice_wakes = cycle.wb_set | set(cycle.wakes.values())
+        self.parking = cycle.parking
 
     def clock_edge(self, cycle):
         for bank in self.banks:
@@ -753,9 +821,11 @@ class Scheduler:
         carrier.ready = [False, False, False]
         carrier.wakes = [None, None, None]
         carrier.late = [False, False, False]
+        carrier.load = [False, False, False]
         for source in op.valid_sources():
             tag = op.uop.sources[source]
             carrier.late[source] = self.late[tag]
+            carrier.load[source] = self.unwoken[tag]
             if not self.scoreboard[tag]:
                 continue
             carrier.ready[source] = True
@@ -791,8 +861,18 @@ class Scheduler:
         if carrier.written is None or cycle.now == carrier.written + 1:
             return False
         woken = cycle.wb_set | set(cycle.wakes.values())
-        return any(carrier.late[source] and not carrier.ready[source] and carrier.op.uop.sources[source] not in woken
+        return any((carrier.late[source] or self.press and carrier.load[source]) and not carrier.ready[source]
+                   and carrier.op.uop.sources[source] not in woken
                    for source in carrier.op.valid_sources())
+
+    # Name the first late or load source that is not ready
+    # With none left, source 2's field is named, but the scoreboard marks nothing.
+    def awaited_source(self, carrier):
+        sources = carrier.op.uop.sources
+        for source in carrier.op.valid_sources():
+            if not carrier.ready[source] and (carrier.late[source] or carrier.load[source]):
+                return sources[source], False
+        return sources[2], True
 
     def issue_port(self, op):
         kind = op.kind

@@ -217,8 +217,9 @@ def test_cancelled_divide_frees_divider():
 
 def test_missed_load_consumers_leave_window():
     # The load wakes in 6 and is cancelled in 8, which marks 40 late. Twelve consumers accepted in 4 to 6 come due
-    # in 9 to 11 on the hit prediction and reach the window in 12 to 14 marked late. Each is refiled after its
-    # first cycle there, so the window is full for one cycle rather than until the load wakes again in 27
+    # in 9 to 11 on the hit prediction and reach the window in 12 to 14 marked late. Each is refiled parked after
+    # its first cycle there, so the window is full for one cycle rather than until the load wakes again in 27.
+    # The wakeup is reported in 28 and every consumer is due from 29, so the first are picked in 32
     program = Program().group(op("load", 40)).bubbles(3)
     for first in (50, 54, 58):
         program.group(*[op("add" if lane % 2 else "fma", first + lane, (40,)) for lane in range(4)])
@@ -226,35 +227,147 @@ def test_missed_load_consumers_leave_window():
     consumers = result.filed()
     print(f"consumers picked in {[item.picks[0] for item in consumers]}, {result.counters['refiled']} refiled, "
           f"window full for {result.counters['window_full_cycles']} cycles")
-    assert [item.refiles for item in consumers] == [1] * 12
-    assert [item.picks[0] for item in consumers] == [34, 34, 34, 35, 35, 36, 35, 37, 36, 38, 36, 39]
+    assert [(item.refiles, item.parks) for item in consumers] == [(1, 1)] * 12
+    assert [item.picks[0] for item in consumers] == [32, 32, 32, 33, 33, 34, 33, 35, 34, 36, 34, 37]
     assert (result.counters["refiled"], result.counters["cancelled"]) == (12, 0)
     assert result.counters["window_full_cycles"] == 1
 
 
 def test_missed_load_consumers_in_p2_and_p3():
     # The cancel in 8 finds the consumer accepted in 1 in P3 and the one accepted in 2 in P2. Both reach the
-    # window marked late, in 9 and 10, are refiled in 11 and 12 at now + 20 and are picked in 31 and 32
+    # window marked late, in 9 and 10, and are refiled parked in 11 and 12. The load wakes again in 27, which
+    # makes both due in 29, in banks 0 and 1, so both are picked in 32
     program = Program().group(op("load", 40)).group(op("fma", 50, (40,))).group(op("add", 51, (40,)))
     result = simulate(program.groups, lsu={(0, 0): "miss"})
     in_p3, in_p2 = result.op(1, 0), result.op(2, 0)
     print(f"P3 consumer picked in {in_p3.picks}, P2 consumer in {in_p2.picks}")
-    assert (in_p3.picks, in_p2.picks) == ([31], [32])
+    assert (in_p3.picks, in_p2.picks) == ([32], [32])
     assert (in_p3.refiles, in_p2.refiles) == (1, 1)
+    assert (in_p3.parks, in_p2.parks) == (1, 1)
     assert (result.counters["refiled"], result.counters["cancelled"]) == (2, 0)
+
+
+def late_load_program(consumers, *groups):
+    program = Program().group(op("load", 40))
+    dest = 50
+    while consumers > 0:
+        lanes = [op("add" if lane % 2 else "fma", dest + lane, (40,)) for lane in range(min(4, consumers))]
+        program.group(*lanes)
+        dest += len(lanes)
+        consumers -= len(lanes)
+    for group in groups:
+        program.group(*group)
+    return program
+
+
+def test_late_load_consumers_parked_on_hold():
+    # The load is woken once, in 43, without a cancel. Groups 1 to 3 fill the twelve slots by 11, and group 4 holds
+    # P3 in 11 to 13. From 12 the waiting consumers are stale and parked, four a cycle in 13 to 15, and group 4
+    # takes the freed slots. It keeps them, because P3 no longer holds, and is picked after the wakeup in 44. The
+    # wakeup is reported in 44, so the parked consumers are due from 45 and picked from 48
+    result = simulate(late_load_program(16).groups, Config(window_depth=12), lsu={(0, 0): [(40, 0, False)]})
+    parked, kept = result.filed()[:12], result.filed()[12:]
+    print(f"parked consumers picked in {[item.picks for item in parked]}, "
+          f"the others in {[item.picks for item in kept]}")
+    assert [item.picks for item in parked] == [[48], [48], [48], [49], [49], [50], [49], [51], [50], [52], [50],
+                                               [53]]
+    assert [(item.picks, item.parks) for item in kept] == [([44], 0), ([44], 0), ([44], 0), ([45], 0)]
+    assert [(item.refiles, item.parks) for item in parked] == [(1, 1)] * 12
+    assert result.counters["escapes"] == 0
+
+
+def test_cancelled_consumer_parked_until_data():
+    # C is picked in 8 on the hit wakeup of 6, and the cancel in 8 refiles it from I at 9 + 20, without a park.
+    # The data comes in 43, so C finds its source late when it is back in the window in 29, and is refiled parked
+    # in 31. The data's wakeup brings it back, and it is picked in 48 rather than on another refile stamp
+    program = Program().group(op("load", 40), op("fma", 50, (40,)))
+    result = simulate(program.groups, lsu={(0, 0): [(3, 0, True), (40, 0, False)]})
+    consumer = result.op(0, 1)
+    print(f"C picked in {consumer.picks}, refiled {consumer.refiles} times, parked {consumer.parks} times")
+    assert consumer.picks == [8, 48]
+    assert (consumer.refiles, consumer.parks) == (2, 1)
+    assert (result.counters["cancelled"], result.counters["parked"]) == (1, 1)
+
+
+@pytest.mark.parametrize("wake, picks", [
+    (13, [19, 19, 19, 20, 20, 21, 20, 22, 21, 23, 21, 24]),
+    (14, [19, 19, 19, 20, 20, 21, 20, 22, 21, 23, 21, 24]),
+    (15, [20, 20, 20, 21, 21, 22, 21, 23, 22, 24, 22, 25]),
+], ids=["choice_and_before", "landing_and_choice", "after_and_choice"])
+def test_wakeup_racing_the_park(wake, picks):
+    # As in test_late_load_consumers_parked_on_hold the twelve consumers are stale in 12 and are chosen for
+    # refile four a cycle in 13 to 15, each batch landing in its bank one cycle after the choice. A wakeup in 13
+    # comes in the first choice cycle, and the later batches name no register. A wakeup in 14 comes as the first
+    # batch lands and in the second choice cycle, and one in 15 after the first landing and in the last choice
+    # cycle. Every batch must come back, and one that lands as the parked entries are woken stays parked
+    result = simulate(late_load_program(16).groups, Config(window_depth=12), lsu={(0, 0): [(wake - 3, 0, False)]})
+    parked = result.filed()[:12]
+    print(f"wakeup in {wake}: parked consumers picked in {[item.picks for item in parked]}")
+    assert [item.picks[0] for item in parked] == picks
+    assert all(len(item.picks) == 1 for item in result.filed())
+    assert [item.parks for item in parked] == [1] * 12
+
+
+def test_landing_refile_stays_parked():
+    # As in test_wakeup_racing_the_park with the wakeup in 14, but group 3 reads a second load, woken in 43. The
+    # wakeup of 40 wakes the parked entries in 15 and 16, as the second and third batches land, so both stay parked.
+    # The third batch waits for 41 and comes back only after its wakeup
+    program = Program().group(op("load", 40), op("load", 41))
+    dest = 50
+    for source in (40, 40, 41, 40):
+        program.group(*[op("add" if lane % 2 else "fma", dest + lane, (source,)) for lane in range(4)])
+        dest += 4
+    lsu = {(0, 0): [(11, 0, False)], (0, 1): [(40, 1, False)]}
+    result = simulate(program.groups, Config(window_depth=12), lsu=lsu)
+    second = [result.op(3, lane) for lane in range(4)]
+    print(f"consumers of 41 picked in {[item.picks for item in second]}")
+    assert [item.picks for item in second] == [[48], [48], [48], [49]]
+    assert [result.op(group, 0).picks for group in (1, 2, 4)] == [[19], [20], [15]]
+    assert [item.parks for item in result.filed()] == [1] * 12 + [0] * 4
+
+
+def test_cancel_hit_on_stale_entry_is_not_parked():
+    # The cancel of 41 in 8 finds E in P3 and marks it late. 40 is woken in 8 and cancelled in 10, which hits E in
+    # its second cycle in the window, when it is stale as well. E is refiled at 11 + 20 without a park. 40's data
+    # comes in 25 and 41's only in 43, so E is stale again after its return in 31 and is parked then. It is
+    # picked in 48, after the wakeup of 41
+    program = Program().group(op("load", 41), op("load", 40)).group(op("fma", 50, (40, 41)))
+    lsu = {(0, 0): [(3, 0, True), (40, 0, False)], (0, 1): [(5, 1, True), (22, 1, False)]}
+    result = simulate(program.groups, lsu=lsu)
+    consumer = result.op(1, 0)
+    print(f"E picked in {consumer.picks}, refiled {consumer.refiles} times, parked {consumer.parks} times")
+    assert (consumer.picks, consumer.refiles, consumer.parks) == ([48], 2, 1)
+    assert (result.counters["cancelled"], result.counters["parked"]) == (1, 1)
+
+
+def test_right_prediction_never_parked():
+    # Eleven consumers of a load woken in 43 fill the window but for one slot. C, X and Y are predicted for 12
+    # and reach P3 in 11, where C takes the last slot and X and Y hold. C's load is woken on the hit prediction
+    # in 10, while C is in P2 with its load bit set, so C is ready in its first cycle in the window, 12, in which
+    # P3's hold stales the consumers of 40, and is picked on its prediction. X takes C's slot in 13, and Y one of
+    # the slots freed by the parked refiles in 14
+    program = late_load_program(11, (op("load", 41), op("fma", 70, (41,)), op("add", 71), op("fma", 72)))
+    result = simulate(program.groups, Config(window_depth=12), lsu={(0, 0): [(40, 0, False)]})
+    consumer, first, second = result.op(4, 1), result.op(4, 2), result.op(4, 3)
+    print(f"C picked in {consumer.picks}, X in {first.picks}, Y in {second.picks}, "
+          f"{result.counters['parked']} parked")
+    assert (consumer.predicted, consumer.picks, consumer.parks) == (12, [12], 0)
+    assert [(item.picks, item.parks) for item in (first, second)] == [([14], 0), ([15], 0)]
+    assert [item.parks for item in result.filed()[:11]] == [1] * 11
 
 
 def test_consumer_of_refiled_op_is_refiled():
     # A1 and A2 take port 2 in 8 and 9, so X still waits in the window when the cancel in 8 hits it. X is refiled
     # in 9 and its destination is announced in 10, while Y, which reads it, is in P2. Y reaches the window in 12
-    # marked late and is refiled in 14
+    # marked late and is refiled parked in 14. X is picked in 29 and writes back in 33, which makes Y due in 35
     program = Program().group(op("load", 40), op("add", 41), op("add", 42), op("add", 43, (40,)))
     program.group(op("fma", 50, (43,)))
     result = simulate(program.groups, lsu={(0, 0): "miss"})
     producer, consumer = result.op(0, 3), result.op(1, 0)
     print(f"X picked in {producer.picks}, Y in {consumer.picks}")
     assert (producer.picks, producer.refiles) == ([29], 1)
-    assert (consumer.picks, consumer.refiles) == ([34], 1)
+    assert (producer.parks, consumer.parks) == (0, 1)
+    assert (consumer.picks, consumer.refiles) == ([38], 1)
     assert (result.counters["refiled"], result.counters["cancelled"]) == (2, 1)
 
 
@@ -350,12 +463,15 @@ def stall_program():
 
 
 def test_stall_cycles_count_offers_only():
-    # As in test_stall_allowance, ren_stall is high from 61. The load wakes in 303, the consumers of groups 1 and 2
-    # are picked in 304 and leave I in 305, so the pair has six free entries in 306 and ren_stall is low from 307.
-    # With nothing more to send, none of the 246 stalled cycles counts
+    # As in test_stall_allowance, ren_stall is high from 61. The consumers that reached the window while P3 held are
+    # parked, and those of groups 49 to 56 stay there. The load wakes in 303, the consumers of groups 49 and 50 are
+    # picked in 304 and leave I in 305, so the pair has six free entries in 306 and ren_stall is low from 307.
+    # The parked consumers are due from 305, so those of groups 1 and 2 are picked in 308. With nothing more to
+    # send, none of the 246 stalled cycles counts
     idle = simulate(stall_program().groups, lsu={(0, 0): [(300, 0, False)]})
     assert idle.occupancy["pair"][0] == 60
-    assert [idle.op(group, 0).pick for group in (1, 2, 3)] == [304, 304, 305]
+    assert [idle.op(group, 0).pick for group in (49, 50, 51)] == [304, 304, 305]
+    assert [idle.op(group, 0).pick for group in (1, 2, 3)] == [308, 308, 309]
     assert idle.counters["stall_cycles"] == 0
 
     # Bubbles in 61 to 63 offer nothing, and group 64 waits from 64 to 306 and transfers in 307
@@ -451,9 +567,10 @@ def test_dependent_chains_run_at_dataflow_rate(chains, spacing, least):
 
 
 def test_p3_lane_after_flush_takes_freed_slot():
-    # Sixteen consumers of two loads fill the window. A and D reach P3 in 17 and hold. The second load wakes
+    # Sixteen consumers of two loads fill the window. A and D reach P3 in 19 and hold. The second load wakes
     # in 18, so E is picked in 19 and one slot is free from 20, when the flush of 19 drops D. A takes that slot
-    # at the end of 20 while D still counts, and is picked in 21
+    # at the end of 20 while D still counts, and is picked in 21. The consumers of the first load are stale only
+    # from 20, after P3's first hold, so their slots are not free before 22
     program = Program().group(op("load", 40), op("load", 41))
     for first in range(0, 16, 4):
         lanes = []
@@ -461,15 +578,16 @@ def test_p3_lane_after_flush_takes_freed_slot():
             source = 41 if index == 15 else 40
             lanes.append(op("std", None, (source,)) if index % 2 else op("add", 50 + index, (source,)))
         program.group(*lanes)
-    program.bubbles(5)
+    program.bubbles(7)
     flush_age = program.age
     program.group(None, op("fma", 70), op("fma", 71))
     result = simulate(program.groups, lsu={(0, 0): [(300, 0, False)], (0, 1): [(15, 1, False)]},
                       flushes={19: flush_age})
-    first, dropped, waiting = result.op(10, 1), result.op(10, 2), result.op(4, 3)
+    first, dropped, waiting = result.op(12, 1), result.op(12, 2), result.op(4, 3)
     print(f"E picked in {waiting.picks}, D dropped in {dropped.flushed}, A picked in {first.picks}")
     assert result.occupancy["window"] == 16
     assert waiting.picks == [19]
     assert dropped.flushed == 20 and not dropped.picks
     assert first.picks == [21]
     assert result.counters["escapes"] == 0
+    assert result.counters["parked"] == 15
