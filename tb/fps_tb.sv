@@ -3439,6 +3439,112 @@ module fps_tb #(
     drain(600);
   endtask
 
+  // Wait for the latest allowed pick, then check that every consumer was picked by then
+  task automatic expect_picks(string what, int load, int woken, int first, int count, int last);
+    int latest = -1;
+    while (cyc < last + 2) step();
+    if (tag_ready[scr_dst[load]][tag_gen[scr_dst[load]] % 4] != woken + 1)
+      fail($sformatf("%s: L (tag %0d) was not woken in cycle %0d", what, scr_dst[load], woken));
+    for (int k = first; k < first + count; k++) begin
+      int age = scr_age[k];
+      if (op_live[age])
+        fail($sformatf("%s: consumer age %0d not picked by cycle %0d, L woken in cycle %0d", what, age, last,
+                       woken));
+      latest = max2(latest, op_issue[age] - 2);
+    end
+    note($sformatf("%s: L woken in cycle %0d, its %0d consumers picked by cycle %0d", what, woken, count, latest));
+  endtask
+
+  // Consumers parked for one load, brought back by that load's wakeup alone
+  // No other register is woken while they are parked, so an unpark that follows the wrong register leaves them in
+  // the NRB. A parked op is picked five cycles after the wakeup, one cycle later for each group of four parked ops
+  // ahead of it, and two cycles of margin are allowed on top.
+  task automatic run_park_wake();
+    int kinds [4] = '{0, 1, 0, 3};
+    int base;
+    int load;
+    int other;
+    int first;
+    int count;
+    int woken;
+    logic [31:0] earlier [11];
+    logic [31:0] later [11];
+    start_up(0);
+    gen_mode = GEN_SCRIPT;
+    read_counters(earlier);
+
+    // Cancel L with two consumers in P3 and two in P2, and send its data 40 cycles after the cancel
+    scr_count = 0;
+    scr_next = 0;
+    base = cyc + 4;
+    load = script_load(base, 0, 2 + cfg_load_hit, 1, 39);
+    first = scr_count;
+    count = 4;
+    for (int i = 0; i < count; i++)
+      void'(script_add(base + 1 + i / 2, i % 2, kinds[i], urand(4), kinds[i] == 1, load, SRC_NONE, SRC_NONE,
+                       1'b0));
+    run_script();
+    for (int k = first; k < first + count; k++)
+      if (op_accept[scr_age[k]] != scr_cycle[k])
+        fail($sformatf("consumer age %0d transferred in cycle %0d, not %0d", scr_age[k], op_accept[scr_age[k]],
+                       scr_cycle[k]));
+    woken = base + 2 + cfg_load_hit + 3 + 39;
+    expect_picks("cancelled load", load, woken, first, count, woken + 5 + 2);
+    drain(600);
+
+    // Check that the four were parked, not hit in the window
+    read_counters(later);
+    if (later[6] != earlier[6] || later[7] - earlier[7] != count)
+      fail($sformatf("cancelled load: %0d ops hit by the cancel and %0d refiled, expected none and %0d",
+                     later[6] - earlier[6], later[7] - earlier[7], count));
+
+    // Park a consumer of L in window entry 0 while three ops of M are refiled from I on refile ports 0 to 2
+    // M is woken two cycles after L, so its consumers in the same group are picked at once and its cancel hits them
+    // in I just as L's consumer is parked, which leaves refile port 3 to that consumer. M's data comes before its
+    // consumers return, so no op is ever parked for M.
+    earlier = later;
+    scr_count = 0;
+    scr_next = 0;
+    base = cyc + 4;
+    load = script_load(base, 0, 2 + cfg_load_hit, 1, 39);
+    other = script_load(base, 1, 4 + cfg_load_hit, 1, 7);
+    first = script_add(base + 1, 0, 3, 0, 0, load, SRC_NONE, SRC_NONE, 1'b0);
+    for (int lane = 1; lane < 4; lane++)
+      void'(script_add(base + 1, lane, lane / 3, urand(4), lane / 3, other, SRC_NONE, SRC_NONE, 1'b0));
+    run_script();
+    woken = base + 2 + cfg_load_hit + 3 + 39;
+    expect_picks("parked beside refiles from I", load, woken, first, 1, woken + 5 + 2);
+    drain(600);
+    read_counters(later);
+    if (later[6] - earlier[6] != 3 || later[7] - earlier[7] != 4)
+      fail($sformatf("parked beside refiles from I: %0d ops hit by a cancel and %0d refiled, expected 3 and 4",
+                     later[6] - earlier[6], later[7] - earlier[7]));
+
+    // Wake L once, 60 cycles after it transfers, behind four more consumers than the window holds
+    // The last four find the window full and hold P3, so the whole window is parked and they take its place.
+    earlier = later;
+    scr_count = 0;
+    scr_next = 0;
+    base = cyc + 4;
+    load = script_load(base, 0, 60, 0, 0);
+    first = scr_count;
+    count = WINDOW_DEPTH + 4;
+    for (int i = 0; i < count; i++)
+      void'(script_add(base + 1 + i / 4, i % 4, kinds[i % 4], urand(4), kinds[i % 4] == 1, load, SRC_NONE,
+                       SRC_NONE, 1'b0));
+    run_script();
+    woken = base + 60;
+    expect_picks("late load", load, woken, first, count, woken + 5 + WINDOW_DEPTH / 4 - 1 + 2);
+    drain(600);
+
+    // Check that P3 held and the window was parked
+    read_counters(later);
+    note($sformatf("late load: %0d consumers refiled", later[7] - earlier[7]));
+    if (later[6] != earlier[6] || later[7] - earlier[7] != WINDOW_DEPTH)
+      fail($sformatf("late load: %0d ops hit by a cancel and %0d refiled, expected none and %0d",
+                     later[6] - earlier[6], later[7] - earlier[7], WINDOW_DEPTH));
+  endtask
+
   // Register reset alone in traffic of every class, with latencies other than the reset values
   // The execution model returns every tag at the latency that software wrote, so the calendar and divider checks
   // fail if the core takes other latencies from the reset.
@@ -3539,6 +3645,7 @@ module fps_tb #(
         "throughput": run_throughput();
         "p3_lanes": run_p3_lanes();
         "escape_off": run_escape_off();
+        "park_wake": run_park_wake();
         "table_lanes": run_table_lanes();
         "reg_reset_traffic": run_reg_reset_traffic();
         "missed_loads": run_missed_loads("missed_loads", 32'h0000_3c04, 6, 1, 60);
