@@ -624,3 +624,59 @@ results of each check are recorded in the run that measured them, run 027.
      - None in the bench, which keeps the limit (interface, Unchecked
        rules). The interval was derived edge by edge from the reset and
        crossing synchronizers
+
+Review of late loads and late data
+----------------------------------
+
+These cases were shown at the ports of release 1.4's function at window
+depths 12 and 24, with the missed-load traffic of M1 and the load woken at
+another time. The results of each check are recorded in the run that
+measured them, run 028.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - A load woken once, 68 cycles after it transferred, with no cancel.
+       Its consumers, promoted on the hit prediction, were not late and held
+       their entries until the wakeup, and only the escape moved them, one
+       every five cycles of P3's hold. The block picked about 6,560 ops at
+       depth 12 and 8,860 at depth 24 in cycles 1,000 to 4,000
+     - High
+     - The scoreboard marks a load's destination until its first wakeup.
+       After a cycle in which P3 held, a window entry past its first cycle
+       whose marked source is not ready is parked: refiled to an NRB entry
+       that is not due by its stamp and comes due when the register that it
+       names is woken
+     - ``test=late_loads``: at least 8,213 picks at depths 12 and 24, and
+       ``make bench-depths``
+   * - N2
+     - With load_miss 30 and the data 60 cycles after the cancel, the
+       consumers refiled at ``now + load_miss`` came back before the data,
+       took a window slot and a P3 lane for three cycles, were refiled again
+       and were picked up to 30 cycles after the data. The block picked
+       about 8,150 ops at depth 12 and 9,035 at depth 24
+     - Medium
+     - Stale entries (late source not ready after the first cycle) are
+       parked as in N1, so they come back in the cycle after the wakeup
+       instead of at a stamp
+     - ``test=slow_data``: at least 8,213 picks at depths 12 and 24, and
+       ``make bench-depths``
+   * - N3
+     - A wakeup of the named register in the cycle in which the parked
+       refile is chosen, or between the stale cycle and the choice, comes
+       before the scoreboard marks the register as awaited, and would leave
+       the op parked
+     - High
+     - Recovery compares the named register with the choice cycle's wakeups
+       and sends no name when the source woke before the choice, and in
+       either case wakes every parked entry in the next cycle
+     - ``test=park_wake``: parked ops picked within seven cycles of their
+       own load's wakeup, with no other wakeup; reference model tests of the
+       race in three timings (``make model-test``)

@@ -237,6 +237,21 @@ halves release 1.2's M5 pitch: with release 1.2's M5 straps the grade reached
 rails; with them at 2.7 um that part is 0.45 mV of 15.4 mV, and 14.25 mV
 lies in M9, between the bumps and the straps.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a new layout on every layer of RTL in which the window parks
+ops that wait for a late or unwoken load, and they come back when the load is
+woken. The port protocols, pins, outline, layers, bumps and supply straps are
+unchanged. For the integrator:
+
+* Consumers of a load that is woken late without a cancel, and consumers that
+  come back before a missed load's data, no longer hold window entries while
+  P3 holds. They are parked in the NRB, counted in counter 0x17, and come back
+  in the cycle after the wakeup of the register that they wait for, so they
+  can be picked five cycles after it.
+* The netlist is new: re-read the timing models and the scan chain file.
+
 Changes in release 1.4
 ----------------------
 
@@ -249,8 +264,6 @@ bumps and supply straps are unchanged. For the integrator:
   longer hold window entries until the load's data comes. They are refiled
   after their first cycle in the window and counted in counter 0x17, not
   0x16.
-* A load that wakes later than ``load_hit`` predicts without a cancel still
-  keeps its consumers in the window until the wakeup.
 * Keep the two resets together for at least four ``reg_clk`` cycles or two
   ``reg_clk`` cycles apart (`Clocks and resets`_).
 * The netlist is new, with about 120,700 placed cells: re-read the timing

@@ -601,8 +601,8 @@ next access in the cycle after the acknowledge.
    * - 0x17
      - Counter
      - read
-     - Ops refiled, after a cancel, as stale window entries or by the window
-       escape
+     - Ops refiled, after a cancel, as stale or parked window entries or by
+       the window escape
    * - 0x18
      - Counter
      - read
@@ -938,22 +938,32 @@ Load cancels
      - Check
    * - A cancel with the consumer in P2 or P3
      - The source that the wakeup made ready is not ready. The op goes on
-       into the window and is refiled after its first cycle there, unless
+       into the window and is parked after its first cycle there, unless
        the load has been woken again
      - ``loadmiss``: issue and drain, with consumers in P2, P3, the window,
        S and I at the cancel, and in each P2 lane
    * - A consumer of a missed load, or of an op that a cancel refiled, that
        comes due on its earlier prediction
      - It reaches the window with the source late and not ready, and is
-       refiled after its first cycle there. It is counted as refiled, not as
-       cancelled. A consumer predicted after the miss is woken in its first
-       cycle and stays
+       parked after its first cycle there, so it comes back when the load is
+       woken. It is counted as refiled, not as cancelled. A consumer
+       predicted after the miss is woken in its first cycle and stays
      - ``missed_loads``: picks in cycles 1,000 to 4,000 at window depths 12
        and 24 (``make bench-depths``)
+   * - A load whose data comes later than ``load_miss`` predicts after a
+       cancel
+     - Consumers refiled at ``now + load_miss`` come back before the data,
+       are parked after their first cycle in the window and come back when
+       the load is woken
+     - ``slow_data``: as ``missed_loads``, with ``load_miss`` 30 and the
+       data 60 cycles after the cancel
    * - A load woken later than ``load_hit`` predicts, without a cancel
-     - Its consumers wait in the window until the wakeup
-     - ``random`` and ``latency``: loads woken up to ten and six cycles
-       late
+     - Its consumers wait in the window for the wakeup while P3 does not
+       hold. After a cycle in which P3 held, those past their first cycle
+       in the window are parked and come back when the load is woken
+     - ``late_loads``: as ``missed_loads``, with the load woken once, 68
+       cycles after it transfers; ``random`` and ``latency``: loads woken up
+       to ten and six cycles late
    * - A cancel with the consumer in the window and not picked
      - The entry becomes refile-pending, stops requesting, and is freed when
        a refile port takes it

@@ -199,10 +199,13 @@ NRB and promotion (P1 to P3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lane ``g`` writes bank ``2g`` or ``2g + 1``, the one with more free entries
-(bank ``2g`` on a tie). An NRB entry holds valid, in-flight, stamp, due flag and
-age in flops, and its payload in the SRAM. An entry is due when it is valid,
-not in flight, and its due flag is set or its stamp is at most
-``now + 3`` (the promotion lead). The due flag is set on the first such cycle.
+(bank ``2g`` on a tie). An NRB entry holds valid, in-flight, stamp, due flag, parked
+flag and age in flops, and its payload in the SRAM. An entry is due when it is
+valid, not in flight, and its due flag is set or, unless it is parked, its
+stamp is at most ``now + 3`` (the promotion lead). The due flag is set on the
+first such cycle. A parked entry's stamp is ignored: the entry becomes due,
+and stops being parked, at the end of a cycle in which recovery wakes the
+parked entries (see Load speculation and recovery).
 
 Promotion is oldest first. Each bank keeps the age order of its 32 entries
 in one flop per entry pair, which is rewritten when either entry of the pair is
@@ -263,13 +266,25 @@ recovery announces in that cycle (below). A ``wb_`` tag or an LSU wakeup of the
 register clears it and wins over a set in the same cycle, and a D4 clear
 clears it and wins over both. After reset every mark is clear.
 
+Two more marks are kept per register. The load mark says that the register's
+producer is a load that has not been woken yet. The D4 clear of a load's
+destination sets it, and a ``wb_`` tag or LSU wakeup of the register or a D4
+clear of another producer clears it. The awaited mark says that a parked op
+waits for the register. Recovery sets it for the register that each parked
+refile names, in the cycle in which the refile reaches its bank, and a wakeup
+or a D4 clear of the register clears it. When a ``wb_`` tag or an LSU wakeup
+meets a register whose awaited mark is set, or is being set in that cycle,
+the scoreboard reports it from a flop in the next cycle. After reset both
+marks are clear.
+
 Window and select (P3, S, I)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each window entry holds valid, its issue port, the three source tags with a
-ready bit and a late bit each, the issue payload (operation, format, rounding mode,
+ready bit, a late bit and a load bit each, the issue payload (operation, format, rounding mode,
 destination, sources, age), its latency, its NRB entry (bank and index), its
-load marks and a refile-pending bit. An age matrix gives oldest-first order.
+load marks, a refile-pending bit and a park bit. An age matrix gives
+oldest-first order.
 
 In S an entry requests its port when it is valid, not refile-pending, every
 source is ready (by its ready bit or by a match with a valid ``wb_`` tag in
@@ -290,13 +305,23 @@ the calendar slot and, from registers in the next cycle, releases the NRB
 entry, unless the op is cancelled or flushed in that cycle.
 
 An entry is stale when, in any cycle after its first cycle in the window, one
-of its sources has the late bit set and the ready bit clear and matches no
-``wb_`` tag or LSU wakeup of that cycle. A stale entry becomes refile-pending
-at the end of that cycle and is refiled as below, so an op that was promoted
-on a prediction that a load miss made stale leaves the window instead of
-holding its slot until the load's data comes. An op that was predicted
-correctly after the miss reaches the window one cycle before its source is
-woken, so its first cycle keeps it.
+of its sources has the ready bit clear, matches no ``wb_`` tag or LSU wakeup
+of that cycle, and either has the late bit set or has the load bit set while
+P3 held in the previous cycle. A stale entry becomes refile-pending and
+parked at the end of that cycle (only refile-pending when it was already
+pending or a cancel hits it in that cycle) and is refiled as below. So an op
+that was promoted on a prediction that a load miss, a late load or a refile
+made stale leaves the window instead of holding its slot until its source
+comes, and comes back when the source is woken. An op that was predicted
+correctly reaches the window at most one cycle before its source is woken, so
+its first cycle keeps it. Consumers of a load that is woken late without a
+cancel keep their entries while P3 does not hold, so they are picked in the
+cycle after the wakeup when the window has room.
+
+A parked entry names the register that it waits for: the first of its
+sources, in source order, whose ready bit is clear and whose late or load bit
+is set. When none is left, because the source was woken after the entry
+became stale, the entry names none.
 
 Load speculation and recovery
 -----------------------------
@@ -314,7 +339,7 @@ In the cancel cycle the unregistered ``lsu_cancel`` acts on every stage:
 
 * P2 and P3: a source made ready by the cancelled wakeup is not ready and is
   late. The op goes on into the window, where it is stale after its first
-  cycle unless the load has been woken again.
+  cycle unless the load has been woken again, and is parked.
 * Window: a hit entry that is not picked in this cycle becomes
   refile-pending. A hit entry that is picked is freed as usual, and its grant
   is registered with a cancel flag, so that it is refiled in I.
@@ -339,7 +364,25 @@ order, each freed from the window when it is taken. The NRB has four refile
 ports, and their requests are registered, so the bank rewrites the entry in
 the cycle after the choice, with the choice cycle's ``now + load_miss`` (at
 least ``now + 1``) as its stamp and with in flight and due cleared. The entry
-can come due and be offered from the cycle after the rewrite.
+can come due and be offered from the cycle after the rewrite. Ops in I and
+window entries hit by a cancel are refiled at this stamp, because the data is
+predicted for ``load_miss`` cycles after the cancel.
+
+A parked entry (a stale one) is refiled parked instead: its stamp is ignored
+until recovery wakes the parked entries. In the cycle in which the refile
+reaches its bank, the scoreboard sets the awaited mark of the register that
+the entry names, and recovery compares that register with the LSU wakeups
+and ``wb_`` tags of the choice cycle. Recovery wakes every parked entry of
+every bank at the end of the next cycle when the scoreboard reports a wakeup
+of an awaited register, or when a parked refile that reached its bank in the
+previous cycle named no register or named one woken in its choice cycle. A
+wakeup therefore brings back every op parked for it, from the refile that
+reaches its bank in the wakeup cycle on, and an op parked for a register that
+was woken before its refile landed comes back too. Ops parked for other
+registers come back at the same time, are stale again after their first
+cycle in the window, and are parked again. A woken entry comes due at the end
+of the wake cycle, so its op can be written into the window three cycles later
+and picked in the cycle after that.
 
 Late sources. In P2 a source is late when it is used and its late mark is
 set, when the cancel of this cycle makes it not ready, or when its tag matches
@@ -351,9 +394,11 @@ bit when the source is not ready and its tag matches a refiled destination
 announced in this cycle. Recovery announces the destination of every refiled
 op with a valid destination in the cycle after the refile is chosen, in which
 the bank rewrites the entry. So the consumers of a missed load, and of the ops
-that its cancel refiles, are refiled in turn, at ``now + load_miss`` of their
-own choice cycle. A load that is woken later than ``load_hit`` predicts without
-a cancel marks nothing, and its consumers wait in the window for the wakeup.
+that its cancel refiles, are refiled in turn and parked until their source is
+woken.
+
+Load sources. In P2 a source has its load bit set when it is used and the
+register's load mark is set. P3 and the window keep the bit unchanged.
 
 The ready-time table takes two recovery writes a cycle. They are ordered in
 the cycle after the cancel or the refile choice and written at the end of the
@@ -377,8 +422,11 @@ entry every five cycles.
 The escape counts P3's hold, not a full window. A full window without a hold
 cannot hang the block, because its entries wait for a ``wb_`` tag or an LSU
 wakeup, which will come, or for an op in D1 to D4, the NRB or P1 to P3. Such
-an op comes due within 63 cycles, is granted while P3 does not hold, and holds
-P3 if it finds no free slot. P3 can also hold while slots are free, when it has
+an op comes due within 63 cycles, or, when it is parked, when the register
+that it names is woken. That register's producer is a load, which the LSU
+wakes, or an op that is itself refiled and comes back in the same way, and a
+parked op that names no register is woken at once. The op is granted while P3
+does not hold, and holds P3 if it finds no free slot. P3 can also hold while slots are free, when it has
 more valid lanes than free slots, so the escape does not wait for a full
 window. Ops promoted on a stale prediction therefore never block their
 producers for good.
@@ -518,13 +566,16 @@ Recovery to ready-time table
   same tag in the same cycle wins.
 
 Scoreboard ports
-  Clear: ``d4_clr_en[3:0]``, ``d4_clr_tag`` from dispatch. Set: ``wb_valid``,
+  Clear: ``d4_clr_en[3:0]``, ``d4_clr_tag`` and ``d4_clr_load[3:0]`` (the
+  destination is a load's) from dispatch. Set: ``wb_valid``,
   ``wb_tag``, ``lsu_wake_valid``, ``lsu_wake_tag`` from the ports. Cancel clear:
   ``cancel_clr_en[1:0]``, ``cancel_clr_tag`` from recovery. Late mark:
-  ``refiled_en[3:0]``, ``refiled_tag`` from recovery. Read: ``rd_tag[11:0]``
-  from promotion in P2, returning the registered ready bits and late marks
-  (``rd_ready``, ``rd_late``). The promotion unit applies this cycle's bypass
-  and cancel itself.
+  ``refiled_en[3:0]``, ``refiled_tag`` from recovery. Awaited mark:
+  ``await_en[3:0]``, ``await_tag`` from recovery, which gets back
+  ``awaited_woken`` from a flop. Read: ``rd_tag[11:0]``
+  from promotion in P2, returning the registered ready bits, late marks and
+  load marks (``rd_ready``, ``rd_late``, ``rd_load``). The promotion unit
+  applies this cycle's bypass and cancel itself.
 
 NRB bank to promotion (P1)
   ``offer``, ``offer_idx[4:0]``, ``offer_age[8:0]``. Promotion to bank:
@@ -540,10 +591,10 @@ Promotion to window (P3)
   the valid P3 lanes, which selects the free entry of that rank),
   ``p3_port[1:0]``, ``p3_payload`` (46 bits),
   ``p3_age``, ``p3_nrb_id[7:0]`` (bank in 7:5), ``p3_ready[2:0]``,
-  ``p3_late[2:0]``,
+  ``p3_late[2:0]``, ``p3_load[2:0]``,
   ``p3_mark1[1:0]``, ``p3_mark2[1:0]`` (already shifted and cancel-applied for
   the write edge, so they are the entry's marks in the next cycle), and
-  ``p3_lat[4:0]``.
+  ``p3_lat[4:0]``. Promotion to window: ``p3_hold``, registered in the window.
 
 Window to calendars (S, I)
   Calendar ``p`` to window: ``busy[31:0]``, where bit ``k`` says that the slot
@@ -557,7 +608,8 @@ Window to NRB banks (I)
 
 Recovery ports
   From window: ``hit`` (per entry, hit by a cancel and not picked),
-  ``pending[WINDOW_DEPTH-1:0]``, ``refile_dest`` and ``refile_lat`` of each
+  ``pending[WINDOW_DEPTH-1:0]``, ``refile_dest``, ``refile_lat``,
+  ``refile_park``, ``refile_wait_tag`` and ``refile_wait_none`` of each
   entry, ``youngest``, ``requested`` (some entry requested this cycle), and
   the I refiles (``irefile_en[3:0]``, id, destination, latency). From
   promotion: ``p3_hold``, on the recovery unit's ``full`` input, which is
@@ -565,7 +617,8 @@ Recovery ports
   ``refile_take[WINDOW_DEPTH-1:0]`` (the entries refiled this cycle, freed at
   the edge), ``escape_arm`` (the youngest entry stops requesting) and
   ``escape_take``. To each NRB bank: ``refile_en[3:0]``,
-  ``refile_idx[3:0][4:0]`` and one ``refile_stamp[6:0]``. Recovery keeps the
+  ``refile_idx[3:0][4:0]``, ``refile_parked[3:0]``, one ``refile_stamp[6:0]``
+  and ``unpark`` (wake every parked entry). Recovery keeps the
   LSU wakeup tags of the last two cycles (``wake1``, ``wake2`` with valid bits)
   and gives them to promotion and the scoreboard. It announces the refiled
   destinations (``late_valid[3:0]``, ``late_tag``) to the scoreboard,
