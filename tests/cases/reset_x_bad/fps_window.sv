@@ -20,9 +20,11 @@ module fps_window
   input  logic [LANES-1:0][NRB_ID_W-1:0] p3_nrb_id,
   input  logic [LANES-1:0][2:0] p3_ready,
   input  logic [LANES-1:0][2:0] p3_late,
+  input  logic [LANES-1:0][2:0] p3_load,
   input  logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark1,
   input  logic [LANES-1:0][LOAD_PIPES-1:0] p3_mark2,
   input  logic [LANES-1:0][LAT_W-1:0] p3_lat,
+  input  logic p3_hold,
 
   // Wakeup and cancel
   input  logic [PORTS-1:0] wb_valid,
@@ -60,6 +62,9 @@ module fps_window
   output logic [WINDOW_DEPTH-1:0][TAG_W-1:0] refile_dest,
   output logic [WINDOW_DEPTH-1:0] refile_dest_valid,
   output logic [WINDOW_DEPTH-1:0][LAT_W-1:0] refile_lat,
+  output logic [WINDOW_DEPTH-1:0] refile_park,
+  output logic [WINDOW_DEPTH-1:0][TAG_W-1:0] refile_wait_tag,
+  output logic [WINDOW_DEPTH-1:0] refile_wait_none,
   output logic [WINDOW_DEPTH-1:0] youngest,
   output logic full,
   output logic requested,
@@ -134,11 +139,13 @@ module fps_window
   // Hold entry state
   logic [WINDOW_DEPTH-1:0] valid_q;
   logic [WINDOW_DEPTH-1:0] pending_q;
+  logic [WINDOW_DEPTH-1:0] park_q;
   logic [WINDOW_DEPTH-1:0] hit_q;
   logic [WINDOW_DEPTH-1:0] grant_q;
   logic [WINDOW_DEPTH-1:0][1:0] port_q;
   logic [WINDOW_DEPTH-1:0][2:0] ready_q;
   logic [WINDOW_DEPTH-1:0][2:0] late_q;
+  logic [WINDOW_DEPTH-1:0][2:0] load_q;
   logic [WINDOW_DEPTH-1:0] settle_q;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] mark1_q;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] mark2_q;
@@ -374,15 +381,26 @@ module fps_window
     end
   end
 
-  // Find entries that wait for a missed load
-  // An entry whose late source is still not ready after its first cycle in the window was promoted on a stale
-  // prediction, so it is refiled instead of holding its slot until the load comes. A prediction that is right
-  // wakes the source in that first cycle.
+  // Find entries that wait on a stale prediction
+  // A prediction that is right wakes every source by the entry's first cycle in the window. An entry with a
+  // source still not ready after that cycle is refiled when the source is late (a missed load or a refiled
+  // producer), or when P3 held in the last cycle, so that waiting ops never keep newer ones out of the window.
   logic [WINDOW_DEPTH-1:0] stale;
+  logic press_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      press_q <= 1'b0;
+    end else begin
+      press_q <= p3_hold;
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      stale[e] = valid_q[e] & !settle_q[e] & |(late_q[e] & ~ready_q[e] & ~wb_match[e] & ~lsu_match[e]);
+      logic [2:0] waiting;
+      waiting = ~ready_q[e] & ~wb_match[e] & ~lsu_match[e];
+      stale[e] = valid_q[e] & !settle_q[e] & |((late_q[e] | ({3{press_q}} & load_q[e])) & waiting);
     end
   end
 
@@ -390,11 +408,13 @@ module fps_window
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_q <= '0;
+      park_q <= '0;
       hit_q <= '0;
       grant_q <= '0;
     end else begin
       valid_q <= write | (valid_q & ~grant & ~refile_take & ~({WINDOW_DEPTH{escape_take}} & youngest) & ~flush_kill);
       pending_q <= ~write & (pending_q | cancel_hit | stale);
+      park_q <= ~write & (park_q | (stale & ~pending_q & ~cancel_hit));
       hit_q <= valid_q & ~pending_q & ~flush_kill & cancel_hit;
       grant_q <= grant;
     end
@@ -409,6 +429,7 @@ module fps_window
   logic [WINDOW_DEPTH-1:0][NRB_ID_W-1:0] in_nrb_id;
   logic [WINDOW_DEPTH-1:0][2:0] in_ready;
   logic [WINDOW_DEPTH-1:0][2:0] in_late;
+  logic [WINDOW_DEPTH-1:0][2:0] in_load;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] in_mark1;
   logic [WINDOW_DEPTH-1:0][LOAD_PIPES-1:0] in_mark2;
 
@@ -422,6 +443,7 @@ module fps_window
       in_nrb_id[e] = '0;
       in_ready[e] = '0;
       in_late[e] = '0;
+      in_load[e] = '0;
       in_mark1[e] = '0;
       in_mark2[e] = '0;
       for (int l = 0; l < LANES; l++) begin
@@ -433,6 +455,7 @@ module fps_window
         in_nrb_id[e] = in_nrb_id[e] | ({NRB_ID_W{write_lane[e][l]}} & p3_nrb_id[l]);
         in_ready[e] = in_ready[e] | ({3{write_lane[e][l]}} & p3_ready[l]);
         in_late[e] = in_late[e] | ({3{write_lane[e][l]}} & p3_late[l]);
+        in_load[e] = in_load[e] | ({3{write_lane[e][l]}} & p3_load[l]);
         in_mark1[e] = in_mark1[e] | ({LOAD_PIPES{write_lane[e][l]}} & p3_mark1[l]);
         in_mark2[e] = in_mark2[e] | ({LOAD_PIPES{write_lane[e][l]}} & p3_mark2[l]);
       end
@@ -448,6 +471,7 @@ module fps_window
         age_q[e] <= in_age[e];
         dest_valid_q[e] <= in_dest_valid[e];
         lat_q[e] <= in_lat[e];
+        load_q[e] <= in_load[e];
         nrb_id_q[e] <= in_nrb_id[e];
       end
     end
@@ -462,6 +486,18 @@ module fps_window
       settle_q[e] <= write[e];
       mark1_q[e] <= write[e] ? in_mark1[e] : lsu_mark[e];
       mark2_q[e] <= write[e] ? in_mark2[e] : mark1_q[e];
+    end
+  end
+
+  // Name the source that a parked entry waits for
+  // The first late or load source that is not ready is named. None is left when the source woke since the entry
+  // went stale, and recovery then wakes the parked entries at once.
+  always_comb begin
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      logic [2:0] awaited;
+      awaited = ~ready_q[e] & (late_q[e] | load_q[e]);
+      refile_wait_none[e] = ~|awaited;
+      refile_wait_tag[e] = awaited[0] ? source[e][0] : awaited[1] ? source[e][1] : source[e][2];
     end
   end
 
@@ -541,6 +577,7 @@ module fps_window
     issued[STD_PORT] = iss_valid_q[STD_PORT] | lsu_std_valid_q;
     hit = hit_q & ~grant_q;
     pending = valid_q & pending_q & ~flush_kill;
+    refile_park = park_q;
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
       refile_id[e] = nrb_id_q[e];
       refile_dest[e] = field_q[e][F_DST_LSB +: TAG_W];
