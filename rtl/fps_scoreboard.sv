@@ -50,10 +50,16 @@ module fps_scoreboard
   logic [REGS-1:0] unwoken;
   logic [REGS-1:0] awaited;
   logic [REGS-1:0] await_set;
+  logic [REGS-1:0] wb_set;
+  logic [REGS-1:0] lsu_set_q;
+  logic [LOAD_PIPES-1:0] lsu_valid_q;
+  logic [LOAD_PIPES-1:0][TAG_W-1:0] lsu_tag_q;
 
   // Decode the ports
   always_comb begin
     set = '0;
+    wb_set = '0;
+    lsu_set_q = '0;
     cancel_clear = '0;
     dispatch_clear = '0;
     late_set = '0;
@@ -62,11 +68,15 @@ module fps_scoreboard
     for (int port = 0; port < PORTS; port++) begin
       if (wb_valid[port]) begin
         set[wb_tag[port]] = 1'b1;
+        wb_set[wb_tag[port]] = 1'b1;
       end
     end
     for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
       if (lsu_wake_valid[pipe]) begin
         set[lsu_wake_tag[pipe]] = 1'b1;
+      end
+      if (lsu_valid_q[pipe]) begin
+        lsu_set_q[lsu_tag_q[pipe]] = 1'b1;
       end
     end
     for (int port = 0; port < CANCEL_CLEARS; port++) begin
@@ -124,20 +134,27 @@ module fps_scoreboard
   end
 
   // Mark registers that parked ops wait for, and report their wakeups
+  // LSU wakeups are taken from flops a cycle later, because their tags come late in the cycle, so the mark that
+  // they clear is kept until then.
   always_ff @(posedge clk) begin
     if (rst) begin
-      awaited <= '0;
+      lsu_valid_q <= '0;
     end else begin
-      awaited <= (awaited | await_set) & ~set & ~dispatch_clear;
+      lsu_valid_q <= lsu_wake_valid;
     end
   end
 
-  // Register the report, because the LSU tags come late in the cycle
+  always_ff @(posedge clk) begin
+    lsu_tag_q <= lsu_wake_tag;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      awaited <= '0;
       awaited_woken <= 1'b0;
     end else begin
-      awaited_woken <= |(set & (awaited | await_set));
+      awaited <= (awaited | await_set) & ~wb_set & ~lsu_set_q & ~dispatch_clear;
+      awaited_woken <= |((wb_set | lsu_set_q) & (awaited | await_set));
     end
   end
 
