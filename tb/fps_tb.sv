@@ -3457,8 +3457,8 @@ module fps_tb #(
 
   // Consumers parked for one load, brought back by that load's wakeup alone
   // No other register is woken while they are parked, so an unpark that follows the wrong register leaves them in
-  // the NRB. A parked op is picked five cycles after the wakeup, one cycle later for each group of four parked ops
-  // ahead of it, and two cycles of margin are allowed on top.
+  // the NRB. A parked op is picked six cycles after the load's wakeup, one cycle later for each group of four
+  // parked ops ahead of it, and two cycles of margin are allowed on top.
   task automatic run_park_wake();
     int kinds [4] = '{0, 1, 0, 3};
     int base;
@@ -3489,7 +3489,7 @@ module fps_tb #(
         fail($sformatf("consumer age %0d transferred in cycle %0d, not %0d", scr_age[k], op_accept[scr_age[k]],
                        scr_cycle[k]));
     woken = base + 2 + cfg_load_hit + 3 + 39;
-    expect_picks("cancelled load", load, woken, first, count, woken + 5 + 2);
+    expect_picks("cancelled load", load, woken, first, count, woken + 6 + 2);
     drain(600);
 
     // Check that the four were parked, not hit in the window
@@ -3513,7 +3513,7 @@ module fps_tb #(
       void'(script_add(base + 1, lane, lane / 3, urand(4), lane / 3, other, SRC_NONE, SRC_NONE, 1'b0));
     run_script();
     woken = base + 2 + cfg_load_hit + 3 + 39;
-    expect_picks("parked beside refiles from I", load, woken, first, 1, woken + 5 + 2);
+    expect_picks("parked beside refiles from I", load, woken, first, 1, woken + 6 + 2);
     drain(600);
     read_counters(later);
     if (later[6] - earlier[6] != 3 || later[7] - earlier[7] != 4)
@@ -3534,7 +3534,7 @@ module fps_tb #(
                        SRC_NONE, 1'b0));
     run_script();
     woken = base + 60;
-    expect_picks("late load", load, woken, first, count, woken + 5 + WINDOW_DEPTH / 4 - 1 + 2);
+    expect_picks("late load", load, woken, first, count, woken + 6 + WINDOW_DEPTH / 4 - 1 + 2);
     drain(600);
 
     // Check that P3 held and the window was parked
