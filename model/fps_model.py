@@ -287,6 +287,7 @@ class Scheduler:
         self.race = False
         self.parking = []
         self.choice_wakes = set()
+        self.lsu_woken_last = set()
         self.press = False
         self.refiled_destinations = []
         self.divider_free = -1
@@ -722,13 +723,16 @@ class Scheduler:
             self.unwoken[tag] = True
 
         # Mark the registers that landing parked refiles name, and report their wakeups
-        # A wakeup in the landing cycle counts too.
+        # A wakeup in the landing cycle counts too. LSU wakeups count from flops a cycle later, so the marks that they
+        # clear are kept until then.
         landing = {tag for tag, none in self.parking if not none}
-        cycle.awaited_woken = any(self.awaited[tag] or tag in landing for tag in woken)
+        reported = cycle.wb_set | self.lsu_woken_last
+        cycle.awaited_woken = any(self.awaited[tag] or tag in landing for tag in reported)
         for tag in landing:
             self.awaited[tag] = True
-        for tag in woken | set(cycle.scoreboard_clears):
+        for tag in reported | set(cycle.scoreboard_clears):
             self.awaited[tag] = False
+        self.lsu_woken_last = set(cycle.wakes.values())
 
     def unpark(self, cycle):
         now = cycle.now

@@ -219,7 +219,8 @@ def test_missed_load_consumers_leave_window():
     # The load wakes in 6 and is cancelled in 8, which marks 40 late. Twelve consumers accepted in 4 to 6 come due
     # in 9 to 11 on the hit prediction and reach the window in 12 to 14 marked late. Each is refiled parked after
     # its first cycle there, so the window is full for one cycle rather than until the load wakes again in 27.
-    # The wakeup is reported in 28 and every consumer is due from 29, so the first are picked in 32
+    # An LSU wakeup is reported two cycles later, in 29, and every consumer is due from 30, so the first are picked
+    # in 33
     program = Program().group(op("load", 40)).bubbles(3)
     for first in (50, 54, 58):
         program.group(*[op("add" if lane % 2 else "fma", first + lane, (40,)) for lane in range(4)])
@@ -228,7 +229,7 @@ def test_missed_load_consumers_leave_window():
     print(f"consumers picked in {[item.picks[0] for item in consumers]}, {result.counters['refiled']} refiled, "
           f"window full for {result.counters['window_full_cycles']} cycles")
     assert [(item.refiles, item.parks) for item in consumers] == [(1, 1)] * 12
-    assert [item.picks[0] for item in consumers] == [32, 32, 32, 33, 33, 34, 33, 35, 34, 36, 34, 37]
+    assert [item.picks[0] for item in consumers] == [33, 33, 33, 34, 34, 35, 34, 36, 35, 37, 35, 38]
     assert (result.counters["refiled"], result.counters["cancelled"]) == (12, 0)
     assert result.counters["window_full_cycles"] == 1
 
@@ -236,12 +237,12 @@ def test_missed_load_consumers_leave_window():
 def test_missed_load_consumers_in_p2_and_p3():
     # The cancel in 8 finds the consumer accepted in 1 in P3 and the one accepted in 2 in P2. Both reach the
     # window marked late, in 9 and 10, and are refiled parked in 11 and 12. The load wakes again in 27, which
-    # makes both due in 29, in banks 0 and 1, so both are picked in 32
+    # is reported in 29 and makes both due in 30, in banks 0 and 1, so both are picked in 33
     program = Program().group(op("load", 40)).group(op("fma", 50, (40,))).group(op("add", 51, (40,)))
     result = simulate(program.groups, lsu={(0, 0): "miss"})
     in_p3, in_p2 = result.op(1, 0), result.op(2, 0)
     print(f"P3 consumer picked in {in_p3.picks}, P2 consumer in {in_p2.picks}")
-    assert (in_p3.picks, in_p2.picks) == ([32], [32])
+    assert (in_p3.picks, in_p2.picks) == ([33], [33])
     assert (in_p3.refiles, in_p2.refiles) == (1, 1)
     assert (in_p3.parks, in_p2.parks) == (1, 1)
     assert (result.counters["refiled"], result.counters["cancelled"]) == (2, 0)
@@ -264,13 +265,13 @@ def test_late_load_consumers_parked_on_hold():
     # The load is woken once, in 43, without a cancel. Groups 1 to 3 fill the twelve slots by 11, and group 4 holds
     # P3 in 11 to 13. From 12 the waiting consumers are stale and parked, four a cycle in 13 to 15, and group 4
     # takes the freed slots. It keeps them, because P3 no longer holds, and is picked after the wakeup in 44. The
-    # wakeup is reported in 44, so the parked consumers are due from 45 and picked from 48
+    # wakeup is reported in 45, so the parked consumers are due from 46 and picked from 49
     result = simulate(late_load_program(16).groups, Config(window_depth=12), lsu={(0, 0): [(40, 0, False)]})
     parked, kept = result.filed()[:12], result.filed()[12:]
     print(f"parked consumers picked in {[item.picks for item in parked]}, "
           f"the others in {[item.picks for item in kept]}")
-    assert [item.picks for item in parked] == [[48], [48], [48], [49], [49], [50], [49], [51], [50], [52], [50],
-                                               [53]]
+    assert [item.picks for item in parked] == [[49], [49], [49], [50], [50], [51], [50], [52], [51], [53], [51],
+                                               [54]]
     assert [(item.picks, item.parks) for item in kept] == [([44], 0), ([44], 0), ([44], 0), ([45], 0)]
     assert [(item.refiles, item.parks) for item in parked] == [(1, 1)] * 12
     assert result.counters["escapes"] == 0
@@ -279,20 +280,20 @@ def test_late_load_consumers_parked_on_hold():
 def test_cancelled_consumer_parked_until_data():
     # C is picked in 8 on the hit wakeup of 6, and the cancel in 8 refiles it from I at 9 + 20, without a park.
     # The data comes in 43, so C finds its source late when it is back in the window in 29, and is refiled parked
-    # in 31. The data's wakeup brings it back, and it is picked in 48 rather than on another refile stamp
+    # in 31. The data's wakeup brings it back, and it is picked in 49 rather than on another refile stamp
     program = Program().group(op("load", 40), op("fma", 50, (40,)))
     result = simulate(program.groups, lsu={(0, 0): [(3, 0, True), (40, 0, False)]})
     consumer = result.op(0, 1)
     print(f"C picked in {consumer.picks}, refiled {consumer.refiles} times, parked {consumer.parks} times")
-    assert consumer.picks == [8, 48]
+    assert consumer.picks == [8, 49]
     assert (consumer.refiles, consumer.parks) == (2, 1)
     assert (result.counters["cancelled"], result.counters["parked"]) == (1, 1)
 
 
 @pytest.mark.parametrize("wake, picks", [
     (13, [19, 19, 19, 20, 20, 21, 20, 22, 21, 23, 21, 24]),
-    (14, [19, 19, 19, 20, 20, 21, 20, 22, 21, 23, 21, 24]),
-    (15, [20, 20, 20, 21, 21, 22, 21, 23, 22, 24, 22, 25]),
+    (14, [20, 20, 20, 21, 21, 22, 21, 23, 22, 24, 22, 25]),
+    (15, [21, 21, 21, 22, 22, 23, 22, 24, 23, 25, 23, 26]),
 ], ids=["choice_and_before", "landing_and_choice", "after_and_choice"])
 def test_wakeup_racing_the_park(wake, picks):
     # As in test_late_load_consumers_parked_on_hold the twelve consumers are stale in 12 and are chosen for
@@ -310,7 +311,7 @@ def test_wakeup_racing_the_park(wake, picks):
 
 def test_landing_refile_stays_parked():
     # As in test_wakeup_racing_the_park with the wakeup in 14, but group 3 reads a second load, woken in 43. The
-    # wakeup of 40 wakes the parked entries in 15 and 16, as the second and third batches land, so both stay parked.
+    # wakeup of 40 is reported in 16 and wakes the parked entries then, as the third batch lands, so it stays parked.
     # The third batch waits for 41 and comes back only after its wakeup
     program = Program().group(op("load", 40), op("load", 41))
     dest = 50
@@ -321,8 +322,8 @@ def test_landing_refile_stays_parked():
     result = simulate(program.groups, Config(window_depth=12), lsu=lsu)
     second = [result.op(3, lane) for lane in range(4)]
     print(f"consumers of 41 picked in {[item.picks for item in second]}")
-    assert [item.picks for item in second] == [[48], [48], [48], [49]]
-    assert [result.op(group, 0).picks for group in (1, 2, 4)] == [[19], [20], [15]]
+    assert [item.picks for item in second] == [[49], [49], [49], [50]]
+    assert [result.op(group, 0).picks for group in (1, 2, 4)] == [[20], [21], [15]]
     assert [item.parks for item in result.filed()] == [1] * 12 + [0] * 4
 
 
@@ -330,13 +331,13 @@ def test_cancel_hit_on_stale_entry_is_not_parked():
     # The cancel of 41 in 8 finds E in P3 and marks it late. 40 is woken in 8 and cancelled in 10, which hits E in
     # its second cycle in the window, when it is stale as well. E is refiled at 11 + 20 without a park. 40's data
     # comes in 25 and 41's only in 43, so E is stale again after its return in 31 and is parked then. It is
-    # picked in 48, after the wakeup of 41
+    # picked in 49, after the wakeup of 41
     program = Program().group(op("load", 41), op("load", 40)).group(op("fma", 50, (40, 41)))
     lsu = {(0, 0): [(3, 0, True), (40, 0, False)], (0, 1): [(5, 1, True), (22, 1, False)]}
     result = simulate(program.groups, lsu=lsu)
     consumer = result.op(1, 0)
     print(f"E picked in {consumer.picks}, refiled {consumer.refiles} times, parked {consumer.parks} times")
-    assert (consumer.picks, consumer.refiles, consumer.parks) == ([48], 2, 1)
+    assert (consumer.picks, consumer.refiles, consumer.parks) == ([49], 2, 1)
     assert (result.counters["cancelled"], result.counters["parked"]) == (1, 1)
 
 
@@ -471,7 +472,7 @@ def test_stall_cycles_count_offers_only():
     idle = simulate(stall_program().groups, lsu={(0, 0): [(300, 0, False)]})
     assert idle.occupancy["pair"][0] == 60
     assert [idle.op(group, 0).pick for group in (49, 50, 51)] == [304, 304, 305]
-    assert [idle.op(group, 0).pick for group in (1, 2, 3)] == [308, 308, 309]
+    assert [idle.op(group, 0).pick for group in (1, 2, 3)] == [309, 309, 310]
     assert idle.counters["stall_cycles"] == 0
 
     # Bubbles in 61 to 63 offer nothing, and group 64 waits from 64 to 306 and transfers in 307
