@@ -248,8 +248,8 @@ unchanged. For the integrator:
 * Consumers of a load that is woken late without a cancel, and consumers that
   come back before a missed load's data, no longer hold window entries while
   P3 holds. They are parked in the NRB, counted in counter 0x17, and come back
-  in the cycle after the wakeup of the register that they wait for, so they
-  can be picked five cycles after it.
+  when the register that they wait for is woken. They can be picked five
+  cycles after a ``wb_`` tag of that register and six after an LSU wakeup.
 * The netlist is new: re-read the timing models and the scan chain file.
 
 Changes in release 1.4

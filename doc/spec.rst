@@ -272,10 +272,13 @@ destination sets it, and a ``wb_`` tag or LSU wakeup of the register or a D4
 clear of another producer clears it. The awaited mark says that a parked op
 waits for the register. Recovery sets it for the register that each parked
 refile names, in the cycle in which the refile reaches its bank, and a wakeup
-or a D4 clear of the register clears it. When a ``wb_`` tag or an LSU wakeup
-meets a register whose awaited mark is set, or is being set in that cycle,
-the scoreboard reports it from a flop in the next cycle. After reset both
-marks are clear.
+or a D4 clear of the register clears it. When a ``wb_`` tag meets a register
+whose awaited mark is set, or is being set in that cycle, the scoreboard
+reports it from a flop in the next cycle. LSU wakeup tags come late in the
+cycle, so the scoreboard takes them from flops one cycle later for this
+report, and the awaited mark that an LSU wakeup clears is kept until then. An
+LSU wakeup of an awaited register is therefore reported two cycles after it.
+After reset both marks are clear.
 
 Window and select (P3, S, I)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
