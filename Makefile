@@ -15,6 +15,10 @@ export SDC = constraints/func.sdc
 export CORE_PERIOD_PS ?= 1176
 # Signal pins on release 1.0's shapes, so that the abstract keeps its pins whatever the netlist
 export FPS_PINS ?= signoff/pins_release_1_0.txt
+# SLVT twins on the routed layout for the paths under 5 ps at SS, each kept only if hold at FF keeps 5 ps
+# (flow/vt_eco.tcl). The window's paths from the LSU wakeup tags end at RVT and LVT flops and missed by 3.75 ps
+# after routing in run 028.
+export FPS_VT_ECO ?= 5 5
 
 RTL_SOURCES ?= rtl/fps_pkg.sv $(filter-out rtl/fps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = constraints/func.sdc constraints/ports.sdc
