@@ -270,7 +270,7 @@ M7, M8 and M9 have 0.4 ohm a square, vias from V6 up have 6 to 8 ohm a cut.
      - 0.12 um every 2.7 um; over each SRAM three 0.408 um straps
      - Carries a rail's current at most 1.35 um. With straps every 5.4 um the
        drop at the least favourable bump offset was 2.53% on VSS (run 025);
-       at 2.7 um it is 2.31% (run 027). Over the SRAM, many V4 cuts to each
+       at 2.7 um it is 2.32% (run 028). Over the SRAM, many V4 cuts to each
        of its eleven M4 strips
    * - M6
      - Horizontal

@@ -2,11 +2,11 @@ argenteuil-fps integration notes
 ================================
 
 argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
-121,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
+130,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
 in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
-and the test ports to the west. Release 1.4 is the layout that you take for
-the 850 MHz bin (`Changes in release 1.4`_): ``build/`` after ``make
+and the test ports to the west. Release 1.5 is the layout that you take for
+the 850 MHz bin (`Changes in release 1.5`_): ``build/`` after ``make
 signoff``, hand-off views in ``build/handoff/``. A 950 MHz grade of the same
 outline and pins is in progress (section `The 950 MHz grade`_). The README
 gives the targets and results; the power and drop figures on this page come
@@ -498,9 +498,9 @@ hold only for this position.
 array sits elsewhere over the block, fewer pads can lie over it.
 ``make ir-maps`` moves the array to the least favourable offset, the one
 that leaves the fewest pads on one rail and then the farthest point from
-them. In run 027 that offset is (30, 14) um with
+them. In run 028 that offset is (30, 14) um with
 three VDD and three VSS pads over the die, and the worse rail drops
-2.31% (VSS) in ``func`` and 1.13% (VSS) in ``shift``, under the 2.4% limit. These
+2.32% (VSS) in ``func`` and 1.16% (VSS) in ``shift``, under the 2.4% limit. These
 two figures come from the project's layer-by-layer drop analysis, not from
 the sign-off command.
 

@@ -319,3 +319,13 @@ placement.
      - 0 (router; sign-off DRC passed)
      - 120,703
      - 16,603.9 (sign-off)
+   * - `028 <028_release_1_5.rst>`_
+     - 6fc526c (RTL of 236b636, SLVT twins in the final stage; release 1.5)
+     - final, hand-off views, own checks, sign-off: SIGNOFF PASS
+     - -0.8 (sign-off +5.2)
+     - -0.8 (flow, one path)
+     - +6.9 (FF; sign-off +6.3)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 130,013
+     - 17,588.6 (sign-off)
