@@ -24,7 +24,10 @@ still waited for a source after its first window cycle. It took
 ``late_loads`` at depth 12 from about 6,650 to 8,080, but dependent chains
 collapsed (``throughput``: one chain 188 picks against a bar of 675), since
 the ops of a chain that come due early on clamped predictions were refiled
-at ``now + load_miss`` and announced their destinations late. The pressure
+at ``now + load_miss`` and announced their destinations late. (The figures
+of this paragraph and the next, before the tests of b682fc3 existed, come
+from a copy of the bench whose missed-load traffic took the wake time, the
+cancels and ``LOAD_LAT`` from plusargs, outside the repository.) The pressure
 refile was limited to sources whose producer is a load not yet woken (a new
 scoreboard mark), and chains went back to 750 and 3,000.
 

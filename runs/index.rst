@@ -319,6 +319,26 @@ placement.
      - 0 (router; sign-off DRC passed)
      - 120,703
      - 16,603.9 (sign-off)
+   * - `028 <028_release_1_5.rst>`_ (first layout)
+     - 8e58e77 (parked refiles)
+     - final and hand-off views; superseded by 9bc207e
+     - +10.1
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 (router)
+     - 129,154
+     - (not signed off)
+   * - `028 <028_release_1_5.rst>`_ (second layout)
+     - 9bc207e (no awaited mark for a refile with nothing to wait for)
+     - final and hand-off views; failed setup, repaired by 236b636
+     - -7.65
+     - -7.65 (one path)
+     - +7.2 (FF)
+     - 0
+     - 0 (router)
+     - 131,001
+     - (not signed off)
    * - `028 <028_release_1_5.rst>`_
      - 6fc526c (RTL of 236b636, SLVT twins in the final stage; release 1.5)
      - final, hand-off views, own checks, sign-off: SIGNOFF PASS
