@@ -44,7 +44,7 @@
       "+test=core_reset +seed=7",
       "+test=reg_reset,reg_reset_traffic +seed=8",
       "+test=shift_power +seed=9",
-      "+test=directed,p3_lanes,escape_off,table_lanes,park_wake"
+      "+test=directed,p3_lanes,escape_off,table_lanes,park_wake,hit_stamp"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3545,6 +3545,100 @@ module fps_tb #(
                      later[6] - earlier[6], later[7] - earlier[7], WINDOW_DEPTH));
   endtask
 
+  // Window entries hit by a cancel, refiled at the load-miss stamp
+  // Six adds that read L wait in the window on port 2, and L is woken eight cycles after its hit time, cancelled,
+  // and woken again three cycles after the cancel. Port 2 picks one add a cycle, so the oldest is in I at the
+  // cancel, the next is picked in the cancel cycle and the other four are hit in the window. Each is refiled at the
+  // choice cycle's now + load_miss, and the earliest choice is the cycle after the cancel, so no add can be picked
+  // before cancel + 1 + load_miss although its data came long before.
+  task automatic run_hit_stamp();
+    int load_miss = 30;
+    int wake;
+    int count = 6;
+    int margin = 2;
+    int base;
+    int load;
+    int first;
+    int cancel;
+    int earliest;
+    int latest;
+    int seen_first = NEVER;
+    int seen_last = -1;
+    string faults = "";
+    logic [31:0] earlier [11];
+    logic [31:0] later [11];
+    start_up(0);
+    reg_image[1] = {18'b0, 6'(load_miss), 3'b0, 5'(cfg_load_hit)};
+    program_image();
+    note($sformatf("load_hit %0d, load_miss %0d, window depth %0d", cfg_load_hit, reg_image[1][13:8],
+                   WINDOW_DEPTH));
+    gen_mode = GEN_SCRIPT;
+    read_counters(earlier);
+
+    // Send L and its consumers
+    scr_count = 0;
+    scr_next = 0;
+    base = cyc + 4;
+    wake = 2 + cfg_load_hit + 8;
+    load = script_load(base, 0, wake, 1, 2);
+    first = scr_count;
+    for (int i = 0; i < count; i++)
+      void'(script_add(base + (i + 1) / 4, (i + 1) % 4, 1, urand(4), 1, load, SRC_NONE, SRC_NONE, 1'b0));
+    run_script();
+    for (int k = first; k < first + count; k++)
+      if (op_accept[scr_age[k]] != scr_cycle[k])
+        fail($sformatf("consumer age %0d transferred in cycle %0d, not %0d", scr_age[k], op_accept[scr_age[k]],
+                       scr_cycle[k]));
+
+    // Check that L's wakeup is cancelled where scripted
+    cancel = base + wake + 2;
+    while (cyc < cancel) step();
+    if (lsu_cancel == '0) fail($sformatf("no load cancel in cycle %0d, two cycles after L's wakeup", cancel));
+    note($sformatf("L (tag %0d) woken in cycle %0d, cancelled in cycle %0d, woken again in cycle %0d",
+                   scr_dst[load], cancel - 2, cancel, cancel + 3));
+
+    // Bound the picks of the refiled consumers
+    // A refiled entry comes due at its stamp minus the promotion lead and is picked three cycles later, so the
+    // earliest pick is the stamp itself. Port 2 then takes one consumer a cycle. Two cycles of margin are allowed
+    // on the last pick, so that the order in which refile ports and banks take the consumers is not checked here.
+    earliest = cancel + 1 + load_miss;
+    latest = earliest + count - 1 + margin;
+    while (cyc < latest + 2) step();
+    for (int k = first; k < first + count; k++) begin
+      int age = scr_age[k];
+      int pick = op_issue[age] - 2;
+      if (op_live[age]) begin
+        faults = {faults, $sformatf(" age %0d not picked by cycle %0d;", age, latest)};
+        continue;
+      end
+      seen_first = min2(seen_first, pick);
+      seen_last = max2(seen_last, pick);
+      if (pick < earliest)
+        faults = {faults, $sformatf(" age %0d picked in cycle %0d, %0d cycles early;", age, pick, earliest - pick)};
+      else if (pick > latest)
+        faults = {faults, $sformatf(" age %0d picked in cycle %0d, %0d cycles late;", age, pick, pick - latest)};
+    end
+    if (tag_ready[scr_dst[load]][tag_gen[scr_dst[load]] % 4] != cancel + 4)
+      fail($sformatf("L (tag %0d) was not woken again in cycle %0d", scr_dst[load], cancel + 3));
+    if (faults != "")
+      fail({$sformatf("consumers hit by the cancel in cycle %0d are refiled at now + %0d, chosen in cycle %0d ",
+                      cancel, load_miss, cancel + 1),
+            $sformatf("or later, so they must be picked in cycles %0d to %0d:%s", earliest, latest,
+                      faults.substr(0, faults.len() - 2))});
+    note($sformatf("%0d consumers picked in cycles %0d to %0d, allowed %0d to %0d", count, seen_first, seen_last,
+                   earliest, latest));
+    drain(600);
+
+    // Check that each consumer was hit by the cancel and refiled once
+    // One port holds at most one op in I and one picked in the cancel cycle, so six hits mean four in the window.
+    // The refile counter counts every refile, so a consumer that went stale after it returned would add to it.
+    read_counters(later);
+    note($sformatf("%0d ops hit by the cancel, %0d refiled", later[6] - earlier[6], later[7] - earlier[7]));
+    if (later[6] - earlier[6] != count || later[7] - earlier[7] != count)
+      fail($sformatf("%0d ops hit by the cancel and %0d refiled, expected %0d and %0d", later[6] - earlier[6],
+                     later[7] - earlier[7], count, count));
+  endtask
+
   // Register reset alone in traffic of every class, with latencies other than the reset values
   // The execution model returns every tag at the latency that software wrote, so the calendar and divider checks
   // fail if the core takes other latencies from the reset.
@@ -3646,6 +3740,7 @@ module fps_tb #(
         "p3_lanes": run_p3_lanes();
         "escape_off": run_escape_off();
         "park_wake": run_park_wake();
+        "hit_stamp": run_hit_stamp();
         "table_lanes": run_table_lanes();
         "reg_reset_traffic": run_reg_reset_traffic();
         "missed_loads": run_missed_loads("missed_loads", 32'h0000_3c04, 6, 1, 60);
