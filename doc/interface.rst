@@ -601,8 +601,9 @@ next access in the cycle after the acknowledge.
    * - 0x17
      - Counter
      - read
-     - Ops refiled, after a cancel, as stale or parked window entries or by
-       the window escape
+     - Refiles of every kind: ops hit by a cancel in the window or in I,
+       stale window entries (refiled parked) and entries taken by the window
+       escape. An op refiled twice counts twice
    * - 0x18
      - Counter
      - read
@@ -966,8 +967,12 @@ Load cancels
        to ten and six cycles late
    * - A cancel with the consumer in the window and not picked
      - The entry becomes refile-pending, stops requesting, and is freed when
-       a refile port takes it
-     - ``loadmiss``: as above
+       a refile port takes it. It is refiled at the choice cycle's
+       ``now + load_miss``, not parked, so the op is not picked before that
+       stamp even when the load's data comes first
+     - ``loadmiss``: as above; ``hit_stamp``: with ``load_miss`` 30 and the
+       data three cycles after the cancel, four consumers hit in the window
+       and two in I are picked in the 30th to 38th cycle after the cancel
    * - A cancel with the consumer picked in the cancel cycle
      - The entry is freed, and its grant carries a cancel flag, so the op is
        refiled in I
