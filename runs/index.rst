@@ -349,3 +349,13 @@ placement.
      - 0 (router; sign-off DRC passed)
      - 130,013
      - 17,588.6 (sign-off)
+   * - `029 <029_hit_stamp.rst>`_
+     - 3ebe35f (RTL and layout as 6fc526c; ``test=hit_stamp``)
+     - final, hand-off views, own checks, sign-off: SIGNOFF PASS
+     - -0.8 (sign-off +5.2)
+     - -0.8 (flow, one path)
+     - +6.9 (FF; sign-off +6.3)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 130,013
+     - 17,588.6 (sign-off)
