@@ -972,7 +972,8 @@ Load cancels
        stamp even when the load's data comes first
      - ``loadmiss``: as above; ``hit_stamp``: with ``load_miss`` 30 and the
        data three cycles after the cancel, four consumers hit in the window
-       and two in I are picked in the 30th to 38th cycle after the cancel
+       and two refiled from I are picked in the 31st to 38th cycle after the
+       cancel
    * - A cancel with the consumer picked in the cancel cycle
      - The entry is freed, and its grant carries a cancel flag, so the op is
        refiled in I
