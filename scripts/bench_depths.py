@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Throughput of dependent traffic and of late and missed loads at the least and greatest window depths"""
+"""Throughput of dependent traffic, late and missed loads and long FMA chains at the least and greatest window depths"""
 
 import argparse
 import json
@@ -12,11 +12,13 @@ from simulation import Report, say
 
 # The cases of each test of the bench
 TESTS = {"throughput": ("one_chain", "four_chains"), "missed_loads": ("missed_loads",), "late_loads": ("late_loads",),
-         "slow_data": ("slow_data",)}
+         "slow_data": ("slow_data",), "late_fmas": ("late_fmas",)}
 
 # Picks in cycles 1000 to 4000 of each case, and the widest spread between depths
 # The load tests share one traffic, whose dependencies allow 9125 picks, and the bench derives each bar as 90% of that.
-BARS = {"one_chain": 675, "four_chains": 2700, "missed_loads": 8213, "late_loads": 8213, "slow_data": 8213}
+# The long FMA chains of late_fmas allow 5000 picks, so their bar is 4500.
+BARS = {"one_chain": 675, "four_chains": 2700, "missed_loads": 8213, "late_loads": 8213, "slow_data": 8213,
+        "late_fmas": 4500}
 SPREAD = 0.10
 
 # Rows of the pending list that name a case of this check

@@ -3329,6 +3329,100 @@ module fps_tb #(
                      name, WINDOW_DEPTH, picks, bar, allowed));
   endtask
 
+  // Script an FMA of one latency class whose source 0 is script op producer, or the pool when that is SRC_NONE
+  function automatic int late_fma(int at, int lane, int lclass, int producer);
+    bit [2:0] want = sources_of(int'(CLASS_FMA));
+    int source = (producer >= 0) ? producer : want[0] ? SRC_POOL : SRC_NONE;
+    return script_add(at, lane, int'(CLASS_FMA), urand(4), lclass, source, want[1] ? SRC_POOL : SRC_NONE,
+                      want[2] ? SRC_POOL : SRC_NONE, 1'b0);
+  endfunction
+
+  // One period of the late-FMA traffic, scripted for cycle at
+  // FMAs A, B and C (latency classes 5, 6 and 2) form a chain in one group, store data S reads B alone in the next
+  // group, and FMA D (class 2) reads C alone in the group after that. A reads only the pool, so each chain starts
+  // afresh. The first period opens with a D that reads only the pool.
+  function automatic void late_fmas_period(int at, bit lead);
+    int a;
+    int b;
+    int c;
+    scr_count = 0;
+    scr_next = 0;
+    if (lead) void'(late_fma(at, 0, 2, SRC_NONE));
+    a = late_fma(at, 0, 5, SRC_NONE);
+    b = late_fma(at, 1, 6, a);
+    c = late_fma(at, 2, 2, b);
+    void'(script_add(at, 0, int'(CLASS_STD), urand(4), 0, b, SRC_NONE, SRC_NONE, 1'b0));
+    void'(late_fma(at, 0, 2, c));
+  endfunction
+
+  // FMA chains of long latency that rename sends far ahead of their picks, at the reset latencies
+  // A chain takes 33 cycles from the pick of A to that of D and keeps fewer than 80 ages in flight, so the
+  // dependencies and ports let every op be picked at the rate that rename offers it. Picks are counted in cycles
+  // 1000 to 4000 after the first offer and must reach 90% of that rate, at every window depth.
+  task automatic run_late_fmas();
+    int first = -1;
+    int periods = 0;
+    int allowed;
+    int bar;
+    int picks;
+    logic [31:0] earlier [11];
+    logic [31:0] later [11];
+    start_up(0);
+    note($sformatf("window depth %0d", WINDOW_DEPTH));
+    init_tags();
+    knob_pool_lo = 0;
+    knob_pool_hi = 31;
+    knob_dst_lo = 32;
+    knob_dst_hi = 127;
+    read_counters(earlier);
+    win_lo = NEVER;
+    win_hi = NEVER;
+    win_issues = 0;
+    scr_count = 0;
+    scr_next = 0;
+    scr_wait = 1'b1;
+    gen_mode = GEN_SCRIPT;
+    while (cyc < win_hi) begin
+      if (scr_next == scr_count && !grp_held) begin
+        late_fmas_period(cyc + 1, periods == 0);
+        periods++;
+      end
+      step();
+
+      // Count picks from cycle 1000 to 4000 after the first offer, two cycles before they reach iss_
+      if (first < 0 && scr_next > 0) begin
+        first = cyc;
+        win_lo = first + 1002;
+        win_hi = first + 4002;
+      end
+      if (first < 0 && cyc - scr_cycle[0] > 1000) fail("no late-FMA group was offered in 1000 cycles");
+      if (first >= 0 && (cyc - first) % 1000 == 0)
+        note($sformatf("%0d periods begun, %0d accepted, %0d issued", periods, accepted_total, issued_total));
+    end
+    gen_mode = GEN_IDLE;
+    discard_group();
+    scr_wait = 1'b0;
+    scr_count = 0;
+    scr_next = 0;
+    picks = win_issues;
+
+    // Rename offers five ops in three cycles, so the dependencies allow 5000 picks and the bar is 90% of them
+    allowed = 3000 * 5 / 3;
+    bar = 9 * allowed / 10;
+    $display("FIGURE picks_late_fmas %0d", picks);
+    note($sformatf("late_fmas: %0d picks in cycles %0d to %0d, the dependencies allow %0d, at least %0d needed",
+                   picks, win_lo - 2, win_hi - 3, allowed, bar));
+    drain(4000);
+
+    // Report refiles, stall cycles and window-full cycles over the run
+    read_counters(later);
+    note($sformatf("%0d periods begun, %0d refiles, %0d stall cycles, %0d window-full cycles", periods,
+                   later[7] - earlier[7], later[9] - earlier[9], later[10] - earlier[10]));
+    if (picks < bar)
+      fail($sformatf("late FMAs at window depth %0d: %0d picks, below %0d, which is 90%% of the %0d allowed",
+                     WINDOW_DEPTH, picks, bar, allowed));
+  endtask
+
   // Fill the window with consumers of two late loads, then flush D while it waits in P2 or P3 beside A
   // Loads L1 and L2 are sent with WINDOW_DEPTH - 1 consumers on lanes 0, 1 and 3, one of L2 and the others of L1.
   // The last consumer of L1 follows alone on lane 2 and takes the last slot. A (lane 1) and the younger D (lane
@@ -3746,6 +3840,7 @@ module fps_tb #(
         "missed_loads": run_missed_loads("missed_loads", 32'h0000_3c04, 6, 1, 60);
         "late_loads": run_missed_loads("late_loads", LOAD_LAT_RESET, 68, 0, 0);
         "slow_data": run_missed_loads("slow_data", 32'h0000_1e04, 6, 1, 60);
+        "late_fmas": run_late_fmas();
         default: fail({"unknown test ", tests[k]});
       endcase
     end

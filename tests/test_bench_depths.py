@@ -21,10 +21,10 @@ sys.exit(run.get("status", 0))
 '''
 
 
-def good(depth, one=750, four=3000, missed=8800, late=8800, slow=8800):
+def good(depth, one=750, four=3000, missed=8800, late=8800, slow=8800, fmas=5000):
     runs = {"throughput": {"lines": [f"[0] cycle 215: window depth {depth}", f"FIGURE picks_one_chain {one}",
                                      f"FIGURE picks_four_chains {four}", "BENCH PASS"]}}
-    for test, picks in (("missed_loads", missed), ("late_loads", late), ("slow_data", slow)):
+    for test, picks in (("missed_loads", missed), ("late_loads", late), ("slow_data", slow), ("late_fmas", fmas)):
         runs[test] = {"lines": [f"[0] cycle 215: window depth {depth}", f"FIGURE picks_{test} {picks}", "BENCH PASS"]}
     return runs
 
@@ -87,6 +87,20 @@ def test_late_loads_and_slow_data_apart_fail(tmp_path):
         assert found[f"{test} spread"] == "FAIL"
     assert found["depth 12 missed_loads"] == "PASS"
     assert found["missed_loads spread"] == "PASS"
+
+
+def test_late_fmas_apart_fail(tmp_path):
+    # Long FMA chains lose most of their picks at the lesser depth
+    runs = {"12": good(12, fmas=903), "24": good(24, fmas=5005)}
+    runs["12"]["late_fmas"]["lines"][-1] = "BENCH FAIL"
+    runs["12"]["late_fmas"]["status"] = 1
+    status, found = run_depths(tmp_path, runs)
+    assert status == 1
+    assert found["depth 12 late_fmas run"] == "FAIL"
+    assert found["depth 12 late_fmas"] == "FAIL"
+    assert found["depth 24 late_fmas"] == "PASS"
+    assert found["late_fmas spread"] == "FAIL"
+    assert found["late_loads spread"] == "PASS"
 
 
 def test_rate_below_bar_fails(tmp_path):
