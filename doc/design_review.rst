@@ -680,3 +680,37 @@ measured them, run 028.
      - ``test=park_wake``: parked ops picked within seven cycles of their
        own load's wakeup, with no other wakeup; reference model tests of the
        race in three timings (``make model-test``)
+
+Review of long FMA chains
+-------------------------
+
+This case was shown at the ports of release 1.5's function at window depths
+12 to 24, with FMA chains and no loads. It is open: no fix is in the RTL,
+and run 030 records the probes and the fixes that were tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Chains of an FMA of latency 12 (A), one of 16 that reads it (B),
+       one of 5 that reads B (C), store data of B and an FMA of 5 that
+       reads C, five ops in three cycles. Dispatch predicts three FMAs for
+       two ports in one cycle of every three, so picks slip behind port and
+       writeback-slot contention and the consumers wait in the window. At
+       depth 12 the window fills, A stays behind the P3 hold and its
+       consumers enter before it. The block picked 903 ops at depth 12,
+       1,006 at 16, 4,998 at 20 and 5,007 at 24 in cycles 1,000 to 4,000
+     - High
+     - None yet. Parking or refiling the waiting entries reached at most
+       1,941 picks at depth 12 in the RTL, and 4,348 in models that compare
+       a tag for each NRB entry, and the stronger of them cut one dependent
+       chain to 286 to 462 picks. Predictions have to take the FMA ports'
+       capacity, or move when a producer slips
+     - ``test=late_fmas``: at least 4,500 picks at depths 12 and 24, and
+       ``make bench-depths``, where it is listed as a known miss (run 030)

@@ -359,3 +359,13 @@ placement.
      - 0 (router; sign-off DRC passed)
      - 130,013
      - 17,588.6 (sign-off)
+   * - `030 <030_late_fmas.rst>`_
+     - 09801ae (``test=late_fmas`` added in cf89864)
+     - bench only, no layout (no repair in the RTL)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
