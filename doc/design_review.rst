@@ -710,7 +710,8 @@ and run 030 records the probes and the fixes that were tried.
      - None yet. Parking or refiling the waiting entries reached at most
        1,941 picks at depth 12 in the RTL, and 4,348 in models that compare
        a tag for each NRB entry, and the stronger of them cut one dependent
-       chain to 286 to 462 picks. Predictions have to take the FMA ports'
-       capacity, or move when a producer slips
+       chain to 286 to 462 picks. A model of dispatch predictions that count
+       the FMA ports' and writeback slots' capacity gave 4,996 and 4,998
+       picks at depths 12 and 24, with one chain at 750
      - ``test=late_fmas``: at least 4,500 picks at depths 12 and 24, and
        ``make bench-depths``, where it is listed as a known miss (run 030)

@@ -159,6 +159,28 @@ could reach. ``random`` is the ops issued by cycle 4,437 of ``test=random``
      - 1,795 / 5,007
      - 333 / 333
      - 4,689 / 6,478
+   * - Refile at once, at ``now + 4``, an op written into the window with
+       a source whose producer has not reached the window (model)
+     - 2,060 / 5,007
+     - 750 / 750
+     - 4,577 / 6,198
+   * - Dispatch predicts each FMA into the first of the eight cycles from its
+       prediction that has an FMA port and, latency cycles later, an FMA
+       writeback slot left, counting the FMAs already predicted, and moves
+       the predictions of the group's later lanes that read it (model)
+     - 4,996 / 4,998
+     - 750 / 750
+     - 4,596 / 6,268
+   * - As above, with port 2 and its writeback slot counted for adds
+       (model)
+     - 4,996 / 4,998
+     - 750 / 750
+     - 4,557 / 6,433
+   * - FMA predictions as above, and the first parking repair
+       (model and RTL)
+     - 4,996 / 4,998
+     - 750 / 750
+     - 5,562 / 6,327
 
 The first repair left the load tests' figures unchanged (seed 1, in one
 run: ``missed_loads`` 8,380 / 9,019, ``late_loads`` 8,306 / 9,118,
@@ -168,15 +190,34 @@ take ops of a dependent chain out of the window once let the chain run from
 the NRB, where each op comes back some cycles after its producer's
 wakeup, and one chain falls to 286 to 462 picks. Moving the three lane-0 ops
 to other lanes (a diagnostic change to the input, not kept) raised depth 12
-to 2,257 without a repair.
+to 2,257 without a repair. Keeping every op whose producer has not reached
+the window out of it kept the chains whole but still gave 2,060 picks: the
+waits for producers in the window and in flight alone fill twelve entries.
+
+Two of the copies are kept as patches on commit 09801ae's RTL, in
+``runs/030/``: ``ready_hold_park.patch`` (the first parking repair, in RTL)
+and ``prediction_model.patch`` (the prediction model, for simulation only).
+Apply one with ``git apply`` and run ``make bench-depths`` or the
+testbench to repeat its row.
+
+With FMA predictions that count the ports' capacity, the depth-12 run had
+no refile and no window-full cycle, and the load tests gave (one run, seed
+1) ``missed_loads`` 8,310 / 9,100, ``late_loads`` 8,253 / 9,077 and
+``slow_data`` 8,298 / 9,075.
 
 What this leaves
 ----------------
 
 Taking waiting ops out of the window treats the symptom and costs dependent
 chains. The cause is that dispatch predicts picks that the FMA ports and
-writeback slots cannot serve, and that nothing moves the predictions of ops
-already filed when their producer slips. A repair has to predict with the
-ports' capacity, or correct filed predictions when a producer is picked
-late, and is not made in this run. Release 1.5's RTL and its sign-off (runs
-028 and 029) stand.
+writeback slots cannot serve, and the model of predictions that count that
+capacity repairs the long FMA chains at both depths without touching the
+window. The model is a simulation-only calendar in dispatch that searches
+up to eight cycles for each FMA lane in turn. In the RTL this needs a
+calendar of predicted FMA picks and writebacks for the 64 cycles ahead and
+a search that four lanes share in one cycle, which does not fit D3 at 850
+MHz as it stands and needs its own stage or a narrower search. The mixed
+random traffic keeps most of its gap with it (4,596 / 6,268), so its
+remaining waits are on other causes, loads among them. No repair is in
+the RTL in this run. Release 1.5's RTL and its sign-off (runs 028 and 029)
+stand.
