@@ -722,13 +722,104 @@ module fps_dispatch
     end
   end
 
+  // Count the FMA picks and writebacks predicted for the cycles ahead
+  // Bit k stands for cycle now + k, so an offset o from D3's now is bit o - 1 in D4 and bit o - 2 after the shift.
+  // A pair of bits per cycle counts none, one, or two and more, since two FMA ports and two FMA writeback ports
+  // serve a cycle.
+  localparam int SLOTS = MAX_AHEAD + 1;
+  localparam int SLIP = 4;
+
+  logic [SLOTS-1:0] fma_pick_one;
+  logic [SLOTS-1:0] fma_pick_two;
+  logic [SLOTS-1:0] fma_wb_one;
+  logic [SLOTS-1:0] fma_wb_two;
+  logic [LANES-1:0] fma_lane;
+  logic [LANES-1:0][1:0] slip;
+  logic [LANES-1:0][OFFSET_W-1:0] pick_at;
+  logic [LANES-1:0][OFFSET_W-1:0] wb_at;
+
+  // Read the counts without an adder on the index
+  // Offset o stands for bit o - 1, so each step reads a copy of the array shifted by one more.
+  logic [SLIP-1:0][SLOTS-1:0] pick_two_from;
+  logic [SLIP-1:0][SLOTS-1:0] wb_two_from;
+
+  always_comb begin
+    for (int step = 0; step < SLIP; step++) begin
+      pick_two_from[step] = SLOTS'({{SLIP{1'b0}}, fma_pick_two, 1'b0} >> step);
+      wb_two_from[step] = SLOTS'({{SLIP{1'b0}}, fma_wb_two, 1'b0} >> step);
+    end
+  end
+
+  // Move each FMA to the first of four cycles with a port and a writeback slot left
+  // Lanes of one group do not see each other's moves, and an FMA whose ready cycle is within three cycles of the
+  // clamp is not moved, which keeps every stamp within now + 63.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [SLIP-1:0] pick_full;
+      logic [SLIP-1:0] wb_full;
+      fma_lane[lane] = d4_valid[lane] & (d4_uop[lane][CLASS_LSB +: 3] == CLASS_FMA);
+      for (int step = 0; step < SLIP; step++) begin
+        pick_full[step] = pick_two_from[step][d4_issue[lane]];
+        wb_full[step] = wb_two_from[step][d4_ready[lane]];
+      end
+      slip[lane] = '0;
+      if (fma_lane[lane] && d4_ready[lane] <= OFFSET_W'(MAX_AHEAD - SLIP + 1)) begin
+        for (int step = SLIP - 1; step >= 0; step--) begin
+          if (!pick_full[step] && !wb_full[step]) begin
+            slip[lane] = 2'(step);
+          end
+        end
+      end
+      pick_at[lane] = d4_issue[lane] + OFFSET_W'(slip[lane]);
+      wb_at[lane] = d4_ready[lane] + OFFSET_W'(slip[lane]);
+    end
+  end
+
+  // Add the filed FMAs and shift to the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fma_pick_one <= '0;
+      fma_pick_two <= '0;
+      fma_wb_one <= '0;
+      fma_wb_two <= '0;
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        logic [LANES-1:0] pick_hit;
+        logic [LANES-1:0] wb_hit;
+        logic pick_some;
+        logic pick_pair;
+        logic wb_some;
+        logic wb_pair;
+        for (int lane = 0; lane < LANES; lane++) begin
+          pick_hit[lane] = d4_live[lane] & fma_lane[lane] & (k + 2 < SLOTS) & (pick_at[lane] == OFFSET_W'(k + 2));
+          wb_hit[lane] = d4_live[lane] & fma_lane[lane] & (k + 2 < SLOTS) & (wb_at[lane] == OFFSET_W'(k + 2));
+        end
+        pick_some = |pick_hit;
+        pick_pair = (pick_hit[0] & |pick_hit[3:1]) | (pick_hit[1] & |pick_hit[3:2]) | (pick_hit[2] & pick_hit[3]);
+        wb_some = |wb_hit;
+        wb_pair = (wb_hit[0] & |wb_hit[3:1]) | (wb_hit[1] & |wb_hit[3:2]) | (wb_hit[2] & wb_hit[3]);
+        if (k + 1 < SLOTS) begin
+          fma_pick_one[k] <= fma_pick_one[k + 1] | pick_some;
+          fma_pick_two[k] <= fma_pick_two[k + 1] | (fma_pick_one[k + 1] & pick_some) | pick_pair;
+          fma_wb_one[k] <= fma_wb_one[k + 1] | wb_some;
+          fma_wb_two[k] <= fma_wb_two[k + 1] | (fma_wb_one[k + 1] & wb_some) | wb_pair;
+        end else begin
+          fma_pick_one[k] <= pick_some;
+          fma_pick_two[k] <= pick_pair;
+          fma_wb_one[k] <= wb_some;
+          fma_wb_two[k] <= wb_pair;
+        end
+      end
+    end
+  end
+
   // D4: stamps and flush
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       d4_payload[lane] = d4_uop[lane][PAYLOAD_W-1:0];
       d4_live[lane] = d4_valid[lane] & ~(flush_q & is_younger(d4_uop[lane][UOP_W-1:PAYLOAD_W], flush_age_q));
-      issue_stamp[lane] = add_halves(d4_origin, STAMP_W'(d4_issue[lane]));
-      ready_stamp[lane] = add_halves(d4_origin, STAMP_W'(d4_ready[lane]));
+      issue_stamp[lane] = add_halves(d4_origin, STAMP_W'(pick_at[lane]));
+      ready_stamp[lane] = add_halves(d4_origin, STAMP_W'(wb_at[lane]));
     end
   end
 
