@@ -16,6 +16,9 @@ ISSUE_LEAD = 5
 PROMOTE_LEAD = 3
 MAX_AHEAD = 63
 STALL_MARGIN = 6
+FMA_PORTS = 2
+FMA_MOVES = 4
+MOVE_LIMIT = MAX_AHEAD - (FMA_MOVES - 1)
 ESCAPE_CYCLES = 4
 CANCEL_DELAY = 2
 
@@ -153,6 +156,7 @@ class Op:
     accept: int = None
     predicted: int = None
     dest_ready: int = None
+    move: int = 0
     port: int = None
     bank: int = None
     index: int = None
@@ -291,6 +295,8 @@ class Scheduler:
         self.press = False
         self.refiled_destinations = []
         self.divider_free = -1
+        self.fma_issues = {}
+        self.fma_writebacks = {}
         self.banks = [[None] * BANK_ENTRIES for _ in range(BANKS)]
         self.p2 = [None] * LANES
         self.p3 = [None] * LANES
@@ -643,6 +649,10 @@ class Scheduler:
     def dispatch(self, cycle):
         now = cycle.now
 
+        # Move the FMAs in D4 before their stamps are written
+        # Lanes that the flush drops in D4 are gone from the stage already, so they are not counted.
+        self.move_fmas(self.stages["d4"] or [], now - 1)
+
         # D4 bank choice, NRB write, table and scoreboard
         for lane, op in enumerate(self.stages["d4"] or []):
             if op is None:
@@ -794,6 +804,7 @@ class Scheduler:
 
     def predict(self, group, now):
         config = self.config
+        in_d4 = self.stages["d4"] or []
         for op in group:
             if op is None:
                 continue
@@ -802,8 +813,15 @@ class Scheduler:
                 self.schedule_load(op, now)
                 continue
             issue = now + ISSUE_LEAD
+
+            # Take a producer in D4 as it was before its move, the others as filed
             for ref in op.source_refs:
-                ready = ref.dest_ready if isinstance(ref, Op) else ref
+                if not isinstance(ref, Op):
+                    ready = ref
+                elif ref in in_d4:
+                    ready = ref.dest_ready - ref.move
+                else:
+                    ready = ref.dest_ready
                 issue = max(issue, ready)
             if op.kind == "div":
                 issue = max(issue, self.divider_free)
@@ -816,6 +834,28 @@ class Scheduler:
 
     def clamp(self, stamp, now):
         return min(stamp, now + MAX_AHEAD)
+
+    # Move each FMA by the calendar of earlier groups, then file the whole group
+    # Every move is chosen before any lane is filed, because the lanes of one group do not see each other.
+    def move_fmas(self, group, d3_now):
+        fmas = [op for op in group if op is not None and op.kind == "fma"]
+        for op in fmas:
+            op.move = self.fma_move(op.predicted, op.dest_ready, d3_now)
+        for op in fmas:
+            op.predicted += op.move
+            op.dest_ready += op.move
+            self.fma_issues[op.predicted] = min(self.fma_issues.get(op.predicted, 0) + 1, FMA_PORTS)
+            self.fma_writebacks[op.dest_ready] = min(self.fma_writebacks.get(op.dest_ready, 0) + 1, FMA_PORTS)
+
+    # Keep an FMA ready more than MOVE_LIMIT cycles ahead in place, so that a moved stamp stays within MAX_AHEAD
+    def fma_move(self, issue, ready, d3_now):
+        if ready - d3_now > MOVE_LIMIT:
+            return 0
+        for move in range(FMA_MOVES):
+            if self.fma_issues.get(issue + move, 0) < FMA_PORTS and \
+                    self.fma_writebacks.get(ready + move, 0) < FMA_PORTS:
+                return move
+        return 0
 
     # Promotion and window helpers
 

@@ -592,3 +592,93 @@ def test_p3_lane_after_flush_takes_freed_slot():
     assert first.picks == [21]
     assert result.counters["escapes"] == 0
     assert result.counters["parked"] == 15
+
+
+def test_third_fma_moves_to_free_port():
+    # A is ready in 24, and F1 and F2 of its group are predicted for 24. F3 in the next group finds both FMA ports
+    # of 24 taken in the calendar and moves to 25, where it is picked
+    program = Program().group(op("add", 10, (), 6), op("fma", 11, (10,)), op("fma", 12, (10,)))
+    program.group(op("fma", 13, (10,)))
+    result = simulate(program.groups)
+    fmas = [result.op(0, 1), result.op(0, 2), result.op(1, 0)]
+    print(f"FMAs predicted for {[item.predicted for item in fmas]}, picked in {[item.picks for item in fmas]}")
+    assert [(item.predicted, item.dest_ready) for item in fmas] == [(24, 28), (24, 28), (25, 29)]
+    assert result.op(1, 0).move == 1
+    assert_on_prediction(result)
+
+
+def test_fma_moves_for_writeback_slot():
+    # The FMAs of 8 (5 cycles) and 9 (4 cycles) both write back in 13. The one of 10 (3 cycles) would too, so it
+    # moves to 11 although an FMA port is free in 10
+    program = Program().group(op("fma", 10, (), 2)).group(op("fma", 11, (), 0)).group(op("fma", 12, (), 7))
+    result = simulate(program.groups)
+    fmas = [result.op(group, 0) for group in range(3)]
+    print(f"FMAs predicted for {[item.predicted for item in fmas]}, ready in {[item.dest_ready for item in fmas]}")
+    assert [item.predicted for item in fmas] == [8, 9, 11]
+    assert [item.dest_ready for item in fmas] == [13, 13, 14]
+    assert_on_prediction(result)
+
+
+def test_fma_ready_past_move_limit_stays():
+    # The chain of group 0 makes 13 ready in 61, and the two FMAs of group 1 take both ports of 61. In group 2,
+    # with now 5 in D3, the 4-cycle FMA is ready in 65, 60 cycles ahead, and moves to 62. The 5-cycle FMA is ready
+    # in 66, 61 cycles ahead, and keeps 61
+    program = Program().group(op("add", 10, (), 6), op("add", 11, (10,), 6), op("add", 12, (11,), 6),
+                              op("add", 13, (12,), 2))
+    program.group(op("fma", 14, (13,)), op("fma", 15, (13,)))
+    program.group(op("fma", 16, (13,), 1), op("fma", 17, (13,), 2))
+    result = simulate(program.groups)
+    moved, kept = result.op(2, 0), result.op(2, 1)
+    print(f"4-cycle FMA predicted for {moved.predicted}, 5-cycle FMA for {kept.predicted}")
+    assert result.op(0, 3).dest_ready == 61
+    assert (moved.predicted, moved.dest_ready) == (62, 66)
+    assert (kept.predicted, kept.dest_ready) == (61, 66)
+    assert all(item.issue is not None for item in result.filed())
+
+
+def test_fmas_of_one_group_do_not_see_each_other():
+    # F1 takes one port of 24. The three FMAs of group 1 each find one port taken and keep 24, because none sees
+    # the others. The calendar then counts 24 as full, and the FMA of group 2 moves to 25
+    program = Program().group(op("add", 10, (), 6), op("fma", 11, (10,)))
+    program.group(op("fma", 12, (10,)), op("fma", 13, (10,)), op("fma", 14, (10,)))
+    program.group(op("fma", 15, (10,)))
+    result = simulate(program.groups)
+    print(f"group 1 predicted for {[result.op(1, lane).predicted for lane in range(3)]}, "
+          f"group 2 for {result.op(2, 0).predicted}")
+    assert [result.op(1, lane).predicted for lane in range(3)] == [24, 24, 24]
+    assert (result.op(2, 0).predicted, result.op(2, 0).dest_ready) == (25, 29)
+
+
+def test_consumers_of_moved_fma():
+    # F3 moves from 24 to 25 in D4 in 5, so it is ready in 29. C1 in its group and C2 in D3 in 5 take the cycle
+    # before the move, 28, and wait for F3's writeback. C3, in D2 in 5, takes the moved cycle like the table. The
+    # three adds share port 2 and go out oldest first from 29
+    program = Program().group(op("add", 10, (), 6), op("fma", 11, (10,)), op("fma", 12, (10,)))
+    program.group(op("fma", 13, (10,)), op("add", 14, (13,)))
+    program.group(op("add", 15, (13,)))
+    program.group(op("add", 16, (13,)))
+    result = simulate(program.groups)
+    producer = result.op(1, 0)
+    consumers = [result.op(1, 1), result.op(2, 0), result.op(3, 0)]
+    print(f"F3 ready in {producer.dest_ready}, consumers predicted for {[item.predicted for item in consumers]}, "
+          f"picked in {[item.picks for item in consumers]}")
+    assert (producer.predicted, producer.dest_ready) == (25, 29)
+    assert [item.predicted for item in consumers] == [28, 28, 29]
+    assert [item.picks for item in consumers] == [[29], [30], [31]]
+
+
+def test_flushed_fma_in_d4_not_counted():
+    # F1 takes one port of 24. The flush of 3 drops both FMAs of group 1 in D4 in 4, before they are counted. G1,
+    # sent with the reused ages, finds one port left and keeps 24, and G2 finds 24 full and moves to 25
+    program = Program().group(op("add", 10, (), 6), op("fma", 11, (10,)))
+    program.group(op("fma", 12, (10,)), op("fma", 13, (10,))).bubbles(3)
+    program.age = 2
+    program.group(op("fma", 14, (10,))).group(op("fma", 15, (10,)))
+    result = simulate(program.groups, flushes={3: 1})
+    dropped = [result.op(1, 0), result.op(1, 1)]
+    kept = [result.op(5, 0), result.op(6, 0)]
+    print(f"group 1 dropped in {[item.flushed for item in dropped]}, G1 and G2 predicted for "
+          f"{[item.predicted for item in kept]}")
+    assert all(item.flushed == 4 and item.bank is None for item in dropped)
+    assert [item.predicted for item in kept] == [24, 25]
+    assert_on_prediction(result)
