@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,throughput,missed_loads,late_loads,slow_data",
+      "+test=latency,throughput,missed_loads,late_loads,slow_data,late_fmas",
       "+test=random +seed=1",
       "+test=loadmiss +seed=2",
       "+test=flush +seed=3",

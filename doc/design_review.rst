@@ -685,8 +685,8 @@ Review of long FMA chains
 -------------------------
 
 This case was shown at the ports of release 1.5's function at window depths
-12 to 24, with FMA chains and no loads. It is open: no fix is in the RTL,
-and run 030 records the probes and the fixes that were tried.
+12 to 24, with FMA chains and no loads. Run 030 records the probes and the
+fixes that were tried, and run 031 the fix's layout and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -707,11 +707,11 @@ and run 030 records the probes and the fixes that were tried.
        consumers enter before it. The block picked 903 ops at depth 12,
        1,006 at 16, 4,998 at 20 and 5,007 at 24 in cycles 1,000 to 4,000
      - High
-     - None yet. Parking or refiling the waiting entries reached at most
-       1,941 picks at depth 12 in the RTL, and 4,348 in models that compare
-       a tag for each NRB entry, and the stronger of them cut one dependent
-       chain to 286 to 462 picks. A model of dispatch predictions that count
-       the FMA ports' and writeback slots' capacity gave 4,996 and 4,998
-       picks at depths 12 and 24, with one chain at 750
-     - ``test=late_fmas``: at least 4,500 picks at depths 12 and 24, and
-       ``make bench-depths``, where it is listed as a known miss (run 030)
+     - Dispatch keeps a calendar of the FMA issues and writebacks that it
+       has predicted, and D4 moves each FMA by up to three cycles to a cycle
+       with an FMA port and, its latency later, an FMA writeback slot left.
+       Parking or refiling the waiting entries instead reached at most 1,941
+       picks at depth 12 and cut one dependent chain to 286 to 462 picks in
+       some forms (run 030)
+     - ``test=late_fmas``: at least 4,500 picks at depths 12 and 24, in the
+       design description's second bench run and ``make bench-depths``

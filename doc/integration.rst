@@ -5,8 +5,8 @@ argenteuil-fps is the FP scheduler of one core, a flat ASAP7 block of about
 130,000 placed cells and eight SRAMs that runs at 850 MHz. You place one copy
 in each core, with rename to the north, the FP execution cluster to the
 south, the LSU to the east, and the ROB flush, the register port, the clocks
-and the test ports to the west. Release 1.5 is the layout that you take for
-the 850 MHz bin (`Changes in release 1.5`_): ``build/`` after ``make
+and the test ports to the west. Release 1.6 is the layout that you take for
+the 850 MHz bin (`Changes in release 1.6`_): ``build/`` after ``make
 signoff``, hand-off views in ``build/handoff/``. A 950 MHz grade of the same
 outline and pins is in progress (section `The 950 MHz grade`_). The README
 gives the targets and results; the power and drop figures on this page come
@@ -236,6 +236,20 @@ halves release 1.2's M5 pitch: with release 1.2's M5 straps the grade reached
 2.45% on VSS at that offset (run 022), 1.6 mV of it between M5 and the
 rails; with them at 2.7 um that part is 0.45 mV of 15.4 mV, and 14.25 mV
 lies in M9, between the bumps and the straps.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 is a new layout on every layer of RTL in which dispatch predicts
+each FMA into a cycle with an FMA port and an FMA writeback slot left. The
+port protocols, pins, outline, layers, bumps and supply straps are
+unchanged. For the integrator:
+
+* Long FMA chains with FMAs of different latencies issue at the rate of
+  their dependencies at every window depth. An FMA can be predicted, and
+  so issue, up to three cycles later than its sources allow when two FMAs
+  are already predicted for that cycle or for its writeback cycle.
+* The netlist is new: re-read the timing models and the scan chain file.
 
 Changes in release 1.5
 ----------------------

@@ -882,6 +882,13 @@ Writeback slots and the divider
      - Dispatch has already moved its divider-free cycle, and the move
        stands. This affects predictions only
      - None
+   * - Long FMA chains that put three FMAs, or three FMA results, in one
+       predicted cycle
+     - Dispatch predicts the third FMA up to three cycles later, where an
+       FMA port and an FMA writeback slot are left (specification,
+       Prediction), so its consumers do not wait in the window for it
+     - ``late_fmas``: 5,000 picks allowed in cycles 1,000 to 4,000, at least
+       4,500 at window depths 12 and 24 (``make bench-depths``)
 
 Registers
 ~~~~~~~~~

@@ -165,8 +165,8 @@ Pipeline
        calendar. ``iss_`` and ``lsu_std_`` come straight from the issue
        registers in the next cycle, in which the NRB entry is released
 
-Prediction (D2, D3)
-~~~~~~~~~~~~~~~~~~~
+Prediction (D2 to D4)
+~~~~~~~~~~~~~~~~~~~~~
 
 The ready cycle of a source is, in order of precedence: the destination ready
 cycle of the youngest older lane of the same group that writes that tag; that
@@ -184,6 +184,24 @@ The destination ready cycle is the issue cycle plus the op's latency, clamped
 to ``now + 63``. An FP load is not filed. Its destination ready cycle is
 ``now + load_hit`` at D3 and is written into the table at D4, so consumers are
 predicted as if the load hits.
+
+Two FMA ports and two FMA writeback ports serve a cycle, so D4 moves each FMA
+into a cycle that they can serve. It keeps a calendar of the FMAs filed in
+earlier cycles: for each cycle up to ``now + 63``, how many are predicted to
+issue in it (none, one, or two and more) and how many to write back in it.
+An FMA whose predicted issue cycle is ``c`` and whose destination ready
+cycle is ``r`` takes the first ``d`` of 0 to 3 for which fewer than two FMAs
+are predicted to issue in ``c + d`` and fewer than two to write back in
+``r + d``, and both cycles move by ``d``. It keeps ``d = 0`` when no ``d``
+qualifies, and when ``r`` lies more than 60 cycles after ``now`` of D3,
+which keeps every stamp within ``now + 63``. The FMAs of one group do not see
+each other's moves. The bank stamp, the table write and the calendar take
+the moved cycles. The bypass from the group in D4 to the group in D3 and
+the in-group chain take the cycles before the move, so a consumer in the
+same or the next group can be predicted up to three cycles early. An FMA
+that a flush drops in D4 is not counted, and the calendar is never
+corrected for an FMA that is flushed, refiled or picked at another cycle
+later on.
 
 The in-group chain is flattened: in D1 each source that matches an older lane
 of its group records that lane and the sum of latencies along the path, so in

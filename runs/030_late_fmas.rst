@@ -219,5 +219,9 @@ a search that four lanes share in one cycle, which does not fit D3 at 850
 MHz as it stands and needs its own stage or a narrower search. The mixed
 random traffic keeps most of its gap with it (4,596 / 6,268), so its
 remaining waits are on other causes, loads among them. No repair is in
-the RTL in this run. Release 1.5's RTL and its sign-off (runs 028 and 029)
-stand.
+the RTL in this run.
+
+The calendar was then built in D4 (commit 794915a, run 031): bits for the
+63 cycles ahead, shifted each cycle, a move of up to three cycles, and no
+moves seen between the FMAs of one group. It gives the same figures as the
+model's D4 form, 5,002 picks at both depths.
