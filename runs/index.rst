@@ -369,3 +369,13 @@ placement.
      -
      -
      -
+   * - `031 <031_release_1_6.rst>`_
+     - 794915a (FMA calendar in D4; release 1.6, signed off at 85dff5b)
+     - final, hand-off views, own checks, sign-off: SIGNOFF PASS
+     - +5.9 (sign-off +10.0)
+     - 0
+     - +6.8 (FF; sign-off +6.4)
+     - 0
+     - 0 (router; sign-off DRC passed)
+     - 133,798
+     - 18,122.5 (sign-off)
