@@ -369,6 +369,16 @@ placement.
      -
      -
      -
+   * - `031 <031_release_1_6.rst>`_ (first layout)
+     - f6c1868 (calendar read through an adder on the index; not kept)
+     - stopped during placement, before timing was read
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `031 <031_release_1_6.rst>`_
      - 794915a (FMA calendar in D4; release 1.6, signed off at 85dff5b)
      - final, hand-off views, own checks, sign-off: SIGNOFF PASS
