@@ -370,7 +370,7 @@ placement.
      -
      -
    * - `031 <031_release_1_6.rst>`_ (first layout)
-     - f6c1868 (calendar read through an adder on the index; not kept)
+     - first form of 794915a, amended before it landed (calendar read through an adder on the index)
      - stopped during placement, before timing was read
      -
      -
